@@ -1,0 +1,61 @@
+# Shared top of the L, with the eight slices as hardened blocks.
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# The request and response channels' budgets stand in the catch-all, so that the
+# ECO revision's own, tighter entries for req* and rsp* take effect ahead of it.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[goal]]
+figure = "bench_spread_ops_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_single_lock_ops_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_acquire_grant_cycles"
+max = 12
+
+[[goal]]
+figure = "bench_handoff_grant_cycles"
+max = 16
