@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was worked through by reviewers who had only the requirements and
+the plan, and later by a second reading of the plan against the requirements.
+Each row is a fault that they could show with a failing case, the fix now in
+the plan or the interface specification, and the test or run that covers it.
+The status column says whether that test or run has passed on the current
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Issue needed room for two responses for every op in flight, so a single
+       leftover entry blocked P1: 800 requests per 1000 cycles at depth 8 on one
+       lock, against 1000
+     - serious
+     - Admission by opcode (one response for acquire and try-acquire, two for
+       release), counting the entry that leaves at the same edge
+     - ``single_lock_ops_per_kcycle`` and ``spread_ops_per_kcycle`` in the
+       workload run; the admission rule in the pipeline model
+     - open
+   * - R2
+     - Waiter records two to a word: a release in P2 read the word that the
+       acquire ahead wrote at the same edge, so the grant carried a corrupt
+       endpoint and tag
+     - serious
+     - One record a word, W from the SRAM that does not hold the tail, and the
+       successor record carried with each P3 result
+     - directed run: two waiters then release, and one waiter then release;
+       pipeline model
+     - open
+   * - R3
+     - The free record was picked in P1 and marked used in P3, so two queued
+       acquires one cycle apart took one record
+     - serious
+     - Allocation in P3 from the registered bitmap, lowest free record of each
+       SRAM
+     - directed run: back-to-back queued acquires on one lock and on two locks,
+       with one free record left; busy run
+     - open
+   * - R4
+     - A new seed written while a lock was held moved it to another word, so a
+       second requester was granted it
+     - serious
+     - Seed and base writes refused unless enable is low and the core is idle;
+       the core takes copies only when its own state is idle
+     - config run: seed write with a lock held, and an APB reset alone in
+       mid-traffic
+     - open
+   * - R5
+     - Ready was a flop with synchronous reset, so a request at the first edge
+       of a reset was accepted and lost
+     - serious
+     - Every ready and valid output falls as soon as its reset is asserted
+     - reset runs: each reset alone with valid high, in every phase of an APB
+       access, and an access in the first cycle after each reset
+     - open
+   * - R6
+     - A core reset alone with enable held high left the core without seed and
+       base; an error-count read during a core reset hung
+     - serious
+     - The core takes its copies when a core reset ends with enable high; a
+       synchronized core-in-reset flag completes such reads at once with
+       ``apb_pslverr``
+     - reset runs: core reset with enable held then a request in the first ready
+       cycle; error-count read with the core in reset
+     - open
+   * - R7
+     - The elbow-crossing budget left 17 to 28 ps against up to 100 ps of skew
+       and 30 to 45 ps of clock OCV
+     - serious
+     - Top 550 ps, slice 350 ps, 178 ps kept for skew and OCV
+     - flat timing across the hierarchy at SS and FF, both directions of every
+       elbow-crossing path
+     - open
+   * - R8
+     - Bumps of each rail on a 100 um grid gave 3 to 5% of drop at the top
+     - serious
+     - Bumps on a 50 um grid with pad-sized sources, wide M8/M9 straps; limit
+       shared 0.5% slice and 2.5% top
+     - sign-off IR drop at each level with the stated bump map
+     - open
+   * - R9
+     - At a queue depth of 4 the credit loop across the elbow let one slice take
+       only 800 requests per 1000 cycles
+     - moderate
+     - The plan states the smallest depth that reaches one request a cycle; the
+       planned 8 must reach it
+     - throughput at the chosen depth, and one run below the stated minimum
+     - open
+   * - R10
+     - A request outside the region or misaligned had no slice or index, so its
+       response named lock 0 or never came
+     - moderate
+     - An error queue from each ingress to its own egress carries the original
+       address
+     - directed run: out-of-region, misaligned and unknown-opcode requests
+     - open
+   * - R11
+     - The first bounding box was smaller than its own parts
+     - moderate
+     - The box derived from its parts, about 515 x 615 um
+     - floorplan check in CI
+     - open
+   * - S1
+     - Re-enabling while a lock is held: the core had to take its copies but
+       could not while the lock was held, so it hung, or loaded them and moved
+       the lock. The APB-side idle check lags the core and misses an acquire
+       accepted in between
+     - serious
+     - While the core is not active it keeps its old copies, passes releases and
+       answers acquires with ``ERR_DISABLED``; it takes copies only at an edge at
+       which its own state is idle
+     - config run: re-enable with a lock held, and after an APB reset alone
+     - open
+   * - S2
+     - The third bypass rule held P3 for a cycle when a release read the record
+       that the acquire ahead linked at the same edge, so a contended lock took
+       about 910 requests per 1000 cycles
+     - serious
+     - Every P3 result carries the successor's record; a release directly
+       behind takes it from there without holding
+     - directed run: acquire and release back to back behind one waiter,
+       repeated; ``single_lock_ops_per_kcycle``; pipeline model
+     - open
+   * - S3
+     - The plan did not say whether the tag is part of the owner's identity, so
+       a release with a new tag could be refused, or a second thread could
+       release the first one's lock
+     - moderate
+     - The endpoint alone identifies the owner; the tag is only returned
+     - directed run: acquire with tag 1, release with tag 2
+     - open
+   * - S4
+     - Requests accepted in different cycles on the two channels could also be
+       reordered, since a channel waiting for a credit lets the other overtake
+     - moderate
+     - Order is kept only within a channel; between channels it is free until
+       the earlier request's response has left
+     - directed run: release on a blocked channel overtaken by the owner's next
+       acquire on the other channel; reference model built on the rule
+     - open

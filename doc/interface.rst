@@ -1,0 +1,279 @@
+Itapua-LQM interface
+====================
+
+Itapua-LQM keeps 4096 MCS-style queue locks for the NIC. Requests come in on
+two 128-bit valid/ready channels, each answer goes out on one of two 128-bit
+valid/ready channels, and software sets the block up over APB. This page
+gives everything that can be seen at the ports and registers. The testbench
+and the reference model are written from it.
+
+Ports
+-----
+
+A transfer happens at a rising edge of ``core_clk`` at which both valid and
+ready are high. Data is held stable while valid is high and ready is low, and
+valid does not fall before the transfer. Ready may depend on nothing but the
+block's own state.
+
+=================== ===== ======= ================================================
+Port                Dir   Width   Use
+=================== ===== ======= ================================================
+``core_clk``        in    1       core clock, 900 MHz
+``core_rst_n``      in    1       core reset, active low, asynchronous assertion
+``apb_clk``         in    1       APB clock, 100 MHz, asynchronous to the core
+``apb_rst_n``       in    1       APB reset, active low, asynchronous assertion
+``req0_valid``      in    1       request channel 0
+``req0_ready``      out   1
+``req0_data``       in    128     request word
+``req1_valid``      in    1       request channel 1
+``req1_ready``      out   1
+``req1_data``       in    128
+``rsp0_valid``      out   1       response channel 0
+``rsp0_ready``      in    1
+``rsp0_data``       out   128     response word
+``rsp1_valid``      out   1       response channel 1
+``rsp1_ready``      in    1
+``rsp1_data``       out   128
+``apb_psel``        in    1       APB slave, AMBA APB protocol
+``apb_penable``     in    1
+``apb_pwrite``      in    1
+``apb_paddr``       in    12      byte address, bits 1:0 ignored
+``apb_pwdata``      in    32
+``apb_prdata``      out   32
+``apb_pready``      out   1
+``apb_pslverr``     out   1
+``scan_en``         in    1       scan shift enable, held low in functional mode
+``scan_in``         in    10      scan chain inputs
+``scan_out``        out   10      scan chain outputs
+=================== ===== ======= ================================================
+
+Scan chains 0 to 7 run through slices 0 to 7, chain 8 through the top's
+``core_clk`` registers and chain 9 through the ``apb_clk`` registers. In the
+RTL the scan outputs are tied low. The chains are stitched in the layout.
+
+Request word
+------------
+
+========== ============ ==========================================================
+Bits       Field        Meaning
+========== ============ ==========================================================
+63:0       ``addr``     lock address
+79:64      ``endpoint`` requester endpoint, which alone identifies an owner
+95:80      ``tag``      requester's tag, returned in the response and never compared
+99:96      ``opcode``   1 acquire, 2 try-acquire, 3 release, every other value unknown
+127:100    reserved     ignored
+========== ============ ==========================================================
+
+A lock address is valid when ``addr[63:15]`` equals ``base[63:15]`` of the
+lock region (register ``BASE_LO``, ``BASE_HI``) and ``addr[2:0]`` is zero. The
+lock number is then ``addr[14:3]``, from 0 to 4095.
+
+Response word
+-------------
+
+========== ============ ==========================================================
+Bits       Field        Meaning
+========== ============ ==========================================================
+63:0       ``addr``     lock address of the request answered, as it was sent
+79:64      ``endpoint`` endpoint that the response is for
+95:80      ``tag``      that endpoint's tag from the request answered
+99:96      ``status``   see below
+103:100    ``opcode``   opcode of the request answered, as it was sent
+127:104    zero
+========== ============ ==========================================================
+
+A grant that ends a wait answers the waiter's acquire, so its endpoint, tag
+and opcode (1) are the waiter's.
+
+====== ================ ==============================================================
+Code   Name             Meaning
+====== ================ ==============================================================
+0      ``GRANTED``      acquire or try-acquire on a free lock: the requester owns it now
+1      ``HANDOFF``      a queued acquire is granted, because the owner released
+2      ``FAILED``       try-acquire on a held lock; nothing changed
+3      ``RELEASED``     release by the owner; the lock is free or handed to the next waiter
+8      ``ERR_REGION``   address outside the lock region
+9      ``ERR_ALIGN``    address not 8-byte aligned
+10     ``ERR_OPCODE``   unknown opcode
+11     ``ERR_DISABLED`` acquire or try-acquire while the block is not active
+12     ``ERR_OWNER``    acquire or try-acquire from the endpoint that owns the lock
+13     ``ERR_NOT_HELD`` release of a free lock
+14     ``ERR_NOT_OWNER`` release from an endpoint that does not own the lock
+15     ``ERR_BUSY``     acquire that must queue, and no waiter record can take it
+====== ================ ==============================================================
+
+Bit 3 of the status marks an error. An error changes no lock. Where one
+request has several faults, the first in this order is reported:
+``ERR_OPCODE``, ``ERR_ALIGN``, ``ERR_REGION``, ``ERR_DISABLED``, then the
+lock's own checks.
+
+Operations
+----------
+
+Each lock has an owner or is free, and has a FIFO of waiting acquires.
+
+============ ============================== ========================================================
+Opcode       Lock free                      Lock held
+============ ============================== ========================================================
+acquire      owner := requester, ``GRANTED`` from the owner: ``ERR_OWNER``. Otherwise the acquire joins
+                                            the end of the FIFO and gets no response yet, or
+                                            ``ERR_BUSY`` if no waiter record can take it
+try-acquire  owner := requester, ``GRANTED`` from the owner: ``ERR_OWNER``. Otherwise ``FAILED``
+release      ``ERR_NOT_HELD``               from the owner: ``RELEASED``. If the FIFO is empty the lock
+                                            becomes free. Otherwise its first waiter becomes the owner
+                                            and gets ``HANDOFF``, leaving the FIFO.
+                                            From another endpoint: ``ERR_NOT_OWNER``
+============ ============================== ========================================================
+
+Every request gets exactly one response: a queued acquire gets its
+``HANDOFF`` when it reaches the owner, and every other request is answered at
+once. An endpoint that already waits on a lock and acquires it again queues a
+second time, and will be granted twice in turn.
+
+Waiter records
+~~~~~~~~~~~~~~
+
+Each slice has 256 waiter records in two halves of 128. A queued acquire takes
+a record from the half that does not hold the lock's current last waiter, or
+from half 0 first when the FIFO is empty. When that half has no free record
+the acquire gets ``ERR_BUSY``, even if the other half has one. A record is
+freed when its waiter is granted. Which slice a lock lives in is given under
+Hash below, so software that wants to see ``ERR_BUSY`` can fill one slice.
+
+Order
+~~~~~
+
+* Requests accepted on one channel take effect in the order in which they
+  were accepted.
+* Between the two channels the order is free, whatever the acceptance cycles,
+  until the response to the earlier request has left the block. A request
+  accepted after the response to another has left takes effect after it.
+* Waiters are granted in the order in which their acquires took effect.
+* Responses may leave on either response channel, whatever channel the
+  request came on, and responses to different requests may leave in any
+  order. Grants of one lock leave in ownership order. This follows from the
+  rules above, because a new owner is made only by a release, and a legal
+  owner releases only after its grant has left.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in ``core_clk`` edges after the edge that completes the
+request transfer, up to the edge after which the response's valid is high,
+with response ready held high and no other traffic.
+
+================================================= ========= =========
+Path                                              Typical   Limit
+================================================= ========= =========
+acquire of a free lock, to ``GRANTED``            8         12
+release with a waiter, to the waiter's ``HANDOFF`` 8 or 9   16
+================================================= ========= =========
+
+With response ready held high, the block accepts a request on each channel
+in every cycle when the two channels go to locks in different slices, and one
+request per cycle in all when both go to one lock.
+
+Hash
+----
+
+The lock number ``n`` selects slice
+``s = n[2:0] ^ f`` and word ``i = n[11:3]`` in it, with
+
+    ``x = n[11:3] ^ seed[8:0]``,
+    ``f = x[2:0] ^ x[5:3] ^ x[8:6]``.
+
+For any seed this maps the 4096 locks one to one onto the 8 x 512 lock words.
+
+Registers
+---------
+
+APB transfers follow the AMBA APB protocol on ``apb_clk``. ``apb_pready`` is
+high in the access phase of every transfer except an ``ERR_COUNT`` read, which
+waits for its snapshot. Bits not listed read as zero and ignore writes.
+
+====== ============ ====== ======= ==================================================
+Offset Name         Access Reset   Fields
+====== ============ ====== ======= ==================================================
+0x000  ``CTRL``     RW     0       [0] ``enable``
+0x004  ``STATUS``   RO     0       [0] ``idle``: no lock held and no request in the core;
+                                   [1] ``core_reset``: the core is in reset;
+                                   [2] ``active``: the core holds its copies and serves acquires
+0x008  ``SEED``     RW*    0       [8:0] hash seed
+0x00C  ``BASE_LO``  RW*    0       [31:15] lock region base, bits 31:15
+0x010  ``BASE_HI``  RW*    0       [31:0] lock region base, bits 63:32
+0x014  ``ERR_COUNT`` RO    0       [31:0] error responses sent, wrapping at 2^32
+====== ============ ====== ======= ==================================================
+
+``STATUS`` bits are synchronized from the core, so they lag it by a few
+cycles of either clock.
+
+A write to a register marked RW* is refused, with ``apb_pslverr`` high and
+the register unchanged, unless ``CTRL.enable`` is 0 and ``STATUS.idle`` is 1.
+A write to ``STATUS`` or ``ERR_COUNT``, and any access to another offset,
+completes with ``apb_pslverr`` high, reads as zero and changes nothing.
+
+Configuration
+~~~~~~~~~~~~~
+
+The core uses its own copies of the seed and base. A change to them while a
+lock is held would move that lock to another word, so the core takes copies
+only when it is idle.
+
+* The core is active when it holds copies and the synchronized ``enable`` is
+  high. Then every request is served.
+* While the core is not active, acquire and try-acquire get ``ERR_DISABLED``,
+  and releases and the region check use the old copies, so that owners can
+  still release.
+* When the core sees ``enable`` high and is not active, it waits until no
+  lock is held and no request is in the core, counting every request accepted
+  before that edge. It then drops ``req0_ready`` and ``req1_ready``, takes the
+  copies over a request and acknowledge handshake, becomes active and raises
+  ready again.
+* When the core sees ``enable`` low it stops being active and keeps its copies.
+
+After a core reset the core holds no lock, so with ``enable`` high it takes
+its copies at once, keeping ready low until they have landed.
+
+Error count
+~~~~~~~~~~~
+
+The core counts every response with an error status when it leaves at a
+response port, up to two in a cycle. A read of ``ERR_COUNT`` takes a snapshot
+of the count over a four-phase handshake, and returns a value that the count
+had during the read. While the core is in reset, such a read completes in its
+first access cycle with the last snapshot and ``apb_pslverr`` high.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Both clocks must run while either reset is low. The minimum
+length of each reset is 40 ns, which is four ``apb_clk`` cycles and 36
+``core_clk`` cycles. It covers two synchronizer stages in each domain, the
+synchronous clear of every pipeline, and one step of each handshake between
+the clocks.
+
+No port accepts a transfer while the logic behind it is in reset:
+``req0_ready``, ``req1_ready``, ``rsp0_valid`` and ``rsp1_valid`` fall as soon
+as ``core_rst_n`` falls, and ``apb_pready`` as soon as ``apb_rst_n`` falls, not
+at the next edge.
+
+=============== ===========================================================================
+Reset           Effect
+=============== ===========================================================================
+``core_rst_n``  Drops every request and response in flight without an answer. Every lock
+                becomes free and every waiter record free. The error count becomes 0. The
+                core's copies clear and the core is not active. After release, the slices
+                clear their lock words over 128 cycles and take no request until that is
+                done. Ready stays low while the copies are taken, if ``enable`` is high.
+                The APB registers keep their values. ``STATUS.core_reset`` is 1 while the
+                reset lasts.
+``apb_rst_n``   The APB registers return to their reset values, so ``enable`` becomes 0 and
+                the core stops being active, but keeps its locks, waiters, copies and count.
+                An APB transfer in progress is abandoned.
+both            Both of the above.
+=============== ===========================================================================
+
+A request accepted in the first cycle after a reset ends is served like any
+other. After a core reset it waits for the lock words to clear before it
+takes effect.

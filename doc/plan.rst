@@ -1,0 +1,387 @@
+Itapua-LQM plan
+===============
+
+Itapua-LQM is the remote queue-lock manager of the NIC. It executes remote
+mutex acquire, try-acquire and release on 4096 MCS-style queue locks kept in
+eight identical lock-bank slices, with 48 SRAMs in all, under an L-shaped top
+in ASAP7 at 900 MHz. This page is the specification: the units and pipeline,
+the memories, the clocks and modes, the floorplan, and the budgets and margins
+behind them. What can be seen at the ports and registers is specified in the
+interface specification, which this page does not repeat.
+
+Overview
+--------
+
+Requests arrive on two 128-bit channels. The top checks each request, hashes
+its lock number to a slice and a lock word, and pushes it across a 2-to-8
+crossbar into that slice's request queue. The slice runs the lock operation in
+a three-stage pipeline and pushes up to two responses into its response queue.
+An 8-to-2 crossbar gathers responses from the slices into two egress
+registers, which rebuild the lock address and drive the response channels.
+APB runs on its own clock and holds the enable, hash seed, lock region base
+and a snapshot of the error count.
+
+========================= ======== ====================================================
+Unit                      Count    Work
+========================= ======== ====================================================
+``lqm_ingress``           2        input register and skid buffer, decode, opcode, alignment,
+                                   region and enable checks, error queue to its own egress
+``lqm_hash``              2        lock number to slice and index, registered
+``lqm_req_xbar``          1        2-to-8 crossbar, round-robin per slice, a credit counter per slice
+``lqm_slice``             8        lock words, waiter records, pipeline, request and response queues
+``lqm_rsp_xbar``          1        landing buffer per slice, 8-to-2 round-robin arbiter, credit return
+``lqm_egress``            2        address rebuild, output register and skid buffer, error counting
+``lqm_apb_regs``          1        APB slave on ``apb_clk``
+``lqm_cdc``               1        configuration copy into the core, error-count snapshot out of it
+wrappers                  --       ``lqm_sync``, ``lqm_reset_sync``, ``lqm_clock_gate``, ``lqm_sram_128x64``
+========================= ======== ====================================================
+
+Every signal between the top and a slice leaves a flop at one end and lands in
+a flop at the other, because the far slices sit up to 470 um from the elbow.
+Both directions use push with credit return. The receiver of each direction
+hands out its initial credits after reset, so a slice gives no request credit
+until its lock words are initialized.
+
+Latency
+-------
+
+Latency counts edges after the edge that completes the request transfer, up to
+the edge that loads the egress register and raises the response valid.
+
+======================================== ==== ========= ======= ====== === === === ======= ====== =====
+Path                                     hash crossbar  wire in queue  P1  P2  P3  wire out egress total
+======================================== ==== ========= ======= ====== === === === ======= ====== =====
+uncontended acquire                      1    1         (1)     1      --  1   1   1       1      8
+release with a waiter, to the hand-off   1    1         (1)     1      --  1   1   1       1      8 or 9
+======================================== ==== ========= ======= ====== === === === ======= ====== =====
+
+The wire into the slice lands in the request queue itself, so the queue write
+and the crossing are one edge. P1 is the cycle in which the queue head drives
+the lock SRAM's read address, and it ends on the SRAM's own capture edge. The
+hand-off takes a ninth edge when the grant waits one cycle behind the released
+response in the response queue. The limits are 12 and 16 edges, and the spare
+edges are not spent on the elbow wires, which must keep to one stage.
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+A slice holds 512 lock words in four 128 x 64 SRAMs (bank ``index[8:7]``, word
+``index[6:0]``) and 256 waiter records in two more (record ``r`` in SRAM
+``r[7]`` at word ``r[6:0]``). All six are the platform's
+``fakeregfile_128x64`` (one read port, one write port with a 64-bit mask, both
+on ``core_clk``) behind ``lqm_sram_128x64``.
+
+=============== ====== =================================================
+Lock word field Bits   Meaning
+=============== ====== =================================================
+held            1      the lock has an owner
+owner endpoint  16     the owner; the endpoint alone identifies it
+owner tag       16     returned in the owner's responses, never compared
+successor       8 + 1  the first waiter's record, and its valid bit
+tail            8 + 1  the last waiter's record, and its valid bit
+=============== ====== =================================================
+
+A waiter record holds the waiter's endpoint (16 bits), tag (16 bits) and next
+record (8 bits). Next pointers are never cleared, because a record's next is
+read only when the record is not the tail.
+
+The platform's Verilog model of the macro has the wrong ports, so we use our
+own behavioral model. A read of the word written at the same edge returns the
+inverted old word. That is our stand-in for an unknown value, chosen so that a
+missing bypass fails in a two-state simulator as well. The macro has only a
+typical timing view, so it carries a 10% derate: 240 ps clock to output and
+55 ps setup at the slow corner.
+
+Allocation
+~~~~~~~~~~
+
+The 256 free bits live in flops. A queued acquire writes two words in one
+cycle: the new record W whole, and the old tail's next field by mask. The two
+must sit in different SRAMs, so W is taken from the SRAM that does not hold the
+tail, and from SRAM 0 first when the queue is empty. In P3 the allocator takes
+the lowest free record of that SRAM from the registered bitmap, so two acquires
+can never take one record. An acquire that finds that SRAM full gets
+``ERR_BUSY``, even if the other SRAM has room.
+
+Pipeline
+~~~~~~~~
+
+========= ===========================================================================
+Stage     Work
+========= ===========================================================================
+Q         request queue, ``QUEUE_DEPTH`` entries, written from the slice's input port
+P1        the queue head drives the lock SRAM read address
+P2        the lock word arrives and is registered; the successor record's read is issued
+          from the lock word with the older bypass result applied
+P3        the one-cycle same-lock update: select the bypassed or SRAM data, compute the new
+          owner, successor and tail, allocate W, write the lock word and waiter words,
+          update the bitmap, and emit up to two responses
+R         response queue, ``QUEUE_DEPTH`` entries, two write ports and one read port; its
+          head register is the slice's output register
+========= ===========================================================================
+
+A lock word written by P3 at edge t is not visible to lock reads captured at
+edges t and t+1. P3 therefore keeps its last two results with their indices,
+and selects, newest first, among them and the registered SRAM data. The index
+compares are made a cycle early and registered, so only the select remains on
+the update path.
+
+Every P3 result also carries the successor's record (endpoint, tag, next) as
+it stands after that update, with a bit that says whether it is known. An
+acquire reads the successor's record in P2 for this, as a release does. The
+rules for the successor record are then:
+
+* In P2 the successor's address comes from the lock word with only the older
+  result applied.
+* If the op directly ahead on the same lock turned an empty queue into one
+  waiter, the successor is that acquire's own record, and its endpoint and tag
+  come from that acquire's pipeline register.
+* If the op directly ahead on the same lock carries a known successor record,
+  P3 takes endpoint, tag and next from it, and next becomes the new W where
+  that op linked one. This covers a release right behind an acquire that linked
+  behind a single waiter, which the first plan handled by holding P3 for a cycle
+  and so lost one cycle in every hand-off on a contended lock.
+* If the op directly ahead on the same lock was a release that popped a waiter,
+  and this op is also a release, this op holds one cycle in P2 and reissues its
+  read. A waiter releases only after its grant has left the block, so legal
+  traffic never meets this.
+
+P1 issues an op only if the response queue has room for everything that the
+ops in P1 to P3 and the new op may write: one response for an acquire or
+try-acquire, two for a release, counting the entry that leaves at the same
+edge. These are the only stalls.
+
+A core reset clears the queues, the bitmap and the pipeline. The slice then
+writes every lock word free, four banks in parallel over 128 cycles, and only
+then hands out its request credits. Each slice counts its held locks, and
+reports ``idle`` to the top when none is held and nothing is queued or in
+flight.
+
+Queue depth
+~~~~~~~~~~~
+
+A request credit goes round a loop of four edges: the top sends at edge e,
+the request lands in the queue at e+1, leaves it at e+2, the credit pulse is
+registered in the top at e+3, and the credit is spent again at e+4. One request
+a cycle therefore needs at least four request entries, and the response side
+needs at least four landing entries for the same reason. The response queue
+must also hold what the admission rule reserves for the ops in flight. With
+releases in the stream that is up to two entries an op in P2 and P3 and the
+new op, on top of the one response that the queue sends per cycle, so the
+response queue, not the credit loop, sets the smallest depth. The figures at
+each depth are in the run records, and the planned 8 entries must reach one
+request a cycle on one lock.
+
+Top
+---
+
+Checks and hash
+~~~~~~~~~~~~~~~
+
+The ingress register takes the request pins directly, and the checks run in
+the next stage. A request that fails them goes into a small error queue that
+feeds the egress of its own channel with the original address, endpoint, tag
+and opcode. The region and alignment checks use the core's copies of the base.
+
+The hash splits lock number ``n`` into index ``n[11:3]`` and slice
+``n[2:0] ^ f``, where ``f`` folds ``n[11:3] ^ seed`` from 9 bits to 3 by XOR of
+its three 3-bit groups. Since the index is kept whole and the slice is
+``n[2:0]`` XOR a function of the index alone, the map is one to one for any
+seed, so two locks never share a word. The egress inverts it: ``n[11:3]`` is
+the index, and ``n[2:0]`` is the slice XOR the same fold.
+
+Crossbars
+~~~~~~~~~
+
+At each slice the request crossbar picks between the two channels round-robin
+when both want it in the same cycle. A request that waits for a credit blocks
+its own channel, so requests of one channel take effect in order. Requests on
+the two channels can overtake each other, so the interface specification
+leaves their order free until the earlier request's response has left.
+
+The response crossbar gives each response channel a different slice in each
+cycle, round-robin. Responses are not tied to the channel of their request.
+Grants of one lock still leave in ownership order, because a new owner is made
+only by a release, and a legal owner releases only after its grant has left.
+
+Configuration and the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new seed or base moves locks to other words, so the core takes its copies
+only when no lock is held and no request is in the core. The APB side refuses
+writes to the seed and base unless enable is low and the synchronized idle
+status is set, which tells software when a change is safe. That check alone is
+not enough, because its idle status lags the core. The core therefore makes
+its own decision: it drops request ready, waits until the idle status covers
+every request accepted before, and takes its copies over a four-phase
+handshake only if the core is still idle. Until then acquires get
+``ERR_DISABLED`` and releases go through, so owners can drain the locks.
+
+The error count lives in the core, and an ``ERR_COUNT`` read takes a snapshot
+over a second four-phase handshake. Each half of both handshakes returns to
+its idle level under its own domain's reset, and the other side waits for the
+idle level before it starts again, so either reset alone leaves both sides
+able to go on. While a synchronized core-in-reset flag is set, such a read
+completes at once with the last snapshot and ``apb_pslverr``.
+
+Every crossing goes through ``lqm_sync``: the enable, the idle and
+core-in-reset status, and the request and acknowledge lines. Multi-bit data
+crosses only as held data, sampled after the synchronized acknowledge.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ========== =========================================
+Clock       Frequency Period     Domain
+=========== ========= ========== =========================================
+``core_clk`` 900 MHz  1.111 ns   slices, crossbars, ingress, egress, CDC core side
+``apb_clk`` 100 MHz   10 ns      ``lqm_apb_regs``, CDC APB side
+=========== ========= ========== =========================================
+
+Each reset is asserted asynchronously and released through ``lqm_reset_sync``
+in its own domain. Those two-flop synchronizers are the only flops with an
+asynchronous reset, because the kit's scan flops have none, and they stay off
+the scan chains. Every ready and valid output is ANDed with its domain's
+synchronized reset after its flop, so it falls as soon as the reset is
+asserted.
+
+In the ``func`` mode both clocks run at speed. In the ``shift`` mode both run
+at 100 MHz with ``scan_en`` high. Scan uses the kit's SDFH flops, swapped in
+after the floorplan and stitched by location after the first placement. Each
+slice has one chain, brought to its own scan pins, and the top has one chain
+per clock, so no chain mixes the two clocks. Clock gates are the kit's ICG
+cell behind ``lqm_clock_gate`` with its test enable on ``scan_en``, on the
+queue and landing-buffer storage.
+
+Timing budgets
+--------------
+
+The period is 1111 ps with 33 ps of setup uncertainty (8 ps for hold) and 5%
+derates on cells and nets, 10% on the SRAMs.
+
+================================================ ============================================
+Path                                             Budget at SS, 0.63 V, 100 C
+================================================ ============================================
+same-lock update: waiter SRAM output or bypass,  under 700 ps after placement, leaving the
+select, new word, allocation by the tail's SRAM, rest of the period for repair and the tree
+SRAM write data and address setup (55 ps)
+successor read: lock SRAM output, older bypass,  under 700 ps
+waiter SRAM read address setup
+top register to a far slice's input register,    top side 550 ps, slice side 350 ps, 178 ps
+and a far slice's output register to the top     kept for skew and clock OCV between the elbow
+                                                 and the far slices
+request pin to ingress register, egress register 633 ps inside (445 ps outside); 523 ps after
+to response pin                                  the ECO (555 ps outside)
+APB pins                                         4.0 ns outside, on the 10 ns clock
+================================================ ============================================
+
+The elbow split adds up as 550 + 350 + 178 + 33 = 1111 ps. The slice's port
+delays are therefore 1111 - 33 - 350 = 728 ps. The 178 ps margin covers the
+up to 100 ps of skew that the clock budget allows, plus 30 to 45 ps of clock
+OCV on the longer, separate tree branches to the far slices. Flat timing across
+the hierarchy checks the sum on every elbow-crossing path. The port budgets
+count from the mean clock arrival at the port registers: 1111 - 445 - 33 =
+633 ps.
+
+Synthesis maps to LVT first, with SLVT allowed and RVT left out. SLVT must
+stay at or under 35% of the cells, counted by our own script.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 85 x 105 um at 53% utilization. The six
+SRAMs (8.36 x 33.6 um each) stand in two columns of three on the west and east
+edges, 100.8 um tall, with their pins, which are all on one edge of the macro,
+facing the logic between them: the west column at MY and the east column at R0.
+The signal pins sit on the north edge towards its east end, which faces the
+corridor. The slice routes signals up to M6, with M1 rails, M5 and M6 straps,
+and its supply pins on M6.
+
+The outline follows from the cell area: logic and flops at the first
+synthesis, 15% for scan, the clock tree and repair, and the six SRAMs
+(1686 um2), at 53% of the core.
+
+Top
+~~~
+
+The top is an L around the transmit scheduler's notch. The vertical leg is the
+west side, the horizontal leg the south side, and the elbow the south-west
+square. The notch is the north-east rectangle, which the die's bounding box
+covers and the layout blocks for cells, wires and pins. Each leg holds four
+slices at R0, with plain channels (routing and power only) of at most 12 um
+between neighbours.
+
+================================ =====================================================
+Item                             Place
+================================ =====================================================
+slices                           four up the vertical leg, four along the horizontal leg
+corridors                        a 30 um strip along each leg's notch side, carrying the
+                                 crossbar buses and their repeaters; in the vertical leg
+                                 the buses may also run on M7 over the slices
+elbow                            ingress, hash, both crossbars, egress, CDC, reset synchronizers
+``req*``, ``core_clk``,          west edge of the elbow
+``core_rst_n``, scan ports
+``rsp*``                         south edge of the horizontal leg, beside the elbow; the
+                                 notch-side slots beside the elbow stay free for the ECO
+``apb_*``, ``apb_clk``,          north end of the vertical leg, with ``lqm_apb_regs``
+``apb_rst_n``                    beside them
+================================ =====================================================
+
+The bounding box is derived from its parts. The vertical leg is 85 + 30 =
+115 um wide, and the horizontal leg 105 + 30 = 135 um high. Up the vertical leg
+lie the elbow (135 um), four slices and four 12 um channels (468 um) and room
+for the APB block, about 615 um in all. Along the horizontal leg lie the elbow
+(115 um) and four slices with four channels (388 um), about 515 um with the
+margins. The far slice's pins are then about 470 um from the elbow on the
+vertical leg and 390 um on the horizontal one.
+
+Clock tree
+----------
+
+One ``core_clk`` tree runs from the elbow along each corridor to the eight
+slice clock pins and the top's own registers, balanced against each slice's
+own latency from its timing view. SRAM clock pins hang on the register tree
+rather than a separate macro tree. Insertion delay must stay at or under
+595 ps and skew at or under 100 ps through the hierarchy, measured by our own
+flat timing script, because the chip's I/O budgets assume them.
+
+Power grid and IR drop
+----------------------
+
+Each slice has M1 rails and M5/M6 straps, with its supply pins on M6. The top
+adds M7 straps over everything and a wide M8/M9 mesh. Each SRAM counts as
+2.5 mW at full rate, so the six of a slice make about 15 mW over 8900 um2, or
+1.7 W/mm2. We assume that the chip's bump map feeds each rail on a 50 um grid,
+and sign-off feeds the top there, each bump a pad-sized source area on the M9
+straps. The static drop limit of 3% per rail is shared as 0.5% in the slice
+and 2.5% in the top, since the drops add.
+
+ECO revision
+------------
+
+After the base closes, chip integration tightens the request input delay and
+response output delay to 555 ps each, and moves both response channels (260
+pins) from the south edge to the notch's inner edge beside the elbow. The
+clock tree, the slices and the APB logic are frozen. The ECO is a script on the
+routed top database that adds, moves or resizes at most 4% of the top's own
+cells and no clock buffer, proved equivalent to the unchanged RTL and signed
+off with its own configuration.
+
+Verification
+------------
+
+The reference model is not cycle-exact. It keeps each lock's owner and FIFO of
+waiters and the waiter halves of each slice, and predicts ownership order and
+grant contents. The self-checking top testbench is written from the interface
+specification, checks every response against the model, and runs random
+acquire, try-acquire and release streams piled onto a few locks, the directed
+cases of the design review, and the reset cases. Its workload run measures
+throughput and latency and gives the activity for power. Two small Murphi
+models, one of the messages and one of the slice pipeline cycle by cycle,
+check ownership, data, order and deadlock, and run with ``make model``.
