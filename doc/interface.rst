@@ -134,9 +134,11 @@ Waiter records
 ~~~~~~~~~~~~~~
 
 Each slice has 256 waiter records in two halves of 128. A queued acquire takes
-a record from the half that does not hold the lock's current last waiter, or
-from half 0 first when the FIFO is empty. When that half has no free record
-the acquire gets ``ERR_BUSY``, even if the other half has one. A record is
+a record from the half that does not hold the lock's current last waiter. When
+that half has no free record the acquire gets ``ERR_BUSY``, even if the other
+half has one. An acquire that becomes the first waiter of a lock takes a record
+from half 0, or from half 1 when half 0 is full, and gets ``ERR_BUSY`` only when
+both are full. A record is
 freed when its waiter is granted. Which slice a lock lives in is given under
 Hash below, so software that wants to see ``ERR_BUSY`` can fill one slice.
 

@@ -2,7 +2,7 @@
 package lqm_pkg;
 
   // sizing
-  parameter int QUEUE_DEPTH = 8;
+  parameter int QUEUE_DEPTH = 12;
   parameter int SLICES = 8;
   parameter int SLICE_BITS = 3;
   parameter int INDEX_BITS = 9;

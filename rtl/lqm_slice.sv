@@ -83,6 +83,7 @@ module lqm_slice
   lqm_slice_req_queue u_req_queue (
     .clk(core_clk),
     .rst_n(reset_n),
+    .port_rst_n(core_rst_n),
     .scan_en(scan_en),
     .write_valid(req_valid),
     .write_op(req_op),
@@ -103,6 +104,7 @@ module lqm_slice
   lqm_slice_pipe u_pipe (
     .clk(core_clk),
     .rst_n(reset_n),
+    .port_rst_n(core_rst_n),
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_op(head_op),
@@ -137,6 +139,7 @@ module lqm_slice
   lqm_slice_rsp_queue u_rsp_queue (
     .clk(core_clk),
     .rst_n(reset_n),
+    .port_rst_n(core_rst_n),
     .scan_en(scan_en),
     .first_valid(first_valid),
     .first_data(first_data),
