@@ -1,0 +1,31 @@
+# Team tools: the command of each flow step (included by flow/flow.mk)
+
+NUM_CORES ?= 4
+ASAP7_LIB_DIR ?= /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+# synthesis: gatesyn script, words TOP SDC NETLIST STAGES_DIR REPORTS_DIR RTL...
+SYNTH = gatesyn tools/synth.tcl
+
+# the router: laypnr runs the flow's OpenROAD scripts, with the hooks in
+# tools/hooks for the steps that take options of its own
+ROUTER = laypnr -exit -no_splash -threads $(NUM_CORES)
+ROUTER_HOOKS = tools/hooks
+
+# equivalence check: reference from the RTL, then the job file
+EQUIV_LIBS = $(foreach vt,LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+EQUIV_REFERENCE = gatesyn ref $(addprefix --lib ,$(EQUIV_LIBS))
+EQUIV_SLICE_JOB = tools/eqcheck_slice.yaml
+EQUIV = eqcheck --config
+
+# warnings in the synthesis log that the flow treats as faults: constraint
+# lines that failed or matched nothing
+SYNTH_LOG_FAULTS = Warning: \[SDC-
+
+# versions, hashed with each stage's inputs; asked once per make run
+TOOL_VERSIONS = $(eval TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version))$(TOOL_VERSIONS)
