@@ -1,0 +1,200 @@
+# Scan by odb: flop swap after the floorplan, stitching after global placement
+
+# Synchronizer stages stay off the chains, so that each first stage feeds
+# only its second stage. The reset synchronizers' DFFASRHQN have no twin
+# and stay plain.
+set scan_skip_patterns {*first_stage* *second_stage*}
+
+proc scan_skipped {name} {
+  foreach pattern $::scan_skip_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# DFFHQNxN becomes SDFHxN (DFFLQNxN becomes SDFLxN) under the same name, so
+# that register names still pair with the RTL. SE goes to scan_en, SI stays
+# open until the chain is stitched.
+proc swap_scan_flops {scan_en} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [port_net $block $scan_en]
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[scan_skipped $name]} {
+      lappend kept $name
+      continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${drive}_$suffix]
+    if {$scan_master eq "NULL"} {
+      error "no scan twin for $master_name"
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "scan: swapped $swapped flops, kept [llength $kept] synchronizer stages off the chain"
+  return $swapped
+}
+
+# Scan flops, optionally only those clocked by one clock
+proc scan_flops {{clock ""}} {
+  set block [ord::get_db_block]
+  if {$clock ne ""} {
+    set names [lmap cell [all_registers -clock $clock -cells] {get_full_name $cell}]
+    set found {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst findITerm SI] ne "NULL"} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# One chain through the given scan flops, in columns of column_width um
+# taken east to west, down and up in turn, from scan_in to scan_out. SDFH
+# has only QN, so every stage inverts the shifted data.
+proc stitch_scan_chain {scan_in scan_out column_width flops_to_stitch} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set step [expr {round($column_width * $units)}]
+
+  set flops {}
+  foreach inst $flops_to_stitch {
+    lassign [$inst getLocation] x y
+    lappend flops [list [expr {-($x / $step)}] $y $inst]
+  }
+  if {![llength $flops]} {
+    error "scan: no scan flops for $scan_out"
+  }
+
+  set columns [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]]
+  set ordered {}
+  set downward 1
+  foreach column $columns {
+    set members [lsearch -all -inline -index 0 -integer $flops $column]
+    if {$downward} {
+      set members [lsort -integer -decreasing -index 1 $members]
+    } else {
+      set members [lsort -integer -increasing -index 1 $members]
+    }
+    lappend ordered {*}[lmap member $members {lindex $member 2}]
+    set downward [expr {!$downward}]
+  }
+
+  # Free scan_out from the tie that the RTL put on it.
+  set out_net [port_net $block $scan_out]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      remove_if_unloaded $driver
+    }
+  }
+
+  set previous_net [port_net $block $scan_in]
+  set index 0
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous_net
+    set qn [$inst findITerm QN]
+    set previous_net [$qn getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block [string map {[ _ ] {}} $scan_out]_chain_$index]
+      $qn connect $previous_net
+    }
+    incr index
+  }
+
+  # The last flop drives scan_out through a buffer, so its own net keeps
+  # its functional loads and name.
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] {}} $scan_out]_buffer]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $ordered end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # The order and the parity go to a report for the pattern generator.
+  set length [llength $ordered]
+  set parity [expr {$length % 2 ? "inverted" : "true"}]
+  set summary "$scan_in to $scan_out: $length flops in [llength $columns] columns, $scan_out shows $scan_in $parity"
+  puts "scan: $summary"
+  set report [open $::reports_dir/scan_[string map {[ _ ] {}} $scan_out].txt w]
+  puts $report $summary
+  foreach inst $ordered {
+    puts $report [$inst getName]
+  }
+  close $report
+  return $length
+}
+
+# Removes a cell that drives nothing, then the drivers that fed only it
+proc remove_if_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      return
+    }
+  }
+  set input_nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend input_nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $input_nets {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        remove_if_unloaded [$other getInst]
+      }
+    }
+  }
+}

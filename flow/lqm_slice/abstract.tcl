@@ -1,0 +1,20 @@
+# lqm_slice views for the top, one corner a session (VIEW_CORNER): timing
+# model of the routed slice, and its LEF abstract from the slow session
+set flow_corners $::env(VIEW_CORNER)
+source $::env(FLOW_DIR)/common/setup.tcl
+
+load_stage 6_final
+
+# With several corners loaded, every view would get the slow clock-to-output.
+# The views also leave out the port drivers, since a timing model counts the
+# clock driver into every arc.
+set ::env(ABSTRACT_VIEW) 1
+set ::clock_tree_built 1
+load_timing
+read_spef $results_dir/6_final.spef
+
+set suffix [dict get {slow ss typical tt fast ff} $flow_corners]
+write_timing_model -library_name lqm_slice_$suffix -cell_name lqm_slice $results_dir/lqm_slice_$suffix.lib
+if {$flow_corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/lqm_slice.lef
+}

@@ -1,0 +1,43 @@
+# lqm_slice clock tree, then setup repair at SS and hold repair at FF
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+
+load_stage 4_place
+load_timing
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+# The builder would put the register files on a macro tree of their own,
+# clocked well before the flops, so their clock pins leave the net until
+# the register tree stands.
+set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {rclk wclk}]
+
+# The slice keeps 40 ps of the 100 ps that the hierarchy may spend on skew.
+set clock_skew_limit 40
+estimate_parasitics -placement
+run_step clock_tree clock_tree_synthesis
+hang_on_register_tree $sram_clock_pins {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Port budgets count from the mean register arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+# Flat timing reads hold inside a block a few ps worse than the block alone,
+# and extraction moves it too, so hold is repaired with 8 ps in hand.
+repair_timing -hold -hold_margin 8
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/report.tcl
+report_stage 5_cts
+report_clock_tree 5_cts
+
+save_stage 5_cts

@@ -1,0 +1,42 @@
+# lqm_top power grid: rails and M5/M6 straps for the top's cells, M7 over
+# everything, and a wide M8/M9 mesh for the bumps
+source $::env(FLOW_DIR)/common/setup.tcl
+
+load_stage 2_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The notch's obstructions keep every strap out of it. The mesh pitch of
+# 25 um puts two pairs of M8 and M9 straps under each 50 um bump site.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+# The offset of 7.4 um puts an M7 pair on the notch's west edge, where the
+# notch cuts it off above the elbow. Every bus to the vertical leg turns
+# north there, and a pair just inside the corridor overflowed the global
+# route.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 7.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default V6 array stands 34 nm apart, under the deck's 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default V8 array breaks the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Each slice takes its supply from the M7 straps over its M6 pins. The halo
+# keeps the top's M5 and M6 straps 0.6 um off the slices, since a strap
+# that ends at a slice's edge, or runs along its pin edge, leaves the
+# router no room.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells lqm_slice -halo {0.6 0.6 0.6 0.6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+save_stage 3_pdn
