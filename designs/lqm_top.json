@@ -1,0 +1,98 @@
+{
+  "top": "lqm_top",
+  "files": [
+    "rtl/lqm_pkg.sv",
+    "rtl/lqm_apb_regs.sv",
+    "rtl/lqm_cdc.sv",
+    "rtl/lqm_clock_gate.sv",
+    "rtl/lqm_core_control.sv",
+    "rtl/lqm_egress.sv",
+    "rtl/lqm_error_counter.sv",
+    "rtl/lqm_hash.sv",
+    "rtl/lqm_ingress.sv",
+    "rtl/lqm_landing_buffer.sv",
+    "rtl/lqm_req_xbar.sv",
+    "rtl/lqm_reset_sync.sv",
+    "rtl/lqm_rsp_xbar.sv",
+    "rtl/lqm_slice.sv",
+    "rtl/lqm_slice_pipe.sv",
+    "rtl/lqm_slice_req_queue.sv",
+    "rtl/lqm_slice_rsp_queue.sv",
+    "rtl/lqm_slice_waiter_alloc.sv",
+    "rtl/lqm_sram_128x64.sv",
+    "rtl/lqm_sync.sv",
+    "rtl/lqm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lqm_tb",
+    "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/lqm_tb_pkg.sv",
+      "tb/lqm_ref_model.sv",
+      "tb/lqm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=contend +seed=3",
+      "+test=busy",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep +seed=4"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/lqm_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "lqm_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lqm_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,34 @@
+include = "signoff/lqm_slice.limits.toml"
+design = "designs/lqm_slice.json"
+
+[files]
+synth = "build/lqm_slice/1_synth.v"
+def = "build/lqm_slice/6_final.def"
+gds = "build/lqm_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lqm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lqm_slice.sdc"]
+
+# Each elbow-crossing wire gets 350 ps inside the slice and 728 ps outside it,
+# from the plan's split of the period (Timing budgets).
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.728]
+output_ns = [0.0, 0.728]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after placement"
