@@ -164,16 +164,46 @@ Queue depth
 ~~~~~~~~~~~
 
 A request credit goes round a loop of four edges: the top sends at edge e,
-the request lands in the queue at e+1, leaves it at e+2, the credit pulse is
-registered in the top at e+3, and the credit is spent again at e+4. One request
-a cycle therefore needs at least four request entries, and the response side
-needs at least four landing entries for the same reason. The response queue
-must also hold what the admission rule reserves for the ops in flight. With
-releases in the stream that is up to two entries an op in P2 and P3 and the
-new op, on top of the one response that the queue sends per cycle, so the
-response queue, not the credit loop, sets the smallest depth. The figures at
-each depth are in the run records, and the planned 8 entries must reach one
-request a cycle on one lock.
+the request lands in the queue at e+1, leaves it at e+2 with the credit pulse,
+the top counts the credit at e+3 and spends it again at e+4. The response
+credit loop is one edge longer, because the top frees a landing entry one edge
+after it lands. The admission rule adds its own bound: three releases in P1 to
+P3 reserve six response entries, which must fit in the queue plus the entry
+that leaves at the same edge. One request a cycle on one slice therefore needs
+a depth of at least 5.
+
+=========== ============================ ==================================
+QUEUE_DEPTH single_lock_ops_per_kcycle   spread_ops_per_kcycle
+=========== ============================ ==================================
+4           800                          2000
+5           1000                         2000
+12          1000                         2000
+=========== ============================ ==================================
+
+The figures come from the workload run of the top testbench, with the package
+changed in a copy of the RTL (``scripts/queue_depth_run.sh``). The smallest
+depth that reaches the goal is 5, and depth 4 shows the loss that the review
+predicted. The design uses 12, which is the accepted depth nearest the planned
+cell counts (section Size).
+
+Size
+~~~~
+
+The plan estimated about 24,000 cells for a slice and 16,000 for the top's own
+logic. The first synthesis found far fewer in the slice, because its storage
+is in the SRAMs and its queues are short.
+
+=========== ================ ================
+QUEUE_DEPTH slice cells      top's own cells
+=========== ================ ================
+8           5,243            13,993
+12          5,988            16,111
+=========== ================ ================
+
+Depth 12 is the nearest that the accepted range allows. The top then meets
+its estimate, and the slice stays four times below its own. We neither pad the design nor cut its
+function to close that gap. The slice outline and the L are derived from the
+measured area (section Floorplan), not from the estimate.
 
 Top
 ---

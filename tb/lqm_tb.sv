@@ -1663,18 +1663,44 @@ module lqm_tb;
     end
   endtask
 
-  task automatic test_busy();
+  // release every owner while both response ports stall for stretches, so
+  // that hand-offs meet a full response queue and full landing buffers
+  task automatic drain_stalled(output int most, input int limit = 60000);
+    longint start;
+    int unsigned first_accept;
+    most = 0;
+    start = core_edge;
+    gen_mode = GEN_DRAIN;
+    gen_enable = 2'b11;
+    while (model.open_requests() != 0 || seen_owner.size() != 0 || !all_sent()) begin
+      first_accept = accept_count;
+      set_rsp_ready(0);
+      wait_edges(24 + rng.below(40));
+      most = (int'(accept_count - first_accept) > most) ? int'(accept_count - first_accept) : most;
+      set_rsp_ready(100);
+      wait_edges(1 + rng.below(6));
+      if (core_edge - start > longint'(limit)) begin
+        tb_error($sformatf("stalled drain did not finish: %0d requests open, %0d owners seen",
+                           model.open_requests(), seen_owner.size()));
+        break;
+      end
+    end
+    set_rsp_ready(100);
+    drain();
+  endtask
+
+  // One slice through full, refused, freed and reused records. Owners hold
+  // 136 locks, first waiters fill half 0 and second waiters half 1, so we
+  // know from the counts alone when a half is full.
+  task automatic busy_slice(int s, output int most_stalled);
     int unsigned start_errors;
     int fill[$];
     int part[$];
     int locks [140];
-    int s;
     tb_req_t x;
     tb_req_t y;
-    init_dut(9'h0F3, DEFAULT_BASE);
     clear_generator();
     model.set_exact(1);
-    s = 6;
     for (int i = 0; i < 140; i++) begin
       locks[i] = lock_at(s, 3 * i + 1, cur_seed);
       gen_locks.push_back(locks[i]);
@@ -1684,7 +1710,7 @@ module lqm_tb;
 
     // owners, then one waiter on each of 128 locks fills half 0
     fill.delete();
-    for (int i = 0; i < 132; i++) begin
+    for (int i = 0; i < 136; i++) begin
       fill.push_back(locks[i]);
     end
     acquire_all(fill, 2000, ST_GRANTED, "owners");
@@ -1694,6 +1720,9 @@ module lqm_tb;
     end
     acquire_all(fill, 3000, ST_HANDOFF, "first waiters");
     wait_quiet();
+    x = lock_request(OP_ACQUIRE, locks[128], 3128);
+    send(0, x);
+    expect_silence(x, 30, "first waiter with half 0 full takes half 1");
 
     // with half 1 part full, a third waiter (tail in half 1) is refused and a second is not
     part.delete();
@@ -1705,63 +1734,111 @@ module lqm_tb;
     send(0, x);
     expect_status(x, ST_ERR_BUSY, "third waiter, half 0 full, half 1 free");
     part.delete();
-    for (int i = 100; i < 128; i++) begin
+    for (int i = 100; i < 127; i++) begin
       part.push_back(locks[i]);
     end
     acquire_all(part, 4100, ST_HANDOFF, "second waiters, half 0 full");
+    x = lock_request(OP_ACQUIRE, locks[129], 5001);
+    y = lock_request(OP_ACQUIRE, locks[127], 5002);
+    send(0, x);
+    send(0, y);
+    expect_status(x, ST_ERR_BUSY, "first waiter with both halves full");
+    expect_status(y, ST_ERR_BUSY, "second waiter, half 1 full");
     wait_quiet();
 
     // with half 1 full and two records free in half 0, a waiter whose tail is in half 0 is refused
     release_and_wait(locks[0], 2000, 3000, "free a half 0 record");
     release_and_wait(locks[1], 2001, 3001, "free a half 0 record");
-    x = lock_request(OP_ACQUIRE, locks[128], 5001);
-    y = lock_request(OP_ACQUIRE, locks[128], 5002);
+    x = lock_request(OP_ACQUIRE, locks[130], 5003);
+    y = lock_request(OP_ACQUIRE, locks[130], 5004);
     send(0, x);
     send(0, y);
     expect_silence(x, 30, "first waiter takes half 0");
     expect_status(y, ST_ERR_BUSY, "second waiter, half 1 full, half 0 free");
-    case_passed("busy (ERR_BUSY exactly when the half without the tail is full)", start_errors);
+    case_passed($sformatf("slice %0d: ERR_BUSY exactly when the half without the tail is full", s), start_errors);
 
     // one free record left in half 0, taken by back-to-back acquires
     start_errors = tb_errors;
-    x = lock_request(OP_ACQUIRE, locks[2], 5003);
-    y = lock_request(OP_ACQUIRE, locks[3], 5004);
+    x = lock_request(OP_ACQUIRE, locks[2], 5005);
+    y = lock_request(OP_ACQUIRE, locks[3], 5006);
     send(0, x);
     send(0, y);
     expect_silence(x, 30, "two locks, one record: first");
     expect_status(y, ST_ERR_BUSY, "two locks, one record: second");
     release_and_wait(locks[4], 2004, 3004, "free a half 0 record");
-    x = lock_request(OP_ACQUIRE, locks[4], 5005);
-    y = lock_request(OP_ACQUIRE, locks[4], 5006);
+    x = lock_request(OP_ACQUIRE, locks[4], 5007);
+    y = lock_request(OP_ACQUIRE, locks[4], 5008);
     send(0, x);
     send(0, y);
     expect_silence(x, 30, "one lock, one record: first");
     expect_status(y, ST_ERR_BUSY, "one lock, one record: second");
     wait_quiet();
-    case_passed("R3 with one free record", start_errors);
+    case_passed($sformatf("slice %0d: R3 with one free record", s), start_errors);
 
     // a first waiter takes half 0, else half 1
     start_errors = tb_errors;
     release_and_wait(locks[5], 2005, 3005, "free a half 0 record");
     wait_edges(20);
     release_and_wait(locks[5], 3005, 4005, "free a half 1 record");
-    x = lock_request(OP_ACQUIRE, locks[129], 5007);
+    x = lock_request(OP_ACQUIRE, locks[131], 5009);
     send(0, x);
     expect_silence(x, 30, "first waiter fills half 0");
-    x = lock_request(OP_ACQUIRE, locks[130], 5008);
+    x = lock_request(OP_ACQUIRE, locks[132], 5010);
     send(0, x);
     expect_silence(x, 30, "first waiter with half 0 full fills half 1");
-    y = lock_request(OP_ACQUIRE, locks[131], 5009);
+    y = lock_request(OP_ACQUIRE, locks[133], 5011);
     send(0, y);
     expect_status(y, ST_ERR_BUSY, "first waiter with both halves full");
     wait_quiet();
-    case_passed("first waiter with half 0 full", start_errors);
+    case_passed($sformatf("slice %0d: first waiter with half 0 full", s), start_errors);
 
-    // everything drains and is granted in order
+    // Three records freed in each half, low, middle and top, are taken
+    // again, and the next waiter of each half is refused.
     start_errors = tb_errors;
-    drain();
+    release_and_wait(locks[40], 2040, 3040, "free a half 0 record");
+    release_and_wait(locks[127], 2127, 3127, "free a half 0 record");
+    release_and_wait(locks[9], 2009, 3009, "free a half 0 record");
+    release_and_wait(locks[40], 3040, 4040, "free a half 1 record");
+    release_and_wait(locks[9], 3009, 4009, "free a half 1 record");
+    release_and_wait(locks[128], 2128, 3128, "free a half 1 record");
+    part.delete();
+    for (int i = 10; i < 13; i++) begin
+      part.push_back(locks[i]);
+    end
+    acquire_all(part, 6010, ST_HANDOFF, "third waiters reuse half 0");
+    x = lock_request(OP_ACQUIRE, locks[13], 6013);
+    send(0, x);
+    expect_status(x, ST_ERR_BUSY, "third waiter with half 0 full again");
+    part.delete();
+    part.push_back(locks[10]);
+    part.push_back(locks[11]);
+    acquire_all(part, 7010, ST_HANDOFF, "fourth waiters reuse half 1");
+    x = lock_request(OP_ACQUIRE, locks[9], 7009);
+    y = lock_request(OP_ACQUIRE, locks[12], 7012);
+    send(0, x);
+    send(0, y);
+    expect_silence(x, 30, "first waiter reuses half 1");
+    expect_status(y, ST_ERR_BUSY, "fourth waiter with half 1 full again");
+    wait_quiet();
+    case_passed($sformatf("slice %0d: freed records taken again in both halves", s), start_errors);
+
+    // every waiter is handed the lock in order, with the responses stalled
+    start_errors = tb_errors;
+    drain_stalled(most_stalled);
+    case_passed($sformatf("slice %0d: drain with stalled responses", s), start_errors);
+  endtask
+
+  task automatic test_busy();
+    int most;
+    int most_stalled;
+    init_dut(9'h0F3, DEFAULT_BASE);
+    most = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      busy_slice(s, most_stalled);
+      most = (most_stalled > most) ? most_stalled : most;
+    end
     check_error_count("after the busy run");
-    case_passed("busy drain", start_errors);
+    $display("busy: at most %0d requests accepted in one response stall", most);
   endtask
 
   // --------------------------------------------------------------------------
