@@ -149,3 +149,32 @@ design.
      - directed run: release on a blocked channel overtaken by the owner's next
        acquire on the other channel; reference model built on the rule
      - open
+   * - M1
+     - Pipeline model: when P3 held for a cycle, the kept results shifted on
+       the hold cycle, so the op in P2 lost the result written at its own
+       lock-read edge and used a stale word
+     - serious
+     - The kept result moves only when P3 writes, never on a bubble or a hold
+     - pipeline model; directed run: ops on the same lock in the two cycles
+       after a hold
+     - open
+   * - M2
+     - Pipeline model: a release popped a waiter, an acquire behind it linked
+       behind the new tail, and the new owner's release read that record at
+       the edge where the acquire wrote it, with no known record carried
+     - moderate
+     - A release that pops with no known successor record holds P3 for one
+       cycle and reads again; only a new owner that releases before its grant
+       has left can meet it
+     - pipeline model; directed run: release, acquire and the new owner's
+       release in three consecutive cycles
+     - open
+   * - M3
+     - Message model: an endpoint that releases while its own acquire still
+       waits can get ``RELEASED`` if the hand-off took effect first, and then
+       holds a grant for a lock that is free
+     - moderate
+     - The interface specification tells endpoints to wait for their grant
+       before they release; the block answers such traffic by the usual rules
+     - message model
+     - passed

@@ -130,6 +130,13 @@ Every request gets exactly one response: a queued acquire gets its
 once. An endpoint that already waits on a lock and acquires it again queues a
 second time, and will be granted twice in turn.
 
+An endpoint must wait for its grant before it releases. A release sent while
+its own acquire still waits gets ``ERR_NOT_OWNER``, or ``RELEASED`` if the
+hand-off took effect first, and in that case the lock is free again when the
+``HANDOFF`` arrives. The block answers such traffic by the rules above but
+cannot help the endpoint tell the two cases apart. The ``RELEASED`` and
+``HANDOFF`` of one release may leave in either order.
+
 Waiter records
 ~~~~~~~~~~~~~~
 

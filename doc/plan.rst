@@ -124,15 +124,17 @@ R         response queue, ``QUEUE_DEPTH`` entries, two write ports and one read 
 ========= ===========================================================================
 
 A lock word written by P3 at edge t is not visible to lock reads captured at
-edges t and t+1. P3 therefore keeps its last two results with their indices,
-and selects, newest first, among them and the registered SRAM data. The index
+edges t and t+1, so each op must see the results of the two ops ahead of it
+on the same lock. P2 applies the older of the two as it registers the lock
+word, and P3 selects between that word and the newest result. The index
 compares are made a cycle early and registered, so only the select remains on
-the update path.
+the update path. Every op writes its lock word in P3, changed or not, and the
+kept result moves only when P3 writes, never on a bubble or a hold cycle.
 
 Every P3 result also carries the successor's record (endpoint, tag, next) as
-it stands after that update, with a bit that says whether it is known. An
-acquire reads the successor's record in P2 for this, as a release does. The
-rules for the successor record are then:
+it stands after that update, with a bit that says whether it is known. Every
+op reads the successor's record in P2 for this, acquires included. The rules
+for the successor record are then:
 
 * In P2 the successor's address comes from the lock word with only the older
   result applied.
@@ -144,10 +146,17 @@ rules for the successor record are then:
   that op linked one. This covers a release right behind an acquire that linked
   behind a single waiter, which the first plan handled by holding P3 for a cycle
   and so lost one cycle in every hand-off on a contended lock.
-* If the op directly ahead on the same lock was a release that popped a waiter,
-  and this op is also a release, this op holds one cycle in P2 and reissues its
-  read. A waiter releases only after its grant has left the block, so legal
-  traffic never meets this.
+* A release that pops a waiter and has no known successor record holds P3 for
+  one cycle and reads the successor again, with P1 and P2 held behind it. That
+  happens right behind a release that popped on the same lock, and when the op
+  ahead wrote the record that this release read at the same edge with nothing
+  carried. Both need a new owner that releases before its grant has left, so
+  legal traffic never holds.
+
+The owner tag in the lock word is written with the owner but read by no
+operation, since every response takes its tag from the request or the waiter
+record. It costs a 16-bit field in the kept result and the P2 register, so
+whether to keep it is decided at RTL freeze.
 
 P1 issues an op only if the response queue has room for everything that the
 ops in P1 to P3 and the new op may write: one response for an acquire or
