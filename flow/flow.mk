@@ -13,8 +13,8 @@ KLAYOUT ?= klayout
   ci-flow equiv-slice flow-all flow-force
 flow-force:
 
-# every level to GDS, the slice with its views, and flat timing across them
-flow-all: gds-slice views-slice gds-top flat-top
+# every level to GDS with its views, and flat timing across them
+flow-all: gds-slice views-slice gds-top views-top flat-top
 
 # A stage's hash file is rewritten only when the content of its inputs or
 # the tool versions change, so stages rerun on new content and never on a
@@ -38,6 +38,13 @@ ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/as
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ASAP7_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY = fakeregfile_128x64
+
+# LEF abstract and the timing model of each corner, one session each
+define flow_views
+	$(call flow_router,$(FLOW_DIR)/common/views.tcl,$(1),$(2) VIEW_CORNER=fast,views_fast)
+	$(call flow_router,$(FLOW_DIR)/common/views.tcl,$(1),$(2) VIEW_CORNER=typical,views_typical)
+	$(call flow_router,$(FLOW_DIR)/common/views.tcl,$(1),$(2) VIEW_CORNER=slow,views_slow)
+endef
 
 define flow_stream
 	@mkdir -p $(2)/logs
@@ -171,19 +178,17 @@ $(SLICE_DIR)/final.png: $(SLICE_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 SLICE_VIEW_FILES = $(SLICE_DIR)/lqm_slice.lef $(SLICE_DIR)/lqm_slice_ss.lib $(SLICE_DIR)/lqm_slice_tt.lib \
   $(SLICE_DIR)/lqm_slice_ff.lib
 
-$(SLICE_DIR)/hash/views: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(FLOW_DIR)/lqm_slice/abstract.tcl \
+$(SLICE_DIR)/hash/views: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef $(FLOW_DIR)/common/views.tcl \
   $(SLICE_COMMON) flow-force
 	$(flow_hash)
 
 $(SLICE_DIR)/lqm_slice.lef: $(SLICE_DIR)/hash/views
-	$(call flow_router,$(FLOW_DIR)/lqm_slice/abstract.tcl,$(SLICE_DIR),$(SLICE_ENV) VIEW_CORNER=fast,views_fast)
-	$(call flow_router,$(FLOW_DIR)/lqm_slice/abstract.tcl,$(SLICE_DIR),$(SLICE_ENV) VIEW_CORNER=typical,views_typical)
-	$(call flow_router,$(FLOW_DIR)/lqm_slice/abstract.tcl,$(SLICE_DIR),$(SLICE_ENV) VIEW_CORNER=slow,views_slow)
+	$(call flow_views,$(SLICE_DIR),$(SLICE_ENV))
 
 $(filter-out %.lef,$(SLICE_VIEW_FILES)): $(SLICE_DIR)/lqm_slice.lef
 
 # top, with the routed slices as hardened blocks
-.PHONY: synth-top floorplan-top pdn-top place-top check-top cts-top route-top gds-top flat-top
+.PHONY: synth-top floorplan-top pdn-top place-top check-top cts-top route-top gds-top views-top flat-top
 
 TOP_DIR := build/lqm_top
 TOP_SDC := constraints/lqm_top.sdc
@@ -250,10 +255,12 @@ check-top: $(TOP_DIR)/4_place.odb
 	tclsh scripts/slvt_share.tcl $(TOP_DIR)/4_place.def
 	@cat $(TOP_DIR)/reports/4_place.rpt
 
-# top clock tree, routing and GDS, with the slices' own GDS merged in
+# top clock tree, routing and GDS, with the slices' own GDS merged in, and
+# its views for the chip
 cts-top: $(TOP_DIR)/5_cts.odb
 route-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png
+views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
   $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
@@ -278,6 +285,13 @@ $(TOP_DIR)/hash/gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/hash/gds
 	$(call flow_stream,lqm_top,$(TOP_DIR),$(SLICE_DIR)/lqm_slice.lef,$(SLICE_DIR)/6_final.gds)
 
+$(TOP_DIR)/hash/views: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(FLOW_DIR)/common/views.tcl \
+  $(TOP_COMMON) flow-force
+	$(flow_hash)
+
+$(TOP_DIR)/lqm_top.lef: $(TOP_DIR)/hash/views
+	$(call flow_views,$(TOP_DIR),$(TOP_ENV))
+
 $(TOP_DIR)/final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
@@ -295,6 +309,8 @@ $(TOP_DIR)/hash/flat: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SLICE_DIR
 	$(flow_hash)
 
 $(TOP_DIR)/reports/flat.rpt: $(TOP_DIR)/hash/flat
-	$(call flow_router,$(FLOW_DIR)/lqm_top/flat.tcl,$(TOP_DIR),DESIGN_NAME=lqm_top RESULTS_DIR=$(TOP_DIR) \
-	  REPORTS_DIR=$(TOP_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) \
-	  FLOW_DIR=$(FLOW_DIR) SLICE_DIR=$(SLICE_DIR),flat)
+	@mkdir -p $(TOP_DIR)/logs
+	DESIGN_NAME=lqm_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) SLICE_DIR=$(SLICE_DIR) \
+	  $(ROUTER) $(FLOW_DIR)/lqm_top/flat.tcl > $(TOP_DIR)/logs/flat.log 2>&1 \
+	  || { grep -E 'FAULT|Error' $(TOP_DIR)/logs/flat.log | head -n 20; rm -f $@; exit 1; }

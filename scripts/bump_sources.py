@@ -3,14 +3,14 @@
 
     scripts/bump_sources.py build/lqm_top/6_final.def [--vsrc NET VOLTS]
 
-Each rail has its bumps on a 50 um grid, the VSS grid shifted by half a
-pitch both ways from the VDD grid. A bump is a 16 um pad, and it feeds the
-rail's M9 straps where they pass under the pad. The VDD columns sit on VDD
-straps and the VSS columns half a pitch east of them, where a VSS strap
-passes 3.2 um off the pad's middle, so that every pad covers a strap of its
-rail. Bumps over the notch or off the die are left out. The script prints the points under
-the pads as TOML for [power] in a sign-off configuration, or with --vsrc
-the pads of one net as a source file for analyze_power_grid.
+Each rail has its bumps on a 50 um grid over the die, with rows from 25 um
+up, VDD from 25 um across and VSS from 50 um, so that the rails alternate
+along each row. A bump is a 16 um pad, and it feeds its rail's M9 straps
+where they pass under the pad.
+Bumps off the die or over the notch feed other blocks and are left out.
+The script prints the points under the pads as TOML for [power] in a
+sign-off configuration, or with --vsrc the pads of one net as a source file
+for analyze_power_grid.
 """
 
 import argparse
@@ -20,10 +20,11 @@ import sys
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 LAYER = "M9"
+ORIGINS = {"VDD": (BUMP_PITCH / 2, BUMP_PITCH / 2), "VSS": (BUMP_PITCH, BUMP_PITCH / 2)}
 
 
 def read_def(path):
-    """Die box, hard placement blockages and the M9 straps of each net, in um."""
+    """Die box, hard blockages and the M9 straps of each net, in um."""
     units = 1000.0
     die = None
     blockages = []
@@ -39,10 +40,10 @@ def read_def(path):
                 units = float(words[3])
             elif words[0] == "DIEAREA":
                 numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
-                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+                die = tuple(numbers[:4])
             elif words[0] in ("BLOCKAGES", "SPECIALNETS"):
                 section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] in ("BLOCKAGES", "SPECIALNETS"):
+            elif words[0] == "END" and words[1:2] in (["BLOCKAGES"], ["SPECIALNETS"]):
                 section = None
             elif section == "BLOCKAGES" and ("PLACEMENT" in words or LAYER in words) and "SOFT" not in words:
                 match = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
@@ -67,34 +68,28 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def bumps(die, blockages, vdd_straps, shift):
-    """Pad centres of one rail: columns from the VDD straps, 50 um apart."""
-    columns = sorted({round(x1, 3) for width, x1, y1, x2, y2 in vdd_straps if x1 == x2})
-    if not columns:
-        sys.exit(f"bump_sources: VDD has no vertical {LAYER} straps")
-    chosen = [columns[0]]
-    for x in columns:
-        if x >= chosen[-1] + BUMP_PITCH - 1e-6:
-            chosen.append(x)
+def bumps(die, blockages, origin):
+    """Pad centres of one rail that lie on the die and off the notch."""
     half = PAD_SIZE / 2
     centres = []
-    y = die[1] + BUMP_PITCH / 2 + shift
+    y = die[1] + origin[1]
     while y + half <= die[3]:
-        for x in (column + shift for column in chosen):
+        x = die[0] + origin[0]
+        while x + half <= die[2]:
             pad = (x - half, y - half, x + half, y + half)
-            inside = die[0] <= pad[0] and die[1] <= pad[1] and pad[2] <= die[2] and pad[3] <= die[3]
-            if inside and not any(overlaps(pad, blockage) for blockage in blockages):
+            if die[0] <= pad[0] and die[1] <= pad[1] and not any(overlaps(pad, box) for box in blockages):
                 centres.append((x, y))
+            x += BUMP_PITCH
         y += BUMP_PITCH
     return centres
 
 
 def points(centre, straps):
-    """Points along the straps under a pad, one strap width apart."""
+    """Points along the vertical straps under a pad, one strap width apart."""
     half = PAD_SIZE / 2
     found = []
     for width, x1, y1, x2, y2 in straps:
-        if x1 != x2 or abs(x1 - centre[0]) > half - width / 2 or not min(y1, y2) < centre[1] + half:
+        if x1 != x2 or abs(x1 - centre[0]) > half - width / 2:
             continue
         low = max(min(y1, y2), centre[1] - half) + width / 2
         high = min(max(y1, y2), centre[1] + half) - width / 2
@@ -112,25 +107,27 @@ def main():
     arguments = parser.parse_args()
 
     die, blockages, straps = read_def(arguments.def_file)
-    shifts = {"VDD": 0.0, "VSS": BUMP_PITCH / 2}
-    missing = [net for net in shifts if net not in straps]
+    missing = [net for net in ORIGINS if net not in straps]
     if missing:
         sys.exit(f"bump_sources: no {LAYER} straps for {', '.join(missing)}")
 
     if arguments.vsrc:
         net, volts = arguments.vsrc
-        for x, y in bumps(die, blockages, straps["VDD"], shifts[net]):
+        for x, y in bumps(die, blockages, ORIGINS[net]):
             print(f"{x:.3f}, {y:.3f}, {PAD_SIZE:g}, {volts}")
         return
 
     print(f"# {LAYER} points under {PAD_SIZE:g} um bump pads, each rail on a {BUMP_PITCH:g} um grid,")
     print(f"# from {arguments.def_file}")
     print("[power.sources]")
-    for net, shift in shifts.items():
-        centres = bumps(die, blockages, straps["VDD"], shift)
-        rows = [point for centre in centres for point in points(centre, straps[net])]
-        if not rows:
-            sys.exit(f"bump_sources: no {net} strap passes under any pad")
+    for net, origin in ORIGINS.items():
+        centres = bumps(die, blockages, origin)
+        rows = []
+        for centre in centres:
+            under = points(centre, straps[net])
+            if not under:
+                sys.exit(f"bump_sources: no {net} strap passes under the pad at {centre[0]:g}, {centre[1]:g} um")
+            rows += under
         print(f"# {net}: {len(centres)} bumps, {len(rows)} points")
         print(f"{net} = [")
         for x, y in rows:

@@ -62,6 +62,7 @@ proc clock_arrival {pin corner {clock_name {\S+}}} {
   return ""
 }
 
+# Mean latency of the flops at one corner
 proc mean_register_latency {corner} {
   set latencies {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -138,39 +139,52 @@ proc hang_on_register_tree {iterms buffer_names {tries 8}} {
   }
 }
 
-# Latency, skew and worst slew at the clock pins of flops and macros, per
+# Latency, skew and worst slew at the clock pins of flops, and the latency
+# at macro clock pins apart (for a hardened block, up to its pin only), per
 # corner. A pin's latency is the middle of its early and late arrival, as
 # sign-off takes it. Clock gates are no sinks and do not count.
 proc report_clock_tree {stage} {
   set report [open $::reports_dir/$stage.clock.rpt w]
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_property $pin instance] is_macro]} {
+        lappend macros $pin
+      } else {
+        lappend flops $pin
+      }
+    }
     foreach corner [lmap scene [sta::corners] {$scene name}] {
       set latencies {}
       set worst_slew 0.0
-      set worst_pin ""
-      foreach pin $pins {
-        set latency [clock_arrival $pin $corner $clock_name]
-        if {$latency eq ""} {
-          continue
-        }
-        lappend latencies $latency
+      foreach pin [concat $flops $macros] {
         with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
-        if {[regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall] && max($rise, $fall) > $worst_slew} {
-          set worst_slew [expr {max($rise, $fall)}]
-          set worst_pin [get_full_name $pin]
+        if {[regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall]} {
+          set worst_slew [expr {max($worst_slew, $rise, $fall)}]
+        }
+        if {$pin in $flops} {
+          set latency [clock_arrival $pin $corner $clock_name]
+          if {$latency ne ""} {
+            lappend latencies $latency
+          }
         }
       }
       if {![llength $latencies]} {
-        puts $report "$clock_name at $corner: no clock pin with a propagated rising edge"
+        puts $report "$clock_name at $corner: no flop with a propagated rising edge"
         continue
       }
       set latencies [lsort -real $latencies]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      puts $report [format "%s at %s: %d pins, latency %.1f to %.1f ps, mean %.1f, skew %.1f ps; slew up to %.1f ps (%s)" \
-        $clock_name $corner [llength $latencies] [lindex $latencies 0] [lindex $latencies end] $mean \
-        [expr {[lindex $latencies end] - [lindex $latencies 0]}] $worst_slew $worst_pin]
+      set line [format "%s at %s: %d flops, latency %.1f to %.1f ps, skew %.1f ps" $clock_name $corner \
+        [llength $latencies] [lindex $latencies 0] [lindex $latencies end] \
+        [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+      if {[llength $macros]} {
+        set macro_latencies [lsort -real [lmap pin $macros {clock_arrival $pin $corner $clock_name}]]
+        append line [format "; %d macro pins at %.1f to %.1f ps" [llength $macros] \
+          [lindex $macro_latencies 0] [lindex $macro_latencies end]]
+      }
+      puts $report [format "%s; clock slew up to %.1f ps" $line $worst_slew]
     }
   }
   close $report

@@ -1,4 +1,4 @@
-# Stage summary: slack, utilization and cell counts
+# Stage summaries: slack, utilization, cell counts and routing
 
 proc report_stage {stage} {
   set block [ord::get_db_block]

@@ -79,5 +79,9 @@ proc save_stage {name} {
 proc load_timing {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  # The platform's values end at M7, and a grid analysis stops on the top's
+  # M8 and M9 straps without theirs, taken from the extraction rules.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use_cells
 }

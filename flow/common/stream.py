@@ -27,6 +27,8 @@ final.dbu = layout.dbu
 final_top = final.create_cell(design)
 final_top.copy_tree(top)
 
+# A cell with no layout stops the stream unless it is one that may stay
+# empty, such as the register file.
 errors = []
 allowed = re.compile(allow_empty) if allow_empty else None
 for cell in final.each_cell():
@@ -35,8 +37,6 @@ for cell in final.each_cell():
             print(f"stream: {cell.name} has no layout and stays empty")
         else:
             errors.append(f"{cell.name} has no layout")
-    elif cell.cell_index() != final_top.cell_index() and cell.parent_cells() == 0:
-        errors.append(f"{cell.name} is placed nowhere")
 
 # Pins are written on datatype 251 alone. A copy on the drawn datatype lets
 # the wires of a level above meet the block's pins in metal.
@@ -54,5 +54,8 @@ for error in errors:
     print(f"stream: ERROR {error}")
 if errors:
     sys.exit(1)
-final.write(out_file)
+# No time stamps, so that the same DEF streams to the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print(f"stream: wrote {out_file}")

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
   lappend pin_column_blocks [odb::dbObstruction_create $block $cut_layer \
     [expr {$left - $widening}] [expr {$bottom - $widening}] [expr {$right + $widening}] [expr {$top + $widening}]]
 }
+
+# global route, which must leave no overflow
 set_global_routing_layer_adjustment M2-M6 0.25
 tee -variable global_route_log [list global_route -verbose -congestion_report_file $reports_dir/6_congestion.rpt]
 set overflow [global_route_overflow $global_route_log]

@@ -29,6 +29,19 @@ set_timing_derate -late 1.10 -cell_delay $register_file
 set_timing_derate -early 1.10 -cell_check $register_file
 set_timing_derate -late 1.10 -cell_check $register_file
 
+# The path of least slack in a report_checks text, as {slack from to}, over
+# all its path groups
+proc worst_path {text} {
+  set worst {}
+  foreach block [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {[regexp {^\s*(\S+).*Endpoint: (\S+).*\n\s*(-?[0-9.]+)\s+slack} $block -> from to slack] &&
+        (![llength $worst] || $slack < [lindex $worst 0])} {
+      set worst [list $slack $from $to]
+    }
+  }
+  return $worst
+}
+
 set faults {}
 set report [open $reports_dir/flat.rpt w]
 puts $report "Latency is the middle of early and late arrival at flop clock pins, skew its spread;"
@@ -93,11 +106,12 @@ foreach direction {into_slices out_of_slices} {
     foreach check {max min} {
       with_output_to_variable text [list report_checks -path_delay $check -through [set $direction] \
         -scenes $corner -group_path_count 1 -format full]
-      if {![regexp {Startpoint: (\S+).*Endpoint: (\S+).*\n\s*(-?[0-9.]+)\s+slack} $text -> from to slack]} {
-        lappend faults "$direction at $corner: no $check path"
+      set kind [dict get {max setup min hold} $check]
+      if {![llength [set worst [worst_path $text]]]} {
+        lappend faults "$direction at $corner: no $kind path"
         continue
       }
-      set kind [dict get {max setup min hold} $check]
+      lassign $worst slack from to
       puts $report [format "%s %s at %s: worst slack %.1f ps, %s to %s" $direction $kind $corner $slack $from $to]
       if {$slack < 0} {
         lappend faults [format "%s %s at %s: slack %.1f ps" $direction $kind $corner $slack]
@@ -116,10 +130,11 @@ foreach corner $flow_corners {
     with_output_to_variable text [list report_checks -path_delay $check -from $from_registers -to $to_registers \
       -scenes $corner -group_path_count 1 -format full]
     set kind [dict get {max setup min hold} $check]
-    if {![regexp {Startpoint: (\S+).*Endpoint: (\S+).*\n\s*(-?[0-9.]+)\s+slack} $text -> from to slack]} {
+    if {![llength [set worst [worst_path $text]]]} {
       lappend faults "registers at $corner: no $kind path"
       continue
     }
+    lassign $worst slack from to
     puts $report [format "registers %s at %s: worst slack %.1f ps, %s to %s" $kind $corner $slack $from $to]
     if {$slack < 0} {
       lappend faults [format "registers %s at %s: slack %.1f ps" $kind $corner $slack]

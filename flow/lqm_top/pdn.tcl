@@ -9,8 +9,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The notch's obstructions keep every strap out of it. The mesh pitch of
-# 25 um puts two pairs of M8 and M9 straps under each 50 um bump site.
+# The notch's obstructions keep every strap out of it. M8 and M9 straps
+# of each rail are 8 um apart and 1.9 um wide, under the deck's 2 um, so
+# that each 16 um bump pad covers two of its rail, and the M7 straps carry
+# a slice's 66 mA no further than 4 um to an M8 strap. With 1.6 um pairs
+# 25 um apart, the bump map read 8.6% of drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
@@ -20,8 +23,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # north there, and a pair just inside the corridor overflowed the global
 # route.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 7.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.6 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.6 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 array stands 34 nm apart, under the deck's 45 nm.

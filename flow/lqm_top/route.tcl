@@ -9,10 +9,12 @@ set ::clock_tree_built 1
 load_timing
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The buses turn into the vertical corridor at the notch corner, where the
-# usual 25% reserve overflows a few gcell edges. The top is 22% full
-# elsewhere, so it keeps 10% in reserve.
-set_global_routing_layer_adjustment M2-M7 0.10
+
+# The gcells at the notch corner, where the elbow's wiring turns into both
+# corridors, are over-full by the global router's estimate even with the
+# whole of their tracks, and any reserve overflows them. The top is 8% full
+# elsewhere and the detailed router closes the corner, so no reserve is kept.
+set_global_routing_layer_adjustment M2-M7 0.0
 tee -variable global_route_log [list global_route -verbose -congestion_report_file $reports_dir/6_congestion.rpt]
 set overflow [global_route_overflow $global_route_log]
 if {$overflow != 0} {

@@ -1,5 +1,5 @@
-# lqm_slice views for the top, one corner a session (VIEW_CORNER): timing
-# model of the routed slice, and its LEF abstract from the slow session
+# Hand-off views of a routed level, one corner a session (VIEW_CORNER):
+# timing model, and the LEF abstract from the slow session
 set flow_corners $::env(VIEW_CORNER)
 source $::env(FLOW_DIR)/common/setup.tcl
 
@@ -14,7 +14,7 @@ load_timing
 read_spef $results_dir/6_final.spef
 
 set suffix [dict get {slow ss typical tt fast ff} $flow_corners]
-write_timing_model -library_name lqm_slice_$suffix -cell_name lqm_slice $results_dir/lqm_slice_$suffix.lib
+write_timing_model -library_name ${design}_$suffix -cell_name $design $results_dir/${design}_$suffix.lib
 if {$flow_corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/lqm_slice.lef
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 }
