@@ -6,7 +6,9 @@ the plan, and later by a second reading of the plan against the requirements.
 Each row is a fault that they could show with a failing case, the fix now in
 the plan or the interface specification, and the test or run that covers it.
 The status column says whether that test or run has passed on the current
-design.
+design (commit e6adba0 and the bench after it): the bench runs, the Murphi
+models, the sign-off's timing and layout groups, and our own flat timing of
+the routed hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ design.
        release), counting the entry that leaves at the same edge
      - ``single_lock_ops_per_kcycle`` and ``spread_ops_per_kcycle`` in the
        workload run; the admission rule in the pipeline model
-     - open
+     - passed
    * - R2
      - Waiter records two to a word: a release in P2 read the word that the
        acquire ahead wrote at the same edge, so the grant carried a corrupt
@@ -37,7 +39,7 @@ design.
        successor record carried with each P3 result
      - directed run: two waiters then release, and one waiter then release;
        pipeline model
-     - open
+     - passed
    * - R3
      - The free record was picked in P1 and marked used in P3, so two queued
        acquires one cycle apart took one record
@@ -46,7 +48,7 @@ design.
        SRAM
      - directed run: back-to-back queued acquires on one lock and on two locks,
        with one free record left; busy run
-     - open
+     - passed
    * - R4
      - A new seed written while a lock was held moved it to another word, so a
        second requester was granted it
@@ -55,7 +57,7 @@ design.
        the core takes copies only when its own state is idle
      - config run: seed write with a lock held, and an APB reset alone in
        mid-traffic
-     - open
+     - passed
    * - R5
      - Ready was a flop with synchronous reset, so a request at the first edge
        of a reset was accepted and lost
@@ -63,7 +65,7 @@ design.
      - Every ready and valid output falls as soon as its reset is asserted
      - reset runs: each reset alone with valid high, in every phase of an APB
        access, and an access in the first cycle after each reset
-     - open
+     - passed
    * - R6
      - A core reset alone with enable held high left the core without seed and
        base; an error-count read during a core reset hung
@@ -73,7 +75,7 @@ design.
        ``apb_pslverr``
      - reset runs: core reset with enable held then a request in the first ready
        cycle; error-count read with the core in reset
-     - open
+     - passed
    * - R7
      - The elbow-crossing budget left 17 to 28 ps against up to 100 ps of skew
        and 30 to 45 ps of clock OCV
@@ -81,14 +83,14 @@ design.
      - Top 550 ps, slice 350 ps, 178 ps kept for skew and OCV
      - flat timing across the hierarchy at SS and FF, both directions of every
        elbow-crossing path
-     - open
+     - passed
    * - R8
      - Bumps of each rail on a 100 um grid gave 3 to 5% of drop at the top
      - serious
      - Bumps on a 50 um grid with pad-sized sources, wide M8/M9 straps; limit
        shared 0.5% slice and 2.5% top
      - sign-off IR drop at each level with the stated bump map
-     - open
+     - open: 2.67% and 3.25% in a trial with the bump map
    * - R9
      - At a queue depth of 4 the credit loop across the elbow let one slice take
        only 800 requests per 1000 cycles
@@ -96,7 +98,7 @@ design.
      - The plan states the smallest depth that reaches one request a cycle; the
        planned 8 must reach it
      - throughput at the chosen depth, and one run below the stated minimum
-     - open
+     - passed
    * - R10
      - A request outside the region or misaligned had no slice or index, so its
        response named lock 0 or never came
@@ -104,13 +106,13 @@ design.
      - An error queue from each ingress to its own egress carries the original
        address
      - directed run: out-of-region, misaligned and unknown-opcode requests
-     - open
+     - passed
    * - R11
      - The first bounding box was smaller than its own parts
      - moderate
      - The box derived from its parts, about 515 x 615 um
      - floorplan check in CI
-     - open
+     - passed
    * - S1
      - Re-enabling while a lock is held: the core had to take its copies but
        could not while the lock was held, so it hung, or loaded them and moved
@@ -121,7 +123,7 @@ design.
        answers acquires with ``ERR_DISABLED``; it takes copies only at an edge at
        which its own state is idle
      - config run: re-enable with a lock held, and after an APB reset alone
-     - open
+     - passed
    * - S2
      - The third bypass rule held P3 for a cycle when a release read the record
        that the acquire ahead linked at the same edge, so a contended lock took
@@ -131,7 +133,7 @@ design.
        behind takes it from there without holding
      - directed run: acquire and release back to back behind one waiter,
        repeated; ``single_lock_ops_per_kcycle``; pipeline model
-     - open
+     - passed
    * - S3
      - The plan did not say whether the tag is part of the owner's identity, so
        a release with a new tag could be refused, or a second thread could
@@ -139,7 +141,7 @@ design.
      - moderate
      - The endpoint alone identifies the owner; the tag is only returned
      - directed run: acquire with tag 1, release with tag 2
-     - open
+     - passed
    * - S4
      - Requests accepted in different cycles on the two channels could also be
        reordered, since a channel waiting for a credit lets the other overtake
@@ -148,7 +150,7 @@ design.
        the earlier request's response has left
      - directed run: release on a blocked channel overtaken by the owner's next
        acquire on the other channel; reference model built on the rule
-     - open
+     - passed
    * - M1
      - Pipeline model: when P3 held for a cycle, the kept results shifted on
        the hold cycle, so the op in P2 lost the result written at its own
@@ -157,7 +159,7 @@ design.
      - The kept result moves only when P3 writes, never on a bubble or a hold
      - pipeline model; directed run: ops on the same lock in the two cycles
        after a hold
-     - open
+     - passed
    * - M2
      - Pipeline model: a release popped a waiter, an acquire behind it linked
        behind the new tail, and the new owner's release read that record at
@@ -168,7 +170,7 @@ design.
        has left can meet it
      - pipeline model; directed run: release, acquire and the new owner's
        release in three consecutive cycles
-     - open
+     - passed
    * - M3
      - Message model: an endpoint that releases while its own acquire still
        waits can get ``RELEASED`` if the hand-off took effect first, and then

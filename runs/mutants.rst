@@ -37,8 +37,16 @@ Three survivors remain, and none can be seen at the ports:
   hand-offs written with three or more entries stored and no write over live
   data. This rests on that reasoning and those counters, not on a proof.
 
-The slice's own draw (``signoff/lqm_slice.toml``) passed at the first try.
-Its survivors are a release's one-cycle hold behind an unknown carried record
-(reached only when a new owner releases before its grant has left), the
-request queue's empty term in ``idle``, the initial credit count, and the
-request queue's empty flag. They are listed as weaknesses of the bench.
+The slice's own draw (``signoff/lqm_slice.toml``) passed at the first try,
+with four survivors. One was the release's one-cycle hold, which only a new
+owner that releases before its grant has left can reach. The directed run now
+drives such early releases back to back on one lock, including both model
+counterexamples, and a fault that disables the hold fails it. The other three
+cannot be seen at the ports from what the interface specification states:
+
+* the request queue's empty term in the slice's ``idle``, and the queue's own
+  empty flag, because the top's count of unanswered requests already covers
+  every request in a slice queue;
+* the initial credit count (8 instead of 12), which changes only how many
+  requests the block takes in while responses are held back, and the
+  specification states no queue depth at the ports.

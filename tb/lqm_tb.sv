@@ -1536,6 +1536,311 @@ module lqm_tb;
     case_passed("cross-channel order", start_errors);
   endtask
 
+  // --------------------------------------------------------------------------
+  // early releases: a new owner releases before its grant has left
+
+  // The specification answers these although a real endpoint would wait for
+  // its grant. Legal traffic never gives a release right behind a release
+  // that popped, so only these cases reach the slice's one-cycle hold.
+  localparam int LEAD = 9;
+  localparam int OWNER = 10;
+  localparam int FIRST = 11;
+  localparam int LATE = 14;
+  localparam int NEXT = 15;
+  localparam int OTHER = 16;
+  localparam int FILLER = 700;
+  // no status has code 4, so it marks an acquire that must wait
+  localparam bit [3:0] WAITS = 4'd4;
+
+  tb_req_t early_waiters[$];
+  tb_req_t filler_waiters[$];
+
+  // each request must be taken in the cycle after the one before, or the case misses its timing
+  task automatic send_back_to_back(int c, tb_req_t list[$], string what);
+    longint previous;
+    longint taken_at;
+    foreach (list[i]) begin
+      send(c, list[i]);
+    end
+    wait_sent();
+    previous = accept_edge[response_key(list[0].endpoint, list[0].tag)];
+    for (int i = 1; i < list.size(); i++) begin
+      taken_at = accept_edge[response_key(list[i].endpoint, list[i].tag)];
+      if (taken_at != previous + 1) begin
+        tb_error($sformatf("%s: request %0d accepted %0d edges after the one before, not back to back", what, i,
+                           taken_at - previous));
+      end
+      previous = taken_at;
+    end
+  endtask
+
+  // Lock n owned by OWNER, with waiters FIRST, FIRST + 1 and so on. With
+  // lead set, OWNER first waits behind LEAD and is handed the lock, so the
+  // waiters after it take their records from the opposite halves.
+  task automatic hold_with_waiters(int c, int n, int count, bit lead, string what);
+    tb_req_t first;
+    tb_req_t owner;
+    tb_req_t r;
+    early_waiters.delete();
+    first = lock_request(OP_ACQUIRE, n, lead ? LEAD : OWNER);
+    send(c, first);
+    expect_status(first, ST_GRANTED, {what, ": first owner"});
+    if (lead) begin
+      owner = lock_request(OP_ACQUIRE, n, OWNER);
+      send(c, owner);
+    end
+    for (int i = 0; i < count; i++) begin
+      r = lock_request(OP_ACQUIRE, n, FIRST + i);
+      send(c, r);
+      early_waiters.push_back(r);
+    end
+    expect_silence(r, 20, {what, ": last waiter"});
+    if (lead) begin
+      r = lock_request(OP_RELEASE, n, LEAD);
+      send(c, r);
+      expect_status(r, ST_RELEASED, {what, ": lead releases"});
+      expect_status(owner, ST_HANDOFF, {what, ": owner takes over from the lead"});
+      wait_edges(20);
+    end
+  endtask
+
+  // five waiters on another lock of the slice, three of them in half 0 and two in half 1
+  task automatic add_fillers(int c, int f);
+    tb_req_t r;
+    r = lock_request(OP_ACQUIRE, f, FILLER);
+    send(c, r);
+    expect_status(r, ST_GRANTED, "filler owner");
+    filler_waiters.delete();
+    for (int i = 1; i <= 5; i++) begin
+      r = lock_request(OP_ACQUIRE, f, FILLER + i);
+      send(c, r);
+      filler_waiters.push_back(r);
+    end
+    expect_silence(r, 20, "last filler waiter");
+  endtask
+
+  task automatic remove_fillers(int c, int f);
+    tb_req_t r;
+    for (int i = 0; i <= 5; i++) begin
+      r = lock_request(OP_RELEASE, f, FILLER + i);
+      send(c, r);
+      expect_status(r, ST_RELEASED, "filler release");
+      if (i < 5) begin
+        expect_status(filler_waiters[i], ST_HANDOFF, "filler hand-off");
+      end
+    end
+  endtask
+
+  // owner holds n with nobody waiting: another endpoint fails and the owner's release frees it
+  task automatic check_sole_owner(int c, int n, int owner, string what);
+    tb_req_t list[$];
+    list.push_back(lock_request(OP_TRY, n, OTHER));
+    list.push_back(lock_request(OP_RELEASE, n, owner));
+    list.push_back(lock_request(OP_RELEASE, n, owner));
+    foreach (list[i]) begin
+      send(c, list[i]);
+    end
+    expect_status(list[0], ST_FAILED, {what, ": lock still held"});
+    expect_status(list[1], ST_RELEASED, {what, ": last owner releases"});
+    expect_status(list[2], ST_ERR_NOT_HELD, {what, ": lock free at the end"});
+  endtask
+
+  task automatic check_free(int c, int n, string what);
+    tb_req_t r;
+    r = lock_request(OP_RELEASE, n, OTHER);
+    send(c, r);
+    expect_status(r, ST_ERR_NOT_HELD, {what, ": lock free at the end"});
+  endtask
+
+  // Kinds 0 and 1 release right behind a release that popped, with two
+  // waiters and with one. In kind 2 an acquire comes between the two
+  // releases, so the second release pops the record that the acquire links
+  // at the same edge. Kinds 3 to 8 add more ops on the lock in the next
+  // cycles, which sit in P2 and P1 while the second release holds. Kind 6 is
+  // a chain of four releases and kind 8 follows the one-waiter case.
+  task automatic early_release_kind(int kind, int c, int n, bit lead, string what);
+    tb_req_t list[$];
+    bit [3:0] want[$];
+    tb_req_t late;
+    tb_req_t next;
+    tb_req_t r;
+    int popped;
+    popped = (kind == 1 || kind == 8) ? 1 : (kind == 6) ? 3 : 2;
+    hold_with_waiters(c, n, popped, lead, what);
+    late = lock_request(OP_ACQUIRE, n, LATE);
+    next = lock_request(OP_ACQUIRE, n, NEXT);
+    list.push_back(lock_request(OP_RELEASE, n, OWNER));
+    want.push_back(ST_RELEASED);
+    if (kind == 2 || kind == 5) begin
+      list.push_back(late);
+      want.push_back(WAITS);
+    end
+    list.push_back(lock_request(OP_RELEASE, n, FIRST));
+    want.push_back(ST_RELEASED);
+    case (kind)
+      3, 5: begin
+        list.push_back(next);
+        want.push_back(WAITS);
+        list.push_back(lock_request(OP_TRY, n, OTHER));
+        want.push_back(ST_FAILED);
+        list.push_back(lock_request(OP_RELEASE, n, FIRST + 1));
+        want.push_back(ST_RELEASED);
+      end
+      4: begin
+        list.push_back(lock_request(OP_TRY, n, OTHER));
+        want.push_back(ST_FAILED);
+        list.push_back(next);
+        want.push_back(WAITS);
+        list.push_back(lock_request(OP_RELEASE, n, FIRST + 1));
+        want.push_back(ST_RELEASED);
+      end
+      6: begin
+        list.push_back(lock_request(OP_RELEASE, n, FIRST + 1));
+        want.push_back(ST_RELEASED);
+        list.push_back(lock_request(OP_RELEASE, n, FIRST + 2));
+        want.push_back(ST_RELEASED);
+      end
+      7: begin
+        list.push_back(lock_request(OP_ACQUIRE, n, FIRST + 1));
+        want.push_back(ST_ERR_OWNER);
+        list.push_back(lock_request(OP_TRY, n, FIRST));
+        want.push_back(ST_FAILED);
+        list.push_back(lock_request(OP_RELEASE, n, FIRST + 1));
+        want.push_back(ST_RELEASED);
+      end
+      8: begin
+        list.push_back(next);
+        want.push_back(ST_GRANTED);
+        list.push_back(lock_request(OP_TRY, n, OTHER));
+        want.push_back(ST_FAILED);
+        list.push_back(lock_request(OP_RELEASE, n, NEXT));
+        want.push_back(ST_RELEASED);
+      end
+      default: ;
+    endcase
+    send_back_to_back(c, list, what);
+
+    // answers to the burst, then the grants of every waiter it popped
+    foreach (list[i]) begin
+      if (want[i] != WAITS) begin
+        expect_status(list[i], want[i], $sformatf("%s: request %0d", what, i));
+      end
+    end
+    foreach (early_waiters[i]) begin
+      expect_status(early_waiters[i], ST_HANDOFF, $sformatf("%s: waiter %0d", what, i));
+    end
+
+    // what is left behind the burst
+    case (kind)
+      0: check_sole_owner(c, n, FIRST + 1, what);
+      2: begin
+        expect_silence(late, 20, {what, ": late acquire"});
+        r = lock_request(OP_RELEASE, n, FIRST + 1);
+        send(c, r);
+        expect_status(r, ST_RELEASED, {what, ": second waiter releases after its grant"});
+        expect_status(late, ST_HANDOFF, {what, ": late acquire"});
+        check_sole_owner(c, n, LATE, what);
+      end
+      5: begin
+        expect_status(late, ST_HANDOFF, {what, ": late acquire"});
+        expect_silence(next, 20, {what, ": acquire behind the late one"});
+        r = lock_request(OP_RELEASE, n, LATE);
+        send(c, r);
+        expect_status(r, ST_RELEASED, {what, ": late owner releases after its grant"});
+        expect_status(next, ST_HANDOFF, {what, ": acquire behind the late one"});
+        check_sole_owner(c, n, NEXT, what);
+      end
+      3, 4: begin
+        expect_status(next, ST_HANDOFF, {what, ": acquire queued during the hold"});
+        check_sole_owner(c, n, NEXT, what);
+      end
+      default: check_free(c, n, what);
+    endcase
+  endtask
+
+  // Each kind runs with the waiters' records in both half orders, with and
+  // without other waiters in the slice, once in slice 0 and once in another
+  // slice.
+  task automatic case_early_release();
+    int unsigned start_errors;
+    int s;
+    int c;
+    int n;
+    int f;
+    string what;
+    start_errors = tb_errors;
+    set_rsp_ready(100);
+    for (int layout = 0; layout < 4; layout++) begin
+      for (int kind = 0; kind < 9; kind++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          c = (kind + layout + pass) % 2;
+          s = (pass == 0) ? 0 : 1 + (kind + 3 * layout) % (SLICES - 1);
+          n = lock_at(s, 200 + 9 * layout + kind, cur_seed);
+          f = lock_at(s, 300 + 9 * layout + kind, cur_seed);
+          what = $sformatf("early release %0d, layout %0d, slice %0d", kind, layout, s);
+          if (layout >= 2) begin
+            add_fillers(c, f);
+          end
+          early_release_kind(kind, c, n, layout % 2 == 1, what);
+          if (layout >= 2) begin
+            remove_fillers(c, f);
+          end
+          wait_quiet(16);
+        end
+      end
+    end
+    case_passed("early releases behind a release that popped", start_errors);
+  endtask
+
+  // Kind 2 with half 0 full when the first waiter comes, so that it takes
+  // half 1; one record of half 0 is then freed for the second waiter, and
+  // the late acquire goes to half 1 again.
+  task automatic case_early_release_full_half(int s);
+    int unsigned start_errors;
+    int fill[$];
+    tb_req_t owner;
+    tb_req_t list[$];
+    tb_req_t r;
+    int n;
+    string what;
+    start_errors = tb_errors;
+    what = $sformatf("early release with half 0 full, slice %0d", s);
+    n = lock_at(s, 450, cur_seed);
+    owner = lock_request(OP_ACQUIRE, n, OWNER);
+    send(0, owner);
+    expect_status(owner, ST_GRANTED, {what, ": owner"});
+    for (int i = 0; i < HALF_RECORDS; i++) begin
+      fill.push_back(lock_at(s, 3 * i + 1, cur_seed));
+    end
+    acquire_all(fill, 2000, ST_GRANTED, {what, ": filler owners"});
+    acquire_all(fill, 3000, ST_HANDOFF, {what, ": filler waiters"});
+    early_waiters.delete();
+    early_waiters.push_back(lock_request(OP_ACQUIRE, n, FIRST));
+    send(0, early_waiters[0]);
+    expect_silence(early_waiters[0], 20, {what, ": first waiter"});
+    release_and_wait(fill[0], 2000, 3000, {what, ": free a record of half 0"});
+    early_waiters.push_back(lock_request(OP_ACQUIRE, n, FIRST + 1));
+    send(0, early_waiters[1]);
+    expect_silence(early_waiters[1], 20, {what, ": second waiter"});
+
+    list.push_back(lock_request(OP_RELEASE, n, OWNER));
+    list.push_back(lock_request(OP_ACQUIRE, n, LATE));
+    list.push_back(lock_request(OP_RELEASE, n, FIRST));
+    send_back_to_back(0, list, what);
+    expect_status(list[0], ST_RELEASED, {what, ": owner release"});
+    expect_status(early_waiters[0], ST_HANDOFF, {what, ": first waiter"});
+    expect_status(list[2], ST_RELEASED, {what, ": first waiter releases before its grant"});
+    expect_status(early_waiters[1], ST_HANDOFF, {what, ": second waiter"});
+    expect_silence(list[1], 20, {what, ": late acquire"});
+    r = lock_request(OP_RELEASE, n, FIRST + 1);
+    send(0, r);
+    expect_status(r, ST_RELEASED, {what, ": second waiter releases"});
+    expect_status(list[1], ST_HANDOFF, {what, ": late acquire"});
+    check_sole_owner(0, n, LATE, what);
+    drain();
+    case_passed(what, start_errors);
+  endtask
+
   task automatic test_directed();
     init_dut(9'h113, DEFAULT_BASE);
     model.set_exact(1);
@@ -1543,6 +1848,8 @@ module lqm_tb;
     case_back_to_back();
     case_ingress_errors();
     case_owner_identity();
+    case_early_release();
+    case_early_release_full_half(0);
     case_cross_channel();
     check_error_count("after the directed cases");
     if (!model.all_free()) begin
@@ -1888,6 +2195,63 @@ module lqm_tb;
     case_passed($sformatf("new seed moves locks (slice %0d)", s), start_errors);
   endtask
 
+  // Requests whose responses are held at the ports are in the core, even
+  // with no lock held, so the block is not idle, a seed write is refused and
+  // enable waits for them. We send releases of free locks, which the core
+  // serves while disabled and which leave no lock held.
+  task automatic case_idle_with_requests(int s);
+    int unsigned start_errors;
+    tb_req_t first;
+    tb_req_t list[$];
+    int waited;
+    int taken;
+    start_errors = tb_errors;
+    reg_write(REG_CTRL, 0, 0, "disable");
+    wait_status(STATUS_ACTIVE | STATUS_IDLE | STATUS_CORE_RESET, STATUS_IDLE, "disabled and idle");
+    model.active_state = ACTIVE_NO;
+    set_rsp_ready(0);
+
+    // one response held at the port
+    first = lock_request(OP_RELEASE, lock_at(s, 60, cur_seed), 40);
+    send(0, first);
+    wait_sent();
+    wait_edges(100);
+    reg_check(REG_STATUS, 0, 0, "STATUS with one response held");
+    reg_write(REG_SEED, 32'h0AB, 1, "SEED with one response held");
+
+    // requests into one slice until ready stays low
+    for (int i = 0; i < 64; i++) begin
+      list.push_back(lock_request(OP_RELEASE, lock_at(s, 61 + i, cur_seed), 41));
+      send(0, list[i]);
+    end
+    waited = 0;
+    while (!all_sent() && waited < 64) begin
+      @(posedge core_clk);
+      waited = (core_edge - last_accept_edge > 1) ? waited + 1 : 0;
+    end
+    taken = 0;
+    foreach (list[i]) begin
+      taken += accept_edge.exists(response_key(list[i].endpoint, list[i].tag)) ? 1 : 0;
+    end
+    $display("idle check: %0d of %0d requests accepted into slice %0d with the responses held", taken + 1,
+             list.size() + 1, s);
+    reg_check(REG_STATUS, 0, 0, "STATUS with requests waiting in a slice");
+    reg_write(REG_SEED, 32'h0AB, 1, "SEED with requests waiting in a slice");
+    reg_write(REG_CTRL, 1, 0, "enable with requests waiting in a slice");
+    wait_edges(200);
+    reg_check(REG_STATUS, 0, 0, "STATUS while enable waits for the requests");
+
+    set_rsp_ready(100);
+    expect_status(first, ST_ERR_NOT_HELD, "held release");
+    foreach (list[i]) begin
+      expect_status(list[i], ST_ERR_NOT_HELD, "held release");
+    end
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE | STATUS_IDLE, "active once the responses have left");
+    model.active_state = ACTIVE_YES;
+    reg_check(REG_SEED, 32'h02D, 0, "SEED unchanged after the refused writes");
+    case_passed("not idle while requests wait", start_errors);
+  endtask
+
   task automatic test_config();
     int unsigned start_errors;
     tb_req_t r;
@@ -1925,6 +2289,8 @@ module lqm_tb;
     reg_check(REG_STATUS | 12'h1, STATUS_IDLE | STATUS_ACTIVE, 0, "STATUS with paddr[1:0] set");
     reg_check(REG_CTRL, 1, 0, "CTRL unchanged");
     case_passed("registers while enabled", start_errors);
+
+    case_idle_with_requests(0);
 
     // errors in priority order while disabled, and releases still served
     start_errors = tb_errors;

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for
+setup and at the fast corner for hold, with 5% OCV and the specification's
+uncertainty; "flow" figures are the flow's own timing, "sign-off" figures
+come from the sign-off command.
+
+============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
+Run                          Commit  Level     Stage reached  WNS (ps)  TNS     Hold     Over- DRC      Area (um2)
+                                                                                (ps)     flow
+============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
+first synthesis, depth 8     8dcde27 slice     placement      +105      0       +10.2    --    --       die 5,293
+first synthesis, depth 8     8dcde27 top       placement      +81       0       +32.3    --    --       --
+depth 12 placement           e86fd18 slice     placement      +77       0       +11.0    --    --       die 5,698
+depth 12 placement           e86fd18 top       placement      +69       0       +27.8    --    --       die 227,577
+first routing, flow          e6adba0 slice     GDS            +38       0       +9.3     0     0        die 5,698
+first routing, flow          e6adba0 top       GDS            +110      0       +8.1     0     0        die 227,577
+timing and layout, sign-off  e6adba0 slice     GDS            +62       0       +6.5     0     0        cells 1,232
+timing and layout, sign-off  e6adba0 top       GDS            +136      0       +3.3     0     0        cells 4,568
+============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
+
+Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
+`smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
+`first routing <first-routing.rst>`_.
