@@ -41,9 +41,9 @@ done
 mkdir -p build/signoff
 
 step "function lqm_top" signoff_step build/signoff/ci_top_function \
-  signoff/lqm_top.toml --only lock,design,bench,mutants
+  signoff/lqm_top.toml --only lock,design,bench,coverage,mutants
 step "function lqm_slice" signoff_step build/signoff/ci_slice_function \
-  signoff/lqm_slice.toml --only lock,design,bench,mutants
+  signoff/lqm_slice.toml --only lock,design,bench,coverage,mutants
 step "slice flow through placement" make --no-print-directory ci-flow
 step "slice equivalence" make --no-print-directory equiv-slice
 step "early lqm_slice" signoff_step build/signoff/ci_slice_early \
