@@ -7,6 +7,7 @@ LEVELS := lqm_slice lqm_top
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 -include model/model.mk
 
 .PHONY: help ci check-function check-early check-floorplan model signoff
@@ -25,3 +26,9 @@ check-function:
 
 ci:
 	bash scripts/ci.sh
+
+# every level from synthesis to GDS, the whole sign-off of each, then our own checks
+signoff: flow-all
+	$(SIGNOFF) run signoff/lqm_slice.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/lqm_top.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own-checks

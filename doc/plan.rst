@@ -424,3 +424,26 @@ cases of the design review, and the reset cases. Its workload run measures
 throughput and latency and gives the activity for power. Two small Murphi
 models, one of the messages and one of the slice pipeline cycle by cycle,
 check ownership, data, order and deadlock, and run with ``make model``.
+
+Neither model reaches its full size in five minutes, so each runs at several
+smaller sizes, and no single run has two locks with two records per half.
+
+================================ ================================================================
+Model                            Left out
+================================ ================================================================
+messages (``lqm_protocol.m``)    APB, enable and ``ERR_DISABLED``, ingress errors, reset, the
+                                 hash, several slices and channel capacity. Reordering between
+                                 channels is checked with at most three requests outstanding and
+                                 one record per half, and ``ERR_BUSY`` with two records per half
+                                 on one channel only. That every queued acquire is granted rests
+                                 on an invariant of quiescent states, not on a liveness run.
+pipeline (``lqm_pipeline.m``)    the request queue and credit loop, the response queue's contents
+                                 (only its fill is kept), reset and the lock-word clear, and the
+                                 SRAM banks. The response queue rule is checked with one lock and
+                                 one record per half. The index compares are made in P3 rather
+                                 than a cycle early. That the pipeline drains rests on the hold
+                                 lasting at most one cycle, which is asserted.
+================================ ================================================================
+
+What the models found is in the design review (rows S2, M1, M2 and M3), and
+each pipeline counterexample is a directed case of the bench.

@@ -1,0 +1,143 @@
+# Checks of our own beside sign-off: scan shift through the routed
+# netlists, both resets from an unknown start, and the flat timing limits
+
+include tools/sim.mk
+
+.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-cases
+
+OWN_DIR := build/own
+
+# cell models for gate-level simulation, from the kit's slow Liberty
+OWN_CELL_LIBS = $(foreach vt,LVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# Liberty reading leaves out the clock gate, which comes from the bench's
+# own model, and the tap and fill cells, which have no pins.
+$(OWN_DIR)/models/cells.v: flow/checks.mk
+	@mkdir -p $(@D)
+	@echo "cell models from Liberty: $@"
+	@yosys -q -p '$(foreach lib,$(OWN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
+	  > $(OWN_DIR)/models/cells.log 2>&1 || { tail -n 20 $(OWN_DIR)/models/cells.log; rm -f $@; exit 1; }
+
+# scan shift through all ten chains of the routed top, chain lengths and
+# polarity from the layout's chain reports
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
+SCAN_REPORTS = $(SLICE_DIR)/reports/scan_scan_out.txt $(TOP_DIR)/reports/scan_scan_out_8.txt \
+  $(TOP_DIR)/reports/scan_scan_out_9.txt
+SCAN_MODELS = $(OWN_DIR)/models/cells.v tests/models/asap7_physical_cells.v tb/models/ICGx1_ASAP7_75t_L.sv \
+  tb/models/fakeregfile_128x64.sv
+
+check-scan: $(OWN_DIR)/models/cells.v
+	@mkdir -p $(OWN_DIR)/scan
+	@for netlist in $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "check-scan: no netlist $$netlist"; exit 1; }; \
+	done
+	plusargs=$$(tclsh scripts/scan_chains.tcl $(SCAN_REPORTS)) && \
+	$(call SIM,scan_shift_tb) $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
+	  $$plusargs > $(OWN_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(OWN_DIR)/scan/shift.log; exit 1; }
+	@grep -q '^scan: all 10 chains shift' $(OWN_DIR)/scan/shift.log || { echo "check-scan: no verdict in the log"; exit 1; }
+	@grep '^scan' $(OWN_DIR)/scan/shift.log
+
+# the top's RTL from all X, both resets at their minimum length
+RESET_X_RTL ?= rtl
+
+check-reset-x:
+	@mkdir -p $(OWN_DIR)/reset_x
+	$(call SIM,reset_x_tb) $(RESET_X_RTL)/lqm_pkg.sv $(filter-out %/lqm_pkg.sv,$(sort $(wildcard $(RESET_X_RTL)/*.sv))) \
+	  tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/reset_x_tb.sv \
+	  > $(OWN_DIR)/reset_x/reset_x.log 2>&1 || { tail -n 10 $(OWN_DIR)/reset_x/reset_x.log; exit 1; }
+	@grep -q '^reset x: control outputs known' $(OWN_DIR)/reset_x/reset_x.log || { echo "check-reset-x: no verdict in the log"; exit 1; }
+	@grep '^reset x' $(OWN_DIR)/reset_x/reset_x.log
+
+# Flat timing of the whole hierarchy against the insertion, skew and slack
+# limits. The flow's own report (scan_en free) is read as it is, and the
+# func and shift modes are timed again here whenever it is newer. Each run
+# may end in its own faults, which are read from its report.
+HIERARCHY_MODES = func shift
+HIERARCHY_REPORTS ?= flow=$(TOP_DIR)/reports/flat.rpt \
+  $(foreach mode,$(HIERARCHY_MODES),$(mode)=$(OWN_DIR)/flat/$(mode)/flat.rpt)
+FLOP_CELLS = '^ *(SDFH|SDFL|DFFH|DFFL|DFFASR)[A-Za-z0-9]*_ASAP7_75t_'
+
+check-hierarchy:
+	@test -f $(TOP_DIR)/reports/flat.rpt || { echo "check-hierarchy: no flat timing, run make flat-top"; exit 1; }
+	@for mode in $(HIERARCHY_MODES); do \
+	  report=$(OWN_DIR)/flat/$$mode/flat.rpt; \
+	  if [ ! -f $$report ] || [ $$report -ot $(TOP_DIR)/reports/flat.rpt ]; then \
+	    echo "flat timing in mode $$mode"; \
+	    mkdir -p $(OWN_DIR)/flat/$$mode; \
+	    rm -f $$report; \
+	    SIGNOFF_MODE=$$mode DESIGN_NAME=lqm_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(OWN_DIR)/flat/$$mode \
+	      PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
+	      SLICE_DIR=$(SLICE_DIR) $(ROUTER) $(FLOW_DIR)/lqm_top/flat.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1 || true; \
+	  fi; \
+	done
+	@if grep -n 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	  echo "check-hierarchy: the constraints bound clock slew, which nothing here measures"; exit 1; \
+	fi
+	@echo "hierarchy: no set_max_transition -clock_path in constraints/, so clock slew needs no check of its own"
+	@flops=$$(( $$(grep -cE $(FLOP_CELLS) $(TOP_DIR)/6_final.v) + 8 * $$(grep -cE $(FLOP_CELLS) $(SLICE_DIR)/6_final.v) )); \
+	tclsh scripts/check_hierarchy.tcl $$flops $(HIERARCHY_REPORTS)
+
+# every check above, the SLVT share of both layouts and the slice's
+# utilization, one line each
+SLICE_UTILIZATION_RANGE = 49 57
+
+own-checks:
+	@failed=0; \
+	for target in check-scan check-reset-x check-hierarchy; do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; then \
+	    echo "PASS $$target: $$(tail -n 1 $(OWN_DIR)/$$target.log)"; \
+	  else \
+	    echo "FAIL $$target: see $(OWN_DIR)/$$target.log"; failed=1; \
+	  fi; \
+	done; \
+	for level in lqm_slice lqm_top; do \
+	  if result=$$(tclsh scripts/slvt_share.tcl build/$$level/6_final.def); then \
+	    echo "PASS slvt share $$level: $$result"; \
+	  else \
+	    echo "FAIL slvt share $$level: $$result"; failed=1; \
+	  fi; \
+	done; \
+	line=$$(grep -m1 '^utilization ' $(SLICE_DIR)/reports/6_final.rpt); \
+	if echo "$$line" | awk -v low=$(word 1,$(SLICE_UTILIZATION_RANGE)) -v high=$(word 2,$(SLICE_UTILIZATION_RANGE)) \
+	  '{ value = $$2 + 0; exit !($$2 ~ /%$$/ && value >= low && value <= high) }'; then \
+	  echo "PASS slice utilization: $$line"; \
+	else \
+	  echo "FAIL slice utilization: '$$line' is not within $(word 1,$(SLICE_UTILIZATION_RANGE)) to $(word 2,$(SLICE_UTILIZATION_RANGE))%"; failed=1; \
+	fi; \
+	exit $$failed
+
+# Each check run once on a bad input from tests/cases, where it must fail:
+# a cut scan chain, a missing reset, a lowered insertion limit, a negative
+# slack and a report line of unknown form.
+CASES_DIR := $(OWN_DIR)/cases
+HIERARCHY_LOW_LIMIT = 500
+
+own-checks-cases: $(OWN_DIR)/models/cells.v
+	@mkdir -p $(CASES_DIR)
+	@sed -f tests/cases/top_scan_cut.sed $(TOP_DIR)/6_final.v > $(CASES_DIR)/top_scan_cut.v
+	@rm -rf $(CASES_DIR)/rtl && cp -r rtl $(CASES_DIR)/rtl
+	@sed -i -f tests/cases/egress_valid_no_reset.sed $(CASES_DIR)/rtl/lqm_egress.sv
+	@sed -f tests/cases/flat_slack_negative.sed $(TOP_DIR)/reports/flat.rpt > $(CASES_DIR)/flat_slack_negative.rpt
+	@sed -f tests/cases/flat_line_unknown.sed $(TOP_DIR)/reports/flat.rpt > $(CASES_DIR)/flat_line_unknown.rpt
+	@failed=0; \
+	for case in "check-scan SCAN_TOP_NETLIST=$(CASES_DIR)/top_scan_cut.v" \
+	  "check-reset-x RESET_X_RTL=$(CASES_DIR)/rtl" \
+	  "check-hierarchy HIERARCHY_INSERTION_LIMIT=$(HIERARCHY_LOW_LIMIT)" \
+	  "check-hierarchy HIERARCHY_REPORTS=flow=$(CASES_DIR)/flat_slack_negative.rpt" \
+	  "check-hierarchy HIERARCHY_REPORTS=flow=$(CASES_DIR)/flat_line_unknown.rpt"; do \
+	  log=$(CASES_DIR)/$$(echo $$case | tr ' =/' '___').log; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case > $$log 2>&1; then \
+	    echo "FAIL $$case: passed a bad input"; failed=1; \
+	  elif reason=$$(grep -m1 -E '^(FAULT|ERROR):' $$log); then \
+	    echo "PASS $$case: $$reason"; \
+	  else \
+	    echo "FAIL $$case: failed without a finding, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
