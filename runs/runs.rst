@@ -18,8 +18,9 @@ first routing, flow          e6adba0 slice     GDS            +38       0       
 first routing, flow          e6adba0 top       GDS            +110      0       +8.1     0     0        die 227,577
 timing and layout, sign-off  e6adba0 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 timing and layout, sign-off  e6adba0 top       GDS            +136      0       +3.3     0     0        cells 4,568
+whole sign-off, PASS         e6adba0 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
-`first routing <first-routing.rst>`_.
+`first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_.
