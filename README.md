@@ -18,44 +18,49 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and
-the flow to a routed database and GDS exist for both levels. CI holds the
-function checks, the slice's flow through placement with its equivalence
-check, the top's placement and the early sign-off of both levels. The whole
-sign-off has not yet been run at every level, and the ECO revision has not
-been started. The RTL is not frozen.
+`lqm_slice` is signed off: the whole sign-off of the routed slice ended in
+SIGNOFF PASS (commit e6adba0's layout, [runs/slice-signoff.rst](runs/slice-signoff.rst)).
+The top, and so the design, is **not signed off** yet. Both levels are routed
+to GDS with zero router violations, and the top passes the sign-off's timing
+and layout groups, but its whole run and its IR drop with the plan's bump map
+are still open. The RTL is not frozen, and the ECO revision has not been
+started.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62 ps, hold slack at FF +6.5 ps | sign-off timing of the routed slice, commit 8fa89bc |
-| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | workload run, commit 8fa89bc |
-| requests per 1000 cycles, one lock | at least 1000 | 1000 | workload run, commit 8fa89bc |
-| uncontended acquire to grant | at most 12 edges | 8 | workload run, commit 8fa89bc |
-| release to the waiter's hand-off | at most 16 edges | 8 | workload run, commit 8fa89bc |
-| slice utilization | 53% | 53.3% | sign-off placement of the routed slice, commit 8fa89bc |
-| slice static IR drop (its share) | at most 0.5% | 0.33% | sign-off ir of the routed slice, commit 8fa89bc |
-| SLVT share | at most 35% | slice 0.8%, top 1.3% | own count on the routed layouts, commit 8fa89bc |
-| channels between slices | at most 12 um | 11.88 um | top floorplan derivation, commit 8fa89bc |
-| cells in a slice (estimate) | about 24,000 | 5,988 at QUEUE_DEPTH 12 | synthesis, commit e86fd18 |
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62 ps, top +136 ps | sign-off timing, commit e6adba0 |
+| hold at FF | at least 0 | slice +6.5 ps, top +3.3 ps, flat hierarchy +5.7 ps | sign-off timing and our flat timing, commit e6adba0 |
+| insertion delay through the hierarchy | at most 595 ps | 511 ps at SS | our flat timing (`make check-hierarchy`), commit e6adba0 |
+| skew through the hierarchy | at most 100 ps | 55.8 ps at SS, 37.2 ps at FF | our flat timing, commit e6adba0 |
+| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | workload run, commit 4ab6896 |
+| requests per 1000 cycles, one lock | at least 1000 | 1000 | workload run, commit 4ab6896 |
+| uncontended acquire to grant | at most 12 edges | 8 | workload run, commit 4ab6896 |
+| release to the waiter's hand-off | at most 16 edges | 8 | workload run, commit 4ab6896 |
+| slice utilization | 53% | 53.3% | sign-off placement, commit e6adba0 |
+| SLVT share | at most 35% | slice 0.8%, top 1.9% | our count on the routed layouts, commit e6adba0 |
+| routing layers | slice M6, top M7 | met | sign-off routing, commit e6adba0 |
+| channels between slices | at most 12 um | 11.88 um | top floorplan derivation, commit e6adba0 |
+| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | sign-off ir, commit e6adba0 |
+| top static IR drop (its share of 3%) | at most 2.5% | 2.67% VDD, 3.25% VSS in a trial with the bump map | trial run, [runs/first-routing.rst](runs/first-routing.rst) |
+| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, commit e6adba0 |
 | top's own cells (estimate) | about 16,000 | 16,111 at QUEUE_DEPTH 12 | synthesis, commit e86fd18 |
-| insertion delay through the hierarchy | at most 595 ps | not measured yet | |
-| skew through the hierarchy | at most 100 ps | not measured yet | |
-| top static IR drop (its share) | at most 2.5% | not measured yet | |
 
 The slice comes out four times below its cell estimate even at the largest
 accepted queue depth, because its storage is in SRAM. The design is not padded
 to reach the estimate ([runs/first-synthesis.rst](runs/first-synthesis.rst)).
+All runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items
 
-- The whole sign-off at each level, the project's own checks on the final
-  layouts (flat timing through the hierarchy, insertion delay and skew, the
-  scan shift simulation, the four-state reset simulation), and the top's IR
-  drop with the bump map of the plan.
+- The top's whole sign-off, and its IR drop with the plan's bump map and each
+  slice's own power, which was over the top's 2.5% share in a trial.
 - RTL freeze, then the ECO revision (tighter port budgets and the moved
   response pins).
-- Three mutants survive on the top and four on the slice; they are listed with
-  their reasons in [runs/mutants.rst](runs/mutants.rst).
+- Three mutants survive on the top and three on the slice, none of them seen
+  at the ports; they are listed with their reasons in
+  [runs/mutants.rst](runs/mutants.rst).
+- Power and IR figures rest on the register files' Liberty, which is a
+  typical-only view, so they are estimates.
 
 ## Building and testing
 
@@ -67,9 +72,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the slice's flow through placement with its constraint, macro,
 supply, floorplan and scan gates, the equivalence check of the placed slice
 against the RTL, the top's placement and the early sign-off of both levels,
-and ends with a line of passed and failed steps. `make model` runs the Murphi
-models of the protocol and the slice pipeline (outside CI), and `make help`
-lists the other targets. `build/` may be a link to a cache folder; every stage
+and ends with a line of passed and failed steps. `make signoff` rebuilds every level
+to GDS and runs the whole sign-off of each and our own checks (`make
+own-checks`: scan shift through every chain, the four-state reset simulation,
+the hierarchy's clock and timing limits, SLVT share and utilization); it runs
+outside CI. `make model` runs the Murphi models of the protocol and the slice
+pipeline, also outside CI, and `make help` lists the other targets. `build/` may be a link to a cache folder; every stage
 is redone when the content of its inputs changes.
 
 ## Tools
