@@ -237,6 +237,15 @@ module lqm_slice
   assign req_credit = credit_pulse & core_rst_n;
   assign rsp_valid = out_valid & core_rst_n;
 
+  // The constraints bound the path from core_rst_n through these gates by two
+  // periods, because only its fall passes: when the reset rises, the
+  // registered reset still holds both pulses low for another edge.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !reset_n) begin
+      assert (!credit_pulse && !out_valid);
+    end
+  end
+
   assign unused_scan_in = scan_in;
   assign scan_out = 1'b0;
 
