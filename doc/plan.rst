@@ -397,8 +397,14 @@ Each slice has M1 rails and M5/M6 straps, with its supply pins on M6. The top
 adds M7 straps over everything and a wide M8/M9 mesh. Each SRAM counts as
 2.5 mW at full rate, so the six of a slice make about 15 mW over 8900 um2, or
 1.7 W/mm2. We assume that the chip's bump map feeds each rail on a 50 um grid,
-and sign-off feeds the top there, each bump a pad-sized source area on the M9
-straps. The static drop limit of 3% per rail is shared as 0.5% in the slice
+and sign-off feeds the top there, each bump a 16 um pad-sized source area on
+the M9 straps. The two rails share columns 50 um apart, starting 25 um from
+the die's west edge, with VDD rows from 25 um and VSS rows from 50 um above
+its south edge, so the rails alternate every 25 um along a column. The L then
+holds 41 VDD and 34 VSS bumps (``scripts/bump_sources.py`` writes them as
+``signoff/lqm_top.power.toml``). The top's M8 and M9 straps are 1.9 um wide
+every 6 um, and its M7 straps over each slice are centred on the slice's own
+M6 supply pins. The static drop limit of 3% per rail is shared as 0.5% in the slice
 and 2.5% in the top, since the drops add.
 
 ECO revision
