@@ -23,4 +23,4 @@ whole sign-off, PASS         e6adba0 slice     GDS            +62       0       
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
-`first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_.
+`first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_.

@@ -41,7 +41,7 @@ started.
 | routing layers | slice M6, top M7 | met | sign-off routing, commit e6adba0 |
 | channels between slices | at most 12 um | 11.88 um | top floorplan derivation, commit e6adba0 |
 | slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | sign-off ir, commit e6adba0 |
-| top static IR drop (its share of 3%) | at most 2.5% | 2.67% VDD, 3.25% VSS in a trial with the bump map | trial run, [runs/first-routing.rst](runs/first-routing.rst) |
+| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS with the bump map and each slice's own power | trial sign-off of the grid of commit e3a0d0c, [runs/top-ir.rst](runs/top-ir.rst) |
 | cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, commit e6adba0 |
 | top's own cells (estimate) | about 16,000 | 16,111 at QUEUE_DEPTH 12 | synthesis, commit e86fd18 |
 
@@ -52,8 +52,15 @@ All runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items
 
-- The top's whole sign-off, and its IR drop with the plan's bump map and each
-  slice's own power, which was over the top's 2.5% share in a trial.
+- The top's whole sign-off. Its first whole run (layout of commit e6adba0)
+  passed every check but three: the crossings and the reserved port bits,
+  which needed entries that the top's configuration now has but no whole run
+  has confirmed, and gate-level simulation, where the slices' RTL self-checks
+  fire at time 0 from the all-ones and random starts before reset has acted.
+  These stand in [signoff/pending](signoff/pending) with the top's missing
+  record row.
+- DRC and LVS of the top's new power grid (commit e3a0d0c), whose IR figure
+  above comes from a trial run.
 - RTL freeze, then the ECO revision (tighter port budgets and the moved
   response pins).
 - Three mutants survive on the top and three on the slice, none of them seen
