@@ -1,10 +1,13 @@
 Whole sign-off of the slice
 ===========================
 
-The whole sign-off of ``lqm_slice`` ran twice on the routed slice of commit
-e6adba0 with the bench of commit 4ab6896. The first run passed every check
+The whole sign-off of ``lqm_slice`` ran three times on the routed slice of
+commit e6adba0, first with the bench of commit 4ab6896. The first run passed every check
 but ``record``, which needs a row in ``runs/signoff.csv``. The second, with
 ``--record``, wrote that row and ended in SIGNOFF PASS.
+
+A third run, on the RTL of commit 88ea6c1 with the slice's
+reset feed-through assertion, gave SIGNOFF PASS again with the same figures.
 
 Report lines of the second run::
 
