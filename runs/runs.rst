@@ -19,8 +19,9 @@ first routing, flow          e6adba0 top       GDS            +110      0       
 timing and layout, sign-off  e6adba0 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 timing and layout, sign-off  e6adba0 top       GDS            +136      0       +3.3     0     0        cells 4,568
 whole sign-off, PASS         e6adba0 slice     GDS            +62       0       +6.5     0     0        cells 1,232
+whole sign-off, FAIL         e6adba0 top       GDS            +136      0       +3.3     0     121      cells 4,568
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
-`first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_.
+`first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_.

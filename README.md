@@ -19,7 +19,8 @@ registers, resets). The review of the plan and its fixes are in
 ## Status
 
 `lqm_slice` is signed off: the whole sign-off of the routed slice ended in
-SIGNOFF PASS (commit e6adba0's layout, [runs/slice-signoff.rst](runs/slice-signoff.rst)).
+SIGNOFF PASS (layout of commit e6adba0, RTL of commit 88ea6c1,
+[runs/slice-signoff.rst](runs/slice-signoff.rst)).
 The top, and so the design, is **not signed off** yet. Both levels are routed
 to GDS with zero router violations, and the top passes the sign-off's timing
 and layout groups, but its whole run and its IR drop with the plan's bump map
@@ -52,13 +53,14 @@ All runs are listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items
 
-- The top's whole sign-off. Its first whole run (layout of commit e6adba0)
-  passed every check but three: the crossings and the reserved port bits,
-  which needed entries that the top's configuration now has but no whole run
-  has confirmed, and gate-level simulation, where the slices' RTL self-checks
-  fire at time 0 from the all-ones and random starts before reset has acted.
-  These stand in [signoff/pending](signoff/pending) with the top's missing
-  record row.
+- The top's whole sign-off. Its first whole run (layout of commit e6adba0,
+  [runs/top-signoff-first.rst](runs/top-signoff-first.rst)) passed 24 checks
+  and failed six. Structure and crossings needed entries that the top's
+  configuration now has, not yet confirmed by a whole run. Gate-level
+  simulation fails because the slices' RTL self-checks fire at time 0 from the
+  all-ones and random starts, and DRC found 121 V1 corner-to-corner spacing
+  markers at the elbow. These stand in [signoff/pending](signoff/pending)
+  with the top's missing record row.
 - DRC and LVS of the top's new power grid (commit e3a0d0c), whose IR figure
   above comes from a trial run.
 - RTL freeze, then the ECO revision (tighter port budgets and the moved
