@@ -80,10 +80,27 @@ module lqm_slice
     reset_n <= core_rst_n;
   end
 
+  // The self-checks start only after the first edge that sees the registered
+  // reset low. A random start can show both resets released at a first edge
+  // that comes before the reset has acted, and only this initial value is
+  // free of it. The flag drives nothing but checks, so synthesis drops it.
+  logic reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_on = reset_seen & core_rst_n;
+
   lqm_slice_req_queue u_req_queue (
     .clk(core_clk),
     .rst_n(reset_n),
-    .port_rst_n(core_rst_n),
+    .checks_on(checks_on),
     .scan_en(scan_en),
     .write_valid(req_valid),
     .write_op(req_op),
@@ -104,7 +121,7 @@ module lqm_slice
   lqm_slice_pipe u_pipe (
     .clk(core_clk),
     .rst_n(reset_n),
-    .port_rst_n(core_rst_n),
+    .checks_on(checks_on),
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_op(head_op),
@@ -139,7 +156,7 @@ module lqm_slice
   lqm_slice_rsp_queue u_rsp_queue (
     .clk(core_clk),
     .rst_n(reset_n),
-    .port_rst_n(core_rst_n),
+    .checks_on(checks_on),
     .scan_en(scan_en),
     .first_valid(first_valid),
     .first_data(first_data),
@@ -241,7 +258,7 @@ module lqm_slice
   // periods, because only its fall passes: when the reset rises, the
   // registered reset still holds both pulses low for another edge.
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && !reset_n) begin
+    if (checks_on && !reset_n) begin
       assert (!credit_pulse && !out_valid);
     end
   end

@@ -11,7 +11,7 @@ module lqm_slice_pipe
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        checks_on,
   input  logic        scan_en,
 
   input  logic        head_valid,
@@ -414,7 +414,7 @@ module lqm_slice_pipe
   lqm_slice_waiter_alloc u_alloc (
     .clk(clk),
     .rst_n(rst_n),
-    .port_rst_n(port_rst_n),
+    .checks_on(checks_on),
     .take(complete & enqueue),
     .take_sram(alloc_sram),
     .give(complete & hand_over),

@@ -9,7 +9,7 @@ module lqm_slice_req_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        checks_on,
   input  logic        scan_en,
   input  logic        write_valid,
   input  logic [1:0]  write_op,
@@ -104,10 +104,9 @@ module lqm_slice_req_queue
     end
   end
 
-  // The registered reset is unknown until the first edge, so the checks also
-  // wait for the port reset.
+  // self-checks, enabled by the slice once it has been reset
   always_ff @(posedge clk) begin
-    if (rst_n && port_rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(write_valid && entry_valid == '1));
       assert (!pop || head_valid);
     end

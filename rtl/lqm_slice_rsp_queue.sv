@@ -10,7 +10,7 @@ module lqm_slice_rsp_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        checks_on,
   input  logic        scan_en,
   input  logic        first_valid,
   input  logic [46:0] first_data,
@@ -131,10 +131,9 @@ module lqm_slice_rsp_queue
   assign free_entries = COUNT_BITS'(DEPTH) - count;
   assign empty = ~stored & ~out_valid;
 
-  // The registered reset is unknown until the first edge, so the checks also
-  // wait for the port reset.
+  // self-checks, enabled by the slice once it has been reset
   always_ff @(posedge clk) begin
-    if (rst_n && port_rst_n) begin
+    if (rst_n && checks_on) begin
       assert (int'(count) + int'(written) <= DEPTH + int'(take_head));
       assert (!second_valid || first_valid);
       assert (!(credit_landed && !send && credits == COUNT_BITS'(DEPTH)));

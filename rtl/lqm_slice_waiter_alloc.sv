@@ -6,7 +6,7 @@
 module lqm_slice_waiter_alloc (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           port_rst_n,
+  input  logic           checks_on,
   input  logic           take,
   input  logic           take_sram,
   input  logic           give,
@@ -73,10 +73,9 @@ module lqm_slice_waiter_alloc (
   end
 
   // one op a cycle updates the allocator, so a take and a give never meet
-  // The registered reset is unknown until the first edge, so the checks also
-  // wait for the port reset.
+  // self-checks, enabled by the slice once it has been reset
   always_ff @(posedge clk) begin
-    if (rst_n && port_rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(take && give));
       assert (!take || candidate_valid[take_sram]);
       assert (!give || !free_map[give_record[7]][give_record[6:0]]);
