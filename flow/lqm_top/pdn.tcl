@@ -1,4 +1,4 @@
-# lqm_top power grid: rails and M5/M6 straps for the top's cells, M7 over
+# lqm_top power grid: M1 and M2 rails, M5/M6 straps for the top's cells, M7 over
 # everything, and a wide M8/M9 mesh for the bumps
 source $::env(FLOW_DIR)/common/setup.tcl
 
@@ -17,7 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pairs 25 um apart, the bump map read 8.6% of drop. With 1.9 um straps
 # every 8 um and the old bump map, VDD read 2.67% and VSS 3.25%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+# The rails are doubled on M2 as in the slice. With M1 rails alone, the
+# router put signal V1 cuts 27 nm from the corners of the rail vias under
+# each M5 strap, against the deck's 30 nm (V1.S.3), since no M2 rail kept
+# its wires off the row edge.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 # The offset of 7.4 um puts an M7 pair on the notch's west edge, where the
@@ -27,7 +32,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 7.4
 add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 array stands 34 nm apart, under the deck's 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
