@@ -113,8 +113,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Outlines fixed at RTL freeze, in um: the slice's die, and the top's die
+# with the corner of its notch
+proc hold_outline {name actual frozen} {
+  if {abs($actual - $frozen) > 0.0005} {
+    lappend ::faults [format "%s is %.3f um, not the frozen %.3f um" $name $actual $frozen]
+  }
+}
+
 if {$design eq "lqm_slice"} {
   set top_layer 6
+
+  hold_outline "die width" [um [$die dx]] 54.108
+  hold_outline "die height" [um [$die dy]] 105.300
 
   # utilization: cells, taps and macros over the core, 53% +/- 4
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
@@ -187,6 +198,11 @@ if {$design eq "lqm_slice"} {
     set notch [odb::Rect]
     $notch init [$die xMax] [$die yMax] [$die xMax] [$die yMax]
   }
+
+  hold_outline "die width" [um [$die dx]] 355.644
+  hold_outline "die height" [um [$die dy]] 639.900
+  hold_outline "notch west edge" [um [$notch xMin]] 86.832
+  hold_outline "notch south edge" [um [$notch yMin]] 138.240
 
   # wires: every routing layer obstructed over the notch
   set obstructed {}
