@@ -94,7 +94,7 @@ $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/hash/3_pdn
 	$(call flow_router,$(FLOW_DIR)/lqm_slice/pdn.tcl,$(SLICE_DIR),$(SLICE_ENV),3_pdn)
 
 $(SLICE_DIR)/hash/4_place: $(SLICE_DIR)/3_pdn.odb $(FLOW_DIR)/lqm_slice/place.tcl $(FLOW_DIR)/common/scan.tcl \
-  $(FLOW_DIR)/common/report.tcl $(SLICE_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(SLICE_COMMON) flow-force
 	$(flow_hash)
 
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/hash/4_place
@@ -147,14 +147,14 @@ gds-slice: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/final.png
 views-slice: $(SLICE_DIR)/lqm_slice.lef
 
 $(SLICE_DIR)/hash/5_cts: $(SLICE_DIR)/4_place.odb $(FLOW_DIR)/lqm_slice/cts.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/report.tcl $(SLICE_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(SLICE_COMMON) flow-force
 	$(flow_hash)
 
 $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/hash/5_cts
 	$(call flow_router,$(FLOW_DIR)/lqm_slice/cts.tcl,$(SLICE_DIR),$(SLICE_ENV),5_cts)
 
 $(SLICE_DIR)/hash/6_route: $(SLICE_DIR)/5_cts.odb $(FLOW_DIR)/lqm_slice/route.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/report.tcl $(SLICE_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(SLICE_COMMON) flow-force
 	$(flow_hash)
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/hash/6_route
@@ -230,7 +230,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/hash/3_pdn
 	$(call flow_router,$(FLOW_DIR)/lqm_top/pdn.tcl,$(TOP_DIR),$(TOP_ENV),3_pdn)
 
 $(TOP_DIR)/hash/4_place: $(TOP_DIR)/3_pdn.odb $(FLOW_DIR)/lqm_top/place.tcl $(FLOW_DIR)/common/scan.tcl \
-  $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/hash/4_place
@@ -263,14 +263,14 @@ gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png
 views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/hash/5_cts
 	$(call flow_router,$(FLOW_DIR)/lqm_top/cts.tcl,$(TOP_DIR),$(TOP_ENV),5_cts)
 
 $(TOP_DIR)/hash/6_route: $(TOP_DIR)/5_cts.odb $(FLOW_DIR)/lqm_top/route.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
+  $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/hash/6_route

@@ -2,6 +2,8 @@
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/stages.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 load_stage 4_place
 load_timing
@@ -24,19 +26,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
-# Flat timing reads hold inside a block a few ps worse than the block alone,
-# and extraction moves it too, so hold is repaired with 8 ps in hand.
-repair_timing -hold -hold_margin 8
+repair_all
 
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
+legalize
 
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/common/report.tcl
 report_stage 5_cts
 report_clock_tree 5_cts
 

@@ -1,6 +1,8 @@
 # lqm_slice placement: global placement, scan stitching, repair, legalization
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/stages.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 
 load_stage 3_pdn
 load_timing
@@ -17,13 +19,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
+legalize
 
 estimate_parasitics -placement
-source $::env(FLOW_DIR)/common/report.tcl
 report_stage 4_place
 
 save_stage 4_place
