@@ -16,3 +16,20 @@ lqm_slice,setup_slack_ns,0.062434
 lqm_slice,synth_cells,5982
 lqm_slice,timed_endpoints,8022
 lqm_slice,wire_length_um,62415.2
+lqm_top,bench_acquire_grant_cycles,8
+lqm_top,bench_handoff_grant_cycles,8
+lqm_top,bench_single_lock_ops_per_kcycle,1000
+lqm_top,bench_spread_ops_per_kcycle,2000
+lqm_top,cell_area_um2,4717.02
+lqm_top,core_area_um2,222230
+lqm_top,die_area_um2,227577
+lqm_top,excepted_endpoints,456
+lqm_top,exceptions,12
+lqm_top,hold_slack_ns,0.007255
+lqm_top,max_delays_ns,33.333
+lqm_top,period_ns,1.111
+lqm_top,power_mw,372.631
+lqm_top,setup_slack_ns,0.085772
+lqm_top,synth_cells,16103
+lqm_top,timed_endpoints,30352
+lqm_top,wire_length_um,427702
