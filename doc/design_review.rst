@@ -5,10 +5,10 @@ The plan was worked through by reviewers who had only the requirements and
 the plan, and later by a second reading of the plan against the requirements.
 Each row is a fault that they could show with a failing case, the fix now in
 the plan or the interface specification, and the test or run that covers it.
-The status column says whether that test or run has passed on the current
-design (commit e6adba0 and the bench after it): the bench runs, the Murphi
-models, the sign-off's timing and layout groups, and our own flat timing of
-the routed hierarchy.
+The status column says whether that test or run has passed on the frozen
+design (RTL of commit 72f639c, layouts of commit e49c360): the bench runs,
+the Murphi models, the whole sign-off of both levels, and our own flat
+timing of the routed hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ the routed hierarchy.
      - Bumps on a 50 um grid with pad-sized sources, wide M8/M9 straps; limit
        shared 0.5% slice and 2.5% top
      - sign-off IR drop at each level with the stated bump map
-     - open: 2.67% and 3.25% in a trial with the bump map
+     - passed: slice 0.33%, top 1.52% (VDD) and 1.80% (VSS)
    * - R9
      - At a queue depth of 4 the credit loop across the elbow let one slice take
        only 800 requests per 1000 cycles
@@ -110,8 +110,10 @@ the routed hierarchy.
    * - R11
      - The first bounding box was smaller than its own parts
      - moderate
-     - The box derived from its parts, about 515 x 615 um
-     - floorplan check in CI
+     - The box derived from its parts, 355.64 x 639.90 um from the measured
+       slice outline, and frozen with the RTL
+     - floorplan check in CI, which also holds both outlines to their frozen
+       sizes
      - passed
    * - S1
      - Re-enabling while a lock is held: the core had to take its copies but

@@ -85,22 +85,22 @@ Bits       Field        Meaning
 A grant that ends a wait answers the waiter's acquire, so its endpoint, tag
 and opcode (1) are the waiter's.
 
-====== ================ ==============================================================
-Code   Name             Meaning
-====== ================ ==============================================================
-0      ``GRANTED``      acquire or try-acquire on a free lock: the requester owns it now
-1      ``HANDOFF``      a queued acquire is granted, because the owner released
-2      ``FAILED``       try-acquire on a held lock; nothing changed
-3      ``RELEASED``     release by the owner; the lock is free or handed to the next waiter
-8      ``ERR_REGION``   address outside the lock region
-9      ``ERR_ALIGN``    address not 8-byte aligned
-10     ``ERR_OPCODE``   unknown opcode
-11     ``ERR_DISABLED`` acquire or try-acquire while the block is not active
-12     ``ERR_OWNER``    acquire or try-acquire from the endpoint that owns the lock
-13     ``ERR_NOT_HELD`` release of a free lock
+====== ================= ==============================================================
+Code   Name              Meaning
+====== ================= ==============================================================
+0      ``GRANTED``       acquire or try-acquire on a free lock: the requester owns it now
+1      ``HANDOFF``       a queued acquire is granted, because the owner released
+2      ``FAILED``        try-acquire on a held lock; nothing changed
+3      ``RELEASED``      release by the owner; the lock is free or handed to the next waiter
+8      ``ERR_REGION``    address outside the lock region
+9      ``ERR_ALIGN``     address not 8-byte aligned
+10     ``ERR_OPCODE``    unknown opcode
+11     ``ERR_DISABLED``  acquire or try-acquire while the block is not active
+12     ``ERR_OWNER``     acquire or try-acquire from the endpoint that owns the lock
+13     ``ERR_NOT_HELD``  release of a free lock
 14     ``ERR_NOT_OWNER`` release from an endpoint that does not own the lock
-15     ``ERR_BUSY``     acquire that must queue, and no waiter record can take it
-====== ================ ==============================================================
+15     ``ERR_BUSY``      acquire that must queue, and no waiter record can take it
+====== ================= ==============================================================
 
 Bit 3 of the status marks an error. An error changes no lock. Where one
 request has several faults, the first in this order is reported:
@@ -112,18 +112,18 @@ Operations
 
 Each lock has an owner or is free, and has a FIFO of waiting acquires.
 
-============ ============================== ========================================================
-Opcode       Lock free                      Lock held
-============ ============================== ========================================================
+============ =============================== ========================================================
+Opcode       Lock free                       Lock held
+============ =============================== ========================================================
 acquire      owner := requester, ``GRANTED`` from the owner: ``ERR_OWNER``. Otherwise the acquire joins
-                                            the end of the FIFO and gets no response yet, or
-                                            ``ERR_BUSY`` if no waiter record can take it
+                                             the end of the FIFO and gets no response yet, or
+                                             ``ERR_BUSY`` if no waiter record can take it
 try-acquire  owner := requester, ``GRANTED`` from the owner: ``ERR_OWNER``. Otherwise ``FAILED``
-release      ``ERR_NOT_HELD``               from the owner: ``RELEASED``. If the FIFO is empty the lock
-                                            becomes free. Otherwise its first waiter becomes the owner
-                                            and gets ``HANDOFF``, leaving the FIFO.
-                                            From another endpoint: ``ERR_NOT_OWNER``
-============ ============================== ========================================================
+release      ``ERR_NOT_HELD``                from the owner: ``RELEASED``. If the FIFO is empty the lock
+                                             becomes free. Otherwise its first waiter becomes the owner
+                                             and gets ``HANDOFF``, leaving the FIFO.
+                                             From another endpoint: ``ERR_NOT_OWNER``
+============ =============================== ========================================================
 
 Every request gets exactly one response: a queued acquire gets its
 ``HANDOFF`` when it reaches the owner, and every other request is answered at
@@ -171,12 +171,12 @@ Latency is counted in ``core_clk`` edges after the edge that completes the
 request transfer, up to the edge after which the response's valid is high,
 with response ready held high and no other traffic.
 
-================================================= ========= =========
-Path                                              Typical   Limit
-================================================= ========= =========
-acquire of a free lock, to ``GRANTED``            8         12
-release with a waiter, to the waiter's ``HANDOFF`` 8 or 9   16
-================================================= ========= =========
+================================================== ======= =====
+Path                                               Typical Limit
+================================================== ======= =====
+acquire of a free lock, to ``GRANTED``             8       12
+release with a waiter, to the waiter's ``HANDOFF`` 8 or 9  16
+================================================== ======= =====
 
 With response ready held high, the block accepts a request on each channel
 in every cycle when the two channels go to locks in different slices, and one
@@ -200,18 +200,18 @@ APB transfers follow the AMBA APB protocol on ``apb_clk``. ``apb_pready`` is
 high in the access phase of every transfer except an ``ERR_COUNT`` read, which
 waits for its snapshot. Bits not listed read as zero and ignore writes.
 
-====== ============ ====== ======= ==================================================
-Offset Name         Access Reset   Fields
-====== ============ ====== ======= ==================================================
-0x000  ``CTRL``     RW     0       [0] ``enable``
-0x004  ``STATUS``   RO     0       [0] ``idle``: no lock held and no request in the core;
-                                   [1] ``core_reset``: the core is in reset;
-                                   [2] ``active``: the core holds its copies and serves acquires
-0x008  ``SEED``     RW*    0       [8:0] hash seed
-0x00C  ``BASE_LO``  RW*    0       [31:15] lock region base, bits 31:15
-0x010  ``BASE_HI``  RW*    0       [31:0] lock region base, bits 63:32
-0x014  ``ERR_COUNT`` RO    0       [31:0] error responses sent, wrapping at 2^32
-====== ============ ====== ======= ==================================================
+====== ============= ====== ======= ==================================================
+Offset Name          Access Reset   Fields
+====== ============= ====== ======= ==================================================
+0x000  ``CTRL``      RW     0       [0] ``enable``
+0x004  ``STATUS``    RO     0       [0] ``idle``: no lock held and no request in the core;
+                                    [1] ``core_reset``: the core is in reset;
+                                    [2] ``active``: the core holds its copies and serves acquires
+0x008  ``SEED``      RW*    0       [8:0] hash seed
+0x00C  ``BASE_LO``   RW*    0       [31:15] lock region base, bits 31:15
+0x010  ``BASE_HI``   RW*    0       [31:0] lock region base, bits 63:32
+0x014  ``ERR_COUNT`` RO     0       [31:0] error responses sent, wrapping at 2^32
+====== ============= ====== ======= ==================================================
 
 ``STATUS`` bits are synchronized from the core, so they lag it by a few
 cycles of either clock.

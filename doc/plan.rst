@@ -48,12 +48,12 @@ Latency
 Latency counts edges after the edge that completes the request transfer, up to
 the edge that loads the egress register and raises the response valid.
 
-======================================== ==== ========= ======= ====== === === === ======= ====== =====
-Path                                     hash crossbar  wire in queue  P1  P2  P3  wire out egress total
-======================================== ==== ========= ======= ====== === === === ======= ====== =====
-uncontended acquire                      1    1         (1)     1      --  1   1   1       1      8
-release with a waiter, to the hand-off   1    1         (1)     1      --  1   1   1       1      8 or 9
-======================================== ==== ========= ======= ====== === === === ======= ====== =====
+======================================== ==== ======== ======= ===== == == == ======== ====== ======
+Path                                     hash crossbar wire in queue P1 P2 P3 wire out egress total
+======================================== ==== ======== ======= ===== == == == ======== ====== ======
+uncontended acquire                      1    1        (1)     1     -- 1  1  1        1      8
+release with a waiter, to the hand-off   1    1        (1)     1     -- 1  1  1        1      8 or 9
+======================================== ==== ======== ======= ===== == == == ======== ====== ======
 
 The wire into the slice lands in the request queue itself, so the queue write
 and the crossing are one edge. P1 is the cycle in which the queue head drives
@@ -79,7 +79,7 @@ Lock word field Bits   Meaning
 =============== ====== =================================================
 held            1      the lock has an owner
 owner endpoint  16     the owner; the endpoint alone identifies it
-owner tag       16     returned in the owner's responses, never compared
+owner tag       16     written with the owner, read by no operation
 successor       8 + 1  the first waiter's record, and its valid bit
 tail            8 + 1  the last waiter's record, and its valid bit
 =============== ====== =================================================
@@ -155,8 +155,9 @@ for the successor record are then:
 
 The owner tag in the lock word is written with the owner but read by no
 operation, since every response takes its tag from the request or the waiter
-record. It costs a 16-bit field in the kept result and the P2 register, so
-whether to keep it is decided at RTL freeze.
+record. It costs a 16-bit field in the kept result and the P2 register. It
+stays at RTL freeze as part of the lock word's format, which the memories'
+layout follows.
 
 P1 issues an op only if the response queue has room for everything that the
 ops in P1 to P3 and the new op may write: one response for an acquire or
@@ -273,12 +274,12 @@ crosses only as held data, sampled after the synchronized acknowledge.
 Clocks, resets and modes
 ------------------------
 
-=========== ========= ========== =========================================
-Clock       Frequency Period     Domain
-=========== ========= ========== =========================================
-``core_clk`` 900 MHz  1.111 ns   slices, crossbars, ingress, egress, CDC core side
-``apb_clk`` 100 MHz   10 ns      ``lqm_apb_regs``, CDC APB side
-=========== ========= ========== =========================================
+============ ========= ========== =========================================
+Clock        Frequency Period     Domain
+============ ========= ========== =========================================
+``core_clk`` 900 MHz   1.111 ns   slices, crossbars, ingress, egress, CDC core side
+``apb_clk``  100 MHz   10 ns      ``lqm_apb_regs``, CDC APB side
+============ ========= ========== =========================================
 
 Each reset is asserted asynchronously and released through ``lqm_reset_sync``
 in its own domain. Those two-flop synchronizers are the only flops with an
@@ -325,6 +326,15 @@ the hierarchy checks the sum on every elbow-crossing path. The port budgets
 count from the mean clock arrival at the port registers: 1111 - 445 - 33 =
 633 ps.
 
+Two kinds of path carry exceptions. Every clock crossing goes through the
+first stage of an ``lqm_sync`` or from a held register, and gets one core
+period with no hold check. The reset feed-through of each slice, from its
+``core_rst_n`` pin through the gates that force ``req_credit`` and
+``rsp_valid`` low to the top's landing registers, gets two core periods and no
+hold check. Only the reset's fall passes the gates in time, since the slice
+asserts in its RTL that both gates' other inputs are low at every edge at
+which the reset rises and the registered reset is still low.
+
 Synthesis maps to LVT first, with SLVT allowed and RVT left out. SLVT must
 stay at or under 35% of the cells, counted by our own script.
 
@@ -334,17 +344,33 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle of about 85 x 105 um at 53% utilization. The six
+The slice is a rectangle of 54.11 x 105.30 um at 53% utilization. The six
 SRAMs (8.36 x 33.6 um each) stand in two columns of three on the west and east
 edges, 100.8 um tall, with their pins, which are all on one edge of the macro,
 facing the logic between them: the west column at MY and the east column at R0.
 The signal pins sit on the north edge towards its east end, which faces the
-corridor. The slice routes signals up to M6, with M1 rails, M5 and M6 straps,
-and its supply pins on M6.
+corridor. The slice routes signals up to M6, with M1 and M2 rails, M5 and M6
+straps, and its supply pins on M6.
 
-The outline follows from the cell area: logic and flops at the first
-synthesis, 15% for scan, the clock tree and repair, and the six SRAMs
-(1686 um2), at 53% of the core.
+The outline follows from the cell area of the frozen RTL. The height holds a
+column of three SRAMs with their keep-out and eight rows of full width along
+the north edge for the pin buffers. The width then gives 53% of the core:
+
+================================== ==========
+Area                               um2
+================================== ==========
+standard cells from synthesis      945.5
+scan flops in place of plain ones  127.1
+repair and clock tree (15%)        141.8
+taps and end caps (1%)             26.3
+six SRAMs                          1685.4
+placed area                        2926.1
+core at 53%                        5521.0
+================================== ==========
+
+The core is 982 sites by 386 rows (53.03 x 104.22 um), and the die adds two
+rows of margin on each side. The plan's first estimate of 85 x 105 um assumed
+the 24,000 cells of the requirements.
 
 Top
 ~~~
@@ -372,13 +398,14 @@ elbow                            ingress, hash, both crossbars, egress, CDC, res
 ``apb_rst_n``                    beside them
 ================================ =====================================================
 
-The bounding box is derived from its parts. The vertical leg is 85 + 30 =
-115 um wide, and the horizontal leg 105 + 30 = 135 um high. Up the vertical leg
-lie the elbow (135 um), four slices and four 12 um channels (468 um) and room
-for the APB block, about 615 um in all. Along the horizontal leg lie the elbow
-(115 um) and four slices with four channels (388 um), about 515 um with the
-margins. The far slice's pins are then about 470 um from the elbow on the
-vertical leg and 390 um on the horizontal one.
+The bounding box is derived from its parts. The vertical leg is the slice
+and a 30 um corridor, 84.13 um wide, and the horizontal leg 135.54 um high.
+Slices stand 65.99 um apart across and 117.18 um apart up, which leaves
+channels of 11.88 um. Up the vertical leg lie the elbow, four slices with
+their channels and room for the APB block, and along the horizontal leg the
+elbow and four slices with their channels. The die is 355.64 x 639.90 um, and
+the notch starts at (86.83, 138.24) um. The far slice's pins are then about
+470 um beyond the elbow on the vertical leg and 250 um on the horizontal one.
 
 Clock tree
 ----------
@@ -393,8 +420,9 @@ flat timing script, because the chip's I/O budgets assume them.
 Power grid and IR drop
 ----------------------
 
-Each slice has M1 rails and M5/M6 straps, with its supply pins on M6. The top
-adds M7 straps over everything and a wide M8/M9 mesh. Each SRAM counts as
+Each slice has M1 and M2 rails and M5/M6 straps, with its supply pins on M6.
+The top has the same rails and straps for its own cells, and adds M7 straps
+over everything and a wide M8/M9 mesh. Each SRAM counts as
 2.5 mW at full rate, so the six of a slice make about 15 mW over 8900 um2, or
 1.7 W/mm2. We assume that the chip's bump map feeds each rail on a 50 um grid,
 and sign-off feeds the top there, each bump a 16 um pad-sized source area on
@@ -406,6 +434,17 @@ holds 41 VDD and 34 VSS bumps (``scripts/bump_sources.py`` writes them as
 every 6 um, and its M7 straps over each slice are centred on the slice's own
 M6 supply pins. The static drop limit of 3% per rail is shared as 0.5% in the slice
 and 2.5% in the top, since the drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 72f639c, the first at which the runs of the first
+full pass called for no further change to the design. The last changes before
+it were the reset feed-through assertion in the slice and the start of the
+slice's self-checks, neither of which changes a netlist. The slice outline and
+the L above are fixed with it, and the floorplan check in CI fails if either
+moves. A later change to the RTL needs a reason from a report, a review or a
+failing test, and is listed here with it. None has been made since.
 
 ECO revision
 ------------

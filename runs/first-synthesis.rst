@@ -6,12 +6,12 @@ left out) counted far fewer slice cells than the plan's estimate. The slice
 keeps its lock words and waiter records in SRAM, so what remains in cells is
 the queues, the 256-bit free map with its allocator, and the pipeline.
 
-=========== ====================== ======================= =====================
+=========== ======================= ======================= =====================
 QUEUE_DEPTH slice cells (registers) top's own cells         run
-=========== ====================== ======================= =====================
-8           5,243 (1,364)          13,993                  first synthesis
-12          5,988 (1,744)          16,111 (7,229)          synthesis of commit e86fd18
-=========== ====================== ======================= =====================
+=========== ======================= ======================= =====================
+8           5,243 (1,364)           13,993                  first synthesis
+12          5,988 (1,744)           16,111 (7,229)          synthesis of commit e86fd18
+=========== ======================= ======================= =====================
 
 The accepted range is 4 to 12. Depth 12 comes nearest both estimates: the top
 meets its 16,000, and the slice stays about four times below its 24,000.

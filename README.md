@@ -18,58 +18,58 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-`lqm_slice` is signed off: the whole sign-off of the routed slice ended in
-SIGNOFF PASS (layout of commit e6adba0, RTL of commit 88ea6c1,
-[runs/slice-signoff.rst](runs/slice-signoff.rst)).
-The top, and so the design, is **not signed off** yet. Both levels are routed
-to GDS with zero router violations, and the top passes the sign-off's timing
-and layout groups, but its whole run and its IR drop with the plan's bump map
-are still open. The RTL is not frozen, and the ECO revision has not been
-started.
+Both levels are signed off. The whole sign-off of each ended in SIGNOFF PASS:
+`lqm_slice` on the frozen RTL of commit 72f639c (its layout is unchanged
+since commit e6adba0), and `lqm_top` on the layout of commit e49c360, recorded
+in [runs/signoff.csv](runs/signoff.csv). Our own checks passed on the same
+layouts. The RTL is frozen at commit 72f639c, with both outlines fixed
+([doc/plan.rst](doc/plan.rst), section RTL freeze). The ECO revision (tighter
+port budgets and the moved response pins) has not been started, so the
+design's second revision is still to come.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62 ps, top +136 ps | sign-off timing, commit e6adba0 |
-| hold at FF | at least 0 | slice +6.5 ps, top +3.3 ps, flat hierarchy +5.7 ps | sign-off timing and our flat timing, commit e6adba0 |
-| insertion delay through the hierarchy | at most 595 ps | 511 ps at SS | our flat timing (`make check-hierarchy`), commit e6adba0 |
-| skew through the hierarchy | at most 100 ps | 55.8 ps at SS, 37.2 ps at FF | our flat timing, commit e6adba0 |
-| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | workload run, commit 4ab6896 |
-| requests per 1000 cycles, one lock | at least 1000 | 1000 | workload run, commit 4ab6896 |
-| uncontended acquire to grant | at most 12 edges | 8 | workload run, commit 4ab6896 |
-| release to the waiter's hand-off | at most 16 edges | 8 | workload run, commit 4ab6896 |
-| slice utilization | 53% | 53.3% | sign-off placement, commit e6adba0 |
-| SLVT share | at most 35% | slice 0.8%, top 1.9% | our count on the routed layouts, commit e6adba0 |
-| routing layers | slice M6, top M7 | met | sign-off routing, commit e6adba0 |
-| channels between slices | at most 12 um | 11.88 um | top floorplan derivation, commit e6adba0 |
-| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | sign-off ir, commit e6adba0 |
-| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS with the bump map and each slice's own power | trial sign-off of the grid of commit e3a0d0c, [runs/top-ir.rst](runs/top-ir.rst) |
-| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, commit e6adba0 |
-| top's own cells (estimate) | about 16,000 | 16,111 at QUEUE_DEPTH 12 | synthesis, commit e86fd18 |
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62 ps, top +86 ps | sign-off, slice 72f639c, top e49c360 |
+| hold at FF | at least 0 | slice +6.5 ps, top +7.3 ps, flat hierarchy +7.0 ps | sign-off and our flat timing, top e49c360 |
+| insertion delay through the hierarchy | at most 595 ps | 526 ps at SS | our flat timing (`make check-hierarchy`), e49c360 |
+| skew through the hierarchy | at most 100 ps | 85.7 ps at SS, 55.3 ps at FF | our flat timing, e49c360 |
+| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | workload run in sign-off, 72f639c |
+| requests per 1000 cycles, one lock | at least 1000 | 1000 | workload run in sign-off, 72f639c |
+| uncontended acquire to grant | at most 12 edges | 8 | workload run in sign-off, 72f639c |
+| release to the waiter's hand-off | at most 16 edges | 8 | workload run in sign-off, 72f639c |
+| slice utilization | 53% | 53.3% | our count on the routed slice, e6adba0 |
+| SLVT share | at most 35% | slice 0.8%, top 5.4% | our count on the routed layouts, e49c360 |
+| routing layers | slice M6, top M7 | met | sign-off routing, e49c360 |
+| channels between slices | at most 12 um | 11.88 um | top floorplan derivation, e49c360 |
+| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | sign-off ir, slice |
+| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS with the bump map and each slice's own power | sign-off ir, e49c360 |
+| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, 72f639c |
+| top's own cells (estimate) | about 16,000 | 16,103 at QUEUE_DEPTH 12 | sign-off size, e49c360 |
 
 The slice comes out four times below its cell estimate even at the largest
 accepted queue depth, because its storage is in SRAM. The design is not padded
 to reach the estimate ([runs/first-synthesis.rst](runs/first-synthesis.rst)).
-All runs are listed in [runs/runs.rst](runs/runs.rst).
+All runs are listed in [runs/runs.rst](runs/runs.rst), and the last round of
+the top in [runs/top-signoff-second.rst](runs/top-signoff-second.rst).
 
 ## Open items
 
-- The top's whole sign-off. Its first whole run (layout of commit e6adba0,
-  [runs/top-signoff-first.rst](runs/top-signoff-first.rst)) passed 24 checks
-  and failed six. Structure and crossings needed entries that the top's
-  configuration now has, not yet confirmed by a whole run. Gate-level
-  simulation fails because the slices' RTL self-checks fire at time 0 from the
-  all-ones and random starts, and DRC found 121 V1 corner-to-corner spacing
-  markers at the elbow. These stand in [signoff/pending](signoff/pending)
-  with the top's missing record row.
-- DRC and LVS of the top's new power grid (commit e3a0d0c), whose IR figure
-  above comes from a trial run.
-- RTL freeze, then the ECO revision (tighter port budgets and the moved
-  response pins).
+- The ECO revision: request input delay and response output delay of 555 ps,
+  and both response channels on the notch's inner edge. The base floorplan
+  keeps strips beside the elbow free for its buffers.
+- Sign-off's DRC of the top judges a fifth of its 10 um windows. A run of the
+  deck's V1 corner rules over the whole die found none, but the rest of the
+  deck has not run on the other windows.
+- The flat skew of 85.7 ps leaves 14 ps to its limit, because the slices'
+  clock pins arrive 20 to 50 ps earlier than their timing views ask for.
+  Hold margins are thin but met: +7.3 ps at the top and +6.5 ps in the slice.
 - Three mutants survive on the top and three on the slice, none of them seen
   at the ports; they are listed with their reasons in
   [runs/mutants.rst](runs/mutants.rst).
 - Power and IR figures rest on the register files' Liberty, which is a
   typical-only view, so they are estimates.
+- The lock word's owner tag is written and read by no operation, and is
+  kept at RTL freeze as part of the word's format ([doc/plan.rst](doc/plan.rst), section Slice).
 
 ## Building and testing
 
