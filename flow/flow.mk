@@ -16,6 +16,12 @@ flow-force:
 # every level to GDS with its views, and flat timing across them
 flow-all: gds-slice views-slice gds-top views-top flat-top
 
+# The router's results move with its thread count, so each level's stages
+# run on a fixed count whatever NUM_CORES the caller gives: the slice on 4
+# threads and the top on 8, as for the signed-off layouts.
+build/lqm_slice/%: private override NUM_CORES = 4
+build/lqm_top/%: private override NUM_CORES = 8
+
 # A stage's hash file is rewritten only when the content of its inputs or
 # the tool versions change, so stages rerun on new content and never on a
 # newer date alone.
