@@ -457,6 +457,33 @@ routed top database that adds, moves or resizes at most 4% of the top's own
 cells and no clock buffer, proved equivalent to the unchanged RTL and signed
 off with its own configuration.
 
+The script (``eco/lqm_top_eco.tcl``, run by ``make eco-top``) starts from the
+signed-off base database and changes it in this order:
+
+1. The 130 pins of ``rsp0`` go along the notch's south edge on M5 and the 130
+   pins of ``rsp1`` up its west edge on M4, each group over 57 um starting 2 um
+   from the notch's corner, on every ninth track. Each pin's shape touches the
+   notch edge from the outside. The notch's obstruction on these two layers
+   steps back 0.2 um along the pins, so that a pin's end keeps its
+   end-of-line space.
+2. The port buffer of each response pin moves next to it, into the 5.4 um
+   strip that the base floorplan kept free of cells along each notch edge.
+   Every other cell is locked while the moved ones are legalized.
+3. The changed nets are routed again, and the paths through the channel ports
+   are timed on their extracted wires against the 555 ps budgets.
+4. Only if they miss, repair sizes cells and adds buffers, with every cell
+   and net outside the channel paths' cones held, and the nets that it
+   changed are routed again. It removes no buffer and rebuilds no logic,
+   since those cells would count against the limit too.
+
+The clock nets and the cells that drive them are held throughout. The script
+writes ``eco_changes.rpt`` with the cells added, moved, resized and removed
+against the base, and fails if a clock cell changed, if the channel paths
+still miss, or if more than 4% of the base's own cells at synthesis (16,103,
+so 644) were added, removed, moved or resized. The ECO's constraints
+(``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both
+channels, ready lines too.
+
 Verification
 ------------
 

@@ -1,0 +1,49 @@
+# ECO revision of the top, a script on the routed base database (included
+# by the project Makefile)
+
+.PHONY: eco-top views-eco
+
+ECO_DIR := build/lqm_top_eco
+ECO_SDC := eco/lqm_top_eco.sdc
+# the frozen base's own cells at synthesis, which bound the ECO's changes
+ECO_OWN_CELLS := 16103
+ECO_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(ECO_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
+  HOOKS_DIR=$(ROUTER_HOOKS) EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef EXTRA_LIBS_SLOW=$(SLICE_DIR)/lqm_slice_ss.lib \
+  EXTRA_LIBS_TYPICAL=$(SLICE_DIR)/lqm_slice_tt.lib EXTRA_LIBS_FAST=$(SLICE_DIR)/lqm_slice_ff.lib \
+  BASE_DB=$(TOP_DIR)/6_final.odb ECO_OWN_CELLS=$(ECO_OWN_CELLS)
+
+# the same thread count as the base top
+build/lqm_top_eco/%: private override NUM_CORES = 8
+
+eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png
+views-eco: $(ECO_DIR)/lqm_top.lef
+
+$(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef eco/lqm_top_eco.tcl $(ECO_SDC) \
+  $(FLOW_DIR)/common/stages.tcl $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) eco/eco.mk flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/hash/eco
+	$(call flow_router,eco/lqm_top_eco.tcl,$(ECO_DIR),$(ECO_ENV),eco)
+	@cat $(ECO_DIR)/reports/eco_changes.rpt
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/hash/gds: $(ECO_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/lqm_slice.lef \
+  $(FLOW_DIR)/common/stream.py eco/eco.mk flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/hash/gds
+	$(call flow_stream,lqm_top,$(ECO_DIR),$(SLICE_DIR)/lqm_slice.lef,$(SLICE_DIR)/6_final.gds)
+
+$(ECO_DIR)/hash/views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(FLOW_DIR)/common/views.tcl \
+  $(TOP_COMMON) $(ECO_SDC) flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/lqm_top.lef: $(ECO_DIR)/hash/views
+	$(call flow_views,$(ECO_DIR),$(ECO_ENV))
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DIR)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
+	  $(OPENROAD) $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/final_png.log 2>&1
