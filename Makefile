@@ -31,7 +31,7 @@ ci:
 
 # every level from synthesis to GDS and the ECO revision, the whole sign-off
 # of each, then our own checks
-signoff: flow-all eco-top views-eco
+signoff: flow-all eco-top views-eco flat-eco
 	$(SIGNOFF) run signoff/lqm_slice.toml -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/lqm_top.toml -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/lqm_top_eco.toml -j $(NUM_CORES)

@@ -471,14 +471,19 @@ signed-off base database and changes it in this order:
    Every other cell is locked while the moved ones are legalized.
 3. The changed nets are routed again, and the paths through the channel ports
    are timed on their extracted wires against the 555 ps budgets.
-4. Only if they miss, repair sizes cells and adds buffers, with every cell
-   and net outside the channel paths' cones held, and the nets that it
-   changed are routed again. It removes no buffer and rebuilds no logic,
-   since those cells would count against the limit too.
+4. Repair fixes slew and capacitance, sizes cells and adds buffers, with
+   every cell and net outside the channel paths' cones held, and the nets
+   that it changed are routed again. It removes no buffer and rebuilds no
+   logic, since those cells would count against the limit too.
 
-The clock nets and the cells that drive them are held throughout. The script
+The clock nets and the cells that drive them are held throughout. The
+detailed router also moves the wires of nets next to the ones that it
+routes, and the clock trunk runs along both corridors past the notch's
+corner, so each clock net stands as special wires of its own shapes while the
+router works (``eco/clock_wires.tcl``) and then gets its routed wire back
+exactly as in the base. The script
 writes ``eco_changes.rpt`` with the cells added, moved, resized and removed
-against the base, and fails if a clock cell changed, if the channel paths
+against the base, and fails if a clock cell or clock wire changed, if the channel paths
 still miss, or if more than 4% of the base's own cells at synthesis (16,103,
 so 644) were added, removed, moved or resized. The ECO's constraints
 (``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both

@@ -1,7 +1,7 @@
 # ECO revision of the top, a script on the routed base database (included
 # by the project Makefile)
 
-.PHONY: eco-top views-eco
+.PHONY: eco-top views-eco flat-eco
 
 ECO_DIR := build/lqm_top_eco
 ECO_SDC := eco/lqm_top_eco.sdc
@@ -19,8 +19,8 @@ build/lqm_top_eco/%: private override NUM_CORES = 8
 eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png
 views-eco: $(ECO_DIR)/lqm_top.lef
 
-$(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef eco/lqm_top_eco.tcl $(ECO_SDC) \
-  $(FLOW_DIR)/common/stages.tcl $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) eco/eco.mk flow-force
+$(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC) \
+  $(FLOW_DIR)/common/stages.tcl $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/hash/eco
@@ -47,3 +47,18 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DIR)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	  $(OPENROAD) $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/final_png.log 2>&1
+
+# flat timing of the ECO top with the routed slices, as for the base
+flat-eco: $(ECO_DIR)/reports/flat.rpt
+
+$(ECO_DIR)/hash/flat: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(SLICE_DIR)/6_final.odb \
+  $(SLICE_DIR)/6_final.spef $(FLOW_DIR)/lqm_top/flat.tcl $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/setup.tcl \
+  $(ECO_SDC) $(TOP_SDC) tools/tools.mk flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/reports/flat.rpt: $(ECO_DIR)/hash/flat
+	@mkdir -p $(ECO_DIR)/logs
+	DESIGN_NAME=lqm_top RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=$(ECO_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) SLICE_DIR=$(SLICE_DIR) \
+	  $(ROUTER) $(FLOW_DIR)/lqm_top/flat.tcl > $(ECO_DIR)/logs/flat.log 2>&1 \
+	  || { grep -E 'FAULT|Error' $(ECO_DIR)/logs/flat.log | head -n 20; rm -f $@; exit 1; }

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
+source eco/clock_wires.tcl
 
 set base_db $::env(BASE_DB)
 read_db $base_db
@@ -75,6 +76,12 @@ foreach net [$block getNets] {
   }
 }
 set clock_cells [lsort -unique $clock_cells]
+set base_clock_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set base_clock_wires [$net getName] [wire_steps [$net getWire]]
+  }
+}
 puts "eco: [llength $clock_cells] clock cells held"
 
 remove_fillers
@@ -261,7 +268,16 @@ proc reroute_changes {snapshot} {
     incr count
   }
   puts "eco: $count nets to route again"
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] [hold_wire $net]
+    }
+  }
   route_in_detail M7
+  dict for {name steps} $held {
+    release_wire [$block findNet $name] $steps
+  }
   return $count
 }
 
@@ -288,39 +304,67 @@ lassign [channel_slack] setup_slack hold_slack
 write_db $results_dir/eco_moved.odb
 puts "eco: channel paths after the move: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
 
-# Only if the channel paths miss, repair them, with every other cell and
-# net held, so that nothing else changes on the global routes' estimates.
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
-  set cone_pins [concat [get_fanin -to $ports -flat] [get_fanout -from $ports -flat]]
-  set open_cells [lsort -unique [lmap cell [get_cells -quiet -of_objects $cone_pins] {get_full_name $cell}]]
-  set open_nets [lsort -unique [lmap net [get_nets -quiet -of_objects $cone_pins] {get_full_name $net}]]
-  foreach inst [$block getInsts] {
-    if {[lsearch -sorted -exact $open_cells [$inst getName]] < 0} {
-      $inst setDoNotTouch 1
-    }
+# Repair of the channel paths, with every other cell and net held, so that
+# nothing else changes on the global routes' estimates: first the slew of
+# the tie nets, which now run to the constant bits' buffers along both notch
+# edges, then the channel budgets.
+set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
+set cone_pins [concat [get_fanin -to $ports -flat] [get_fanout -from $ports -flat]]
+set open_cells [lsort -unique [lmap cell [get_cells -quiet -of_objects $cone_pins] {get_full_name $cell}]]
+set open_nets [lsort -unique [lmap net [get_nets -quiet -of_objects $cone_pins] {get_full_name $net}]]
+foreach inst [$block getInsts] {
+  if {[lsearch -sorted -exact $open_cells [$inst getName]] < 0} {
+    $inst setDoNotTouch 1
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [lsearch -sorted -exact $open_nets [$net getName]] < 0} {
-      $net setDoNotTouch 1
-    }
-  }
-  puts "eco: repair open to [llength $open_cells] cells on the channel paths"
-  set snapshot [net_pins]
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  # Setup repair only sizes and adds buffers, since every removed or
-  # rebuilt cell would count against the 4% too.
-  run_step eco_repair {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    repair_timing -hold -hold_margin 8
-  }
-  legalize_changes $base_places
-  global_route -end_incremental
-  incr rerouted [reroute_changes $snapshot]
-  lassign [channel_slack] setup_slack hold_slack
-  puts "eco: channel paths after repair: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
 }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [lsearch -sorted -exact $open_nets [$net getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco: repair open to [llength $open_cells] cells on the channel paths"
+set snapshot [net_pins]
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# The timer traces no path from a tie cell, so the tie nets are found from
+# the moved buffers' inputs.
+set tie_nets {}
+foreach name $moved_buffers {
+  set net [[[$block findInst $name] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tie_nets $net
+      $net setDoNotTouch 0
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
+set tie_nets [lsort -unique $tie_nets]
+set held {}
+foreach name $open_nets {
+  set net [$block findNet $name]
+  if {[lsearch -exact $tie_nets $net] < 0 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "eco: slew repair open to [llength $tie_nets] tie nets"
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+# Setup repair only sizes and adds buffers, since every removed or
+# rebuilt cell would count against the 4% too.
+run_step eco_repair {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin 8
+}
+legalize_changes $base_places
+global_route -end_incremental
+incr rerouted [reroute_changes $snapshot]
+lassign [channel_slack] setup_slack hold_slack
+puts "eco: channel paths after repair: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
 
 # changes against the base, the clock tree first
 set now_places [inventory]
@@ -351,6 +395,11 @@ set clock_changes [lmap name $clock_cells {
   expr {[lsearch -exact [concat $moved $resized $removed] $name] >= 0 ? $name : [continue]}
 }]
 
+set clock_wire_changes [lmap name [dict keys $base_clock_wires] {
+  set wire [[$block findNet $name] getWire]
+  expr {$wire ne "NULL" && [wire_steps $wire] eq [dict get $base_clock_wires $name] ? [continue] : $name}
+}]
+
 set report [open $reports_dir/eco_changes.rpt w]
 puts $report "ECO changes against $base_db"
 puts $report [format "top's own cells at synthesis  %6d, 4%% of them %d" $own_cells $change_limit]
@@ -360,6 +409,7 @@ puts $report [format "cells resized                 %6d" [llength $resized]]
 puts $report [format "cells removed                 %6d" [llength $removed]]
 puts $report [format "cells changed in all          %6d" [expr {[llength $added] + [llength $removed] + [llength [lsort -unique [concat $moved $resized]]]}]]
 puts $report [format "clock cells changed           %6d of %d" [llength $clock_changes] [llength $clock_cells]]
+puts $report [format "clock wires changed           %6d of %d" [llength $clock_wire_changes] [dict size $base_clock_wires]]
 puts $report [format "nets routed again             %6d" $rerouted]
 puts $report [format "channel setup slack at SS     %6.1f ps" $setup_slack]
 puts $report [format "channel hold slack at FF      %6.1f ps" $hold_slack]
@@ -368,6 +418,9 @@ close $report
 set faults {}
 if {[llength $clock_changes]} {
   lappend faults "clock cells changed: [lrange $clock_changes 0 9]"
+}
+if {[llength $clock_wire_changes]} {
+  lappend faults "clock wires changed: [lrange $clock_wire_changes 0 9]"
 }
 if {$setup_slack < 0 || $hold_slack < 0} {
   lappend faults "channel paths miss: setup $setup_slack ps, hold $hold_slack ps"
