@@ -304,10 +304,10 @@ lassign [channel_slack] setup_slack hold_slack
 write_db $results_dir/eco_moved.odb
 puts "eco: channel paths after the move: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
 
-# Repair of the channel paths, with every other cell and net held, so that
-# nothing else changes on the global routes' estimates: first the slew of
-# the tie nets, which now run to the constant bits' buffers along both notch
-# edges, then the channel budgets.
+# Repair of the channel paths on their extracted wires, with every other
+# cell and net held: slew and capacitance first, then the channel budgets.
+# On the global routes' estimates it read three times as many slew misses
+# and changed more cells than the ECO may.
 set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
 set cone_pins [concat [get_fanin -to $ports -flat] [get_fanout -from $ports -flat]]
 set open_cells [lsort -unique [lmap cell [get_cells -quiet -of_objects $cone_pins] {get_full_name $cell}]]
@@ -324,40 +324,25 @@ foreach net [$block getNets] {
 }
 puts "eco: repair open to [llength $open_cells] cells on the channel paths"
 set snapshot [net_pins]
-estimate_parasitics -global_routing
 global_route -start_incremental
 
-# The timer traces no path from a tie cell, so the tie nets are found from
-# the moved buffers' inputs.
-set tie_nets {}
+# The timer traces no path from a tie cell, so the tie nets that the
+# constant bits' moved buffers share are opened from the buffers' inputs.
 foreach name $moved_buffers {
   set net [[[$block findInst $name] findITerm A] getNet]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend tie_nets $net
-      $net setDoNotTouch 0
+    if {[$iterm isOutputSignal]} {
       [$iterm getInst] setDoNotTouch 0
     }
   }
 }
-set tie_nets [lsort -unique $tie_nets]
-set held {}
-foreach name $open_nets {
-  set net [$block findNet $name]
-  if {[lsearch -exact $tie_nets $net] < 0 && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-puts "eco: slew repair open to [llength $tie_nets] tie nets"
 repair_design
-foreach net $held {
-  $net setDoNotTouch 0
-}
 # Setup repair only sizes and adds buffers, since every removed or
-# rebuilt cell would count against the 4% too.
+# rebuilt cell would count against the 4% too. It keeps 15 ps in hand,
+# since sign-off extracts the wires again.
 run_step eco_repair {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 8
 }
 legalize_changes $base_places
