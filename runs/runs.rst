@@ -23,9 +23,10 @@ whole sign-off, FAIL         e6adba0 top       GDS            +136      0       
 M2 rails, flow               1e64cdb top       GDS            +54       0       +8.2     0     0        die 227,577
 whole sign-off, PASS         72f639c slice     GDS            +62       0       +6.5     0     0        cells 1,232
 whole sign-off, PASS         e49c360 top       GDS            +86       0       +7.3     0     0        cells 4,717
+ECO, whole sign-off, PASS    846c47f top ECO   GDS            +14       0       +6.3     --    0        cells 4,727
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
-`second top sign-off <top-signoff-second.rst>`_.
+`second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_.

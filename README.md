@@ -18,14 +18,23 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Both levels are signed off. The whole sign-off of each ended in SIGNOFF PASS:
-`lqm_slice` on the frozen RTL of commit 72f639c (its layout is unchanged
-since commit e6adba0), and `lqm_top` on the layout of commit e49c360, recorded
-in [runs/signoff.csv](runs/signoff.csv). Our own checks passed on the same
-layouts. The RTL is frozen at commit 72f639c, with both outlines fixed
-([doc/plan.rst](doc/plan.rst), section RTL freeze). The ECO revision (tighter
-port budgets and the moved response pins) has not been started, so the
-design's second revision is still to come.
+The base revision is signed off. The whole sign-off of each level ended in
+SIGNOFF PASS: `lqm_slice` on the frozen RTL of commit 72f639c (its layout is
+unchanged since commit e6adba0), and `lqm_top` on the layout of commit
+e49c360, recorded in [runs/signoff.csv](runs/signoff.csv). Our own checks
+passed on the same layouts. The RTL is frozen at commit 72f639c, with both
+outlines fixed ([doc/plan.rst](doc/plan.rst), section RTL freeze).
+
+The ECO revision (555 ps channel budgets, response pins on the notch's inner
+edges) is built by a script on the base's routed database (`make eco-top`,
+[eco/](eco/)). Its whole sign-off (`signoff/lqm_top_eco.toml`) ended in
+SIGNOFF PASS on the layout of commit 846c47f, with the clock tree, the
+slices and the outline frozen against the base, and is recorded too. It
+added 132 cells, moved 264 and resized 89 (482 cells, 3.0% of the top's 16,103). The
+revision is **not yet signed off** as a whole, because our own flat timing of
+the ECO layout reads 100.9 ps of clock skew through the hierarchy against
+the 100 ps limit ([runs/eco-first.rst](runs/eco-first.rst)); the miss stands
+in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -45,6 +54,12 @@ design's second revision is still to come.
 | top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS with the bump map and each slice's own power | sign-off ir, e49c360 |
 | cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, 72f639c |
 | top's own cells (estimate) | about 16,000 | 16,103 at QUEUE_DEPTH 12 | sign-off size, e49c360 |
+| ECO: setup with 555 ps outside on both channels | at least 0 | +14.1 ps at SS (channel paths +16.9 ps) | sign-off of the ECO, 846c47f |
+| ECO: hold at FF | at least 0 | +6.3 ps | sign-off of the ECO, 846c47f |
+| ECO: cells added, moved or resized | at most 4% of the top's own (644) | 482 (132 added, 264 moved, 89 resized, three of them moved too) | sign-off frozen figures, 846c47f |
+| ECO: clock cells and wires | unchanged | 0 of 881 cells and 0 of 883 wires changed; frozen clock tree passed | ECO report and sign-off, 846c47f |
+| ECO: skew through the hierarchy | at most 100 ps | **100.9 ps at SS, missed** | our flat timing (`make flat-eco`), 846c47f |
+| ECO: top static IR drop | at most 2.5% | 1.80% | sign-off ir, 846c47f |
 
 The slice comes out four times below its cell estimate even at the largest
 accepted queue depth, because its storage is in SRAM. The design is not padded
@@ -54,15 +69,20 @@ the top in [runs/top-signoff-second.rst](runs/top-signoff-second.rst).
 
 ## Open items
 
-- The ECO revision: request input delay and response output delay of 555 ps,
-  and both response channels on the notch's inner edge. The base floorplan
-  keeps strips beside the elbow free for its buffers.
-- Sign-off's DRC of the top judges a fifth of its 10 um windows. A run of the
-  deck's V1 corner rules over the whole die found none, but the rest of the
-  deck has not run on the other windows.
-- The flat skew of 85.7 ps leaves 14 ps to its limit, because the slices'
-  clock pins arrive 20 to 50 ps earlier than their timing views ask for.
-  Hold margins are thin but met: +7.3 ps at the top and +6.5 ps in the slice.
+- The ECO layout's clock skew through the hierarchy, 100.9 ps against 100.
+  No clock cell or wire changed, but the ECO's new wires run beside the
+  clock trunk where it passes the notch's corner, and their coupling adds 5
+  to 8 ps to two trunk stages. While the router works, the held clock wires
+  keep only the default spacing, not the double spacing of the trunk's rule.
+  A trial that widened the held shapes failed in the router; obstructions
+  around them are the next attempt.
+- Sign-off's DRC judges a fifth of the top's 10 um windows. A run of the
+  deck's V1 corner rules over the whole base die found none, but the rest of
+  the deck has not run on the other windows.
+- The base's flat skew of 85.7 ps leaves 14 ps to its limit, because the
+  slices' clock pins arrive 20 to 50 ps earlier than their timing views ask
+  for. Hold margins are thin but met: +7.3 ps at the top, +6.5 ps in the
+  slice and +6.3 ps in the ECO.
 - Three mutants survive on the top and three on the slice, none of them seen
   at the ports; they are listed with their reasons in
   [runs/mutants.rst](runs/mutants.rst).
@@ -86,7 +106,9 @@ to GDS and runs the whole sign-off of each and our own checks (`make
 own-checks`: scan shift through every chain, the four-state reset simulation,
 the hierarchy's clock and timing limits, SLVT share and utilization); it runs
 outside CI. `make model` runs the Murphi models of the protocol and the slice
-pipeline, also outside CI, and `make help` lists the other targets. `build/` may be a link to a cache folder; every stage
+pipeline, also outside CI, and `make help` lists the other targets. `make
+eco-top` builds the ECO revision on the routed base and `make flat-eco` times
+it through the hierarchy; `make signoff` runs both. `build/` may be a link to a cache folder; every stage
 is redone when the content of its inputs changes.
 
 ## Tools
