@@ -145,9 +145,14 @@ A trial that widened the held shapes by the rule's extra spacing (24 nm on
 M4 and M5, 32 nm on M6 and M7) failed: the router ended with 1,009
 violations, width-table faults on the widened special wires themselves and
 shorts with neighbours that the base had routed closer than the rule's
-spacing. Next to try are routing obstructions around the held shapes in
-place of wider shapes, or keeping the ECO's wires out of the corridors near
-the corner. The miss stands in ``signoff/pending``.
+spacing. A second trial kept the held shapes as they are and put routing
+obstructions of the widened size around them while the router worked. The
+router came down to 5 violations but ended its run with 632, shorts on every
+layer from M2 to M7 between the obstructions and wires that the base had
+routed inside them, and extraction refused the layout. Neither trial is
+kept. Next to try is keeping the ECO's wires out of the corridors next to
+the trunk near the corner, by routing guides or by the places of the moved
+buffers. The miss stands in ``signoff/pending``.
 
 Whole sign-off
 --------------

@@ -74,8 +74,8 @@ the top in [runs/top-signoff-second.rst](runs/top-signoff-second.rst).
   clock trunk where it passes the notch's corner, and their coupling adds 5
   to 8 ps to two trunk stages. While the router works, the held clock wires
   keep only the default spacing, not the double spacing of the trunk's rule.
-  A trial that widened the held shapes failed in the router; obstructions
-  around them are the next attempt.
+  Two trials, widened held shapes and obstructions around them, left the
+  router with hundreds of violations and are not kept.
 - Sign-off's DRC judges a fifth of the top's 10 um windows. A run of the
   deck's V1 corner rules over the whole base die found none, but the rest of
   the deck has not run on the other windows.
