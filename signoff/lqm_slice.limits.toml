@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 54.108 x 105.300 um at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5698

@@ -59,3 +59,9 @@ max = 12
 [[goal]]
 figure = "bench_handoff_grant_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: the L's bounding box, 355.644 x 639.900 um,
+# with the notch north-east of (86.832, 138.240) um.
+[[goal]]
+figure = "die_area_um2"
+max = 227577
