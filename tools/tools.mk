@@ -23,6 +23,15 @@ EQUIV_REFERENCE = gatesyn ref $(addprefix --lib ,$(EQUIV_LIBS))
 EQUIV_SLICE_JOB = tools/eqcheck_slice.yaml
 EQUIV = eqcheck --config
 
+# The top's reference, $(call EQUIV_TOP_REFERENCE,FOLDER) RTL..., keeps each
+# slice as a box at its pins (ports from the slice's RTL) and leaves out
+# scan_out. It writes ref.v, ref.v.boxes and ref.found into FOLDER.
+EQUIV_TOP_REFERENCE = $(EQUIV_REFERENCE) --top lqm_top --blackbox lqm_slice --remove-port scan_out \
+  --findings $(1)/ref.found -o $(1)/ref.v
+EQUIV_TOP_JOB = tools/eqcheck_top.yaml
+# exit code of a proven difference; any other code but 0 is no answer
+EQUIV_DIFFERENT = 1
+
 # warnings in the synthesis log that the flow treats as faults: constraint
 # lines that failed or matched nothing
 SYNTH_LOG_FAULTS = Warning: \[SDC-
