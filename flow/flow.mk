@@ -269,6 +269,7 @@ gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png
 views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
+  $(FLOW_DIR)/common/block_clock.tcl \
   $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 

@@ -2,6 +2,7 @@
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/block_clock.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
@@ -10,13 +11,44 @@ load_timing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# The builder balances each slice's clock pin against the insertion delay in
-# the slice's timing view, so the slices' flops line up with the top's. The
-# cells can stand only in the elbow, the corridors and the APB corner, so the
-# trunk runs from the elbow up and along the corridors.
+# The ECO brings the response pins and their buffers to the notch's edges
+# beside the elbow, and a trunk along those edges would take their coupling
+# into the skew that the ECO may not change. Strips along both edges are
+# closed to the tree's cells while it is built, so its wires keep to the
+# slice side of the corridors.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch_x [expr {[$box xMin] / double($units)}]
+    set notch_y [expr {[$box yMin] / double($units)}]
+  }
+}
+set clear_depth 12.0
+set clear_length 66.0
+set clear_strips [list \
+  [create_blockage -region [list [expr {$notch_x - $clear_depth}] [expr {$notch_y - $clear_depth}] \
+    $notch_x [expr {$notch_y + $clear_length}]]] \
+  [create_blockage -region [list $notch_x [expr {$notch_y - $clear_depth}] \
+    [expr {$notch_x + $clear_length}] $notch_y]]]
+
+# The cells can stand only in the elbow, the corridors and the APB corner, so
+# the trunk runs from the elbow up and along the corridors.
 set clock_skew_limit 50
 estimate_parasitics -placement
 run_step clock_tree clock_tree_synthesis
+foreach blockage $clear_strips {
+  odb::dbBlockage_destroy $blockage
+}
+
+# The builder balances each slice's clock pin on the latest of its flops, so
+# the slices' flops sit up to the slice's own skew ahead of the top's. A short
+# chain of buffers at each slice pin brings the middle of the slice's
+# insertion delay from its view onto the top's mean register latency.
+balance_block_clock_pins core_clk {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {1 2 3}
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
