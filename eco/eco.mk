@@ -5,13 +5,11 @@
 
 ECO_DIR := build/lqm_top_eco
 ECO_SDC := eco/lqm_top_eco.sdc
-# the frozen base's own cells at synthesis, which bound the ECO's changes
-ECO_OWN_CELLS := 16103
 ECO_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(ECO_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
   HOOKS_DIR=$(ROUTER_HOOKS) EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef EXTRA_LIBS_SLOW=$(SLICE_DIR)/lqm_slice_ss.lib \
   EXTRA_LIBS_TYPICAL=$(SLICE_DIR)/lqm_slice_tt.lib EXTRA_LIBS_FAST=$(SLICE_DIR)/lqm_slice_ff.lib \
-  BASE_DB=$(TOP_DIR)/6_final.odb ECO_OWN_CELLS=$(ECO_OWN_CELLS)
+  BASE_DB=$(TOP_DIR)/6_final.odb
 
 # the same thread count as the base top
 build/lqm_top_eco/%: private override NUM_CORES = 8
@@ -19,7 +17,7 @@ build/lqm_top_eco/%: private override NUM_CORES = 8
 eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png
 views-eco: $(ECO_DIR)/lqm_top.lef
 
-$(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC) \
+$(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/reports/synth_results.txt eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC) \
   $(FLOW_DIR)/common/stages.tcl $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 

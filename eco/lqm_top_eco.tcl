@@ -20,8 +20,15 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 
 # The ECO may add or move at most 4% of the top's own cells, counted as
-# synthesis gave them.
-set own_cells $::env(ECO_OWN_CELLS)
+# synthesis gave them for the base, less the slices.
+set synth_report [file dirname $base_db]/reports/synth_results.txt
+set channel [open $synth_report r]
+if {![regexp -line {^cells (\d+)$} [read $channel] -> synth_cells]} {
+  error "eco: no cell count in $synth_report"
+}
+close $channel
+set slices [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+set own_cells [expr {$synth_cells - $slices}]
 set change_limit [expr {int(0.04 * $own_cells)}]
 
 # base inventory: place and master of every cell, and the pins on each net
