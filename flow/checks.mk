@@ -3,9 +3,11 @@
 
 include tools/sim.mk
 
-.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-cases
+.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-eco own-checks-cases
 
 OWN_DIR := build/own
+# The ECO's runs of check-scan and check-hierarchy go to a folder of their own.
+OWN_RESULTS_DIR ?= $(OWN_DIR)
 
 # cell models for gate-level simulation, from the kit's slow Liberty
 OWN_CELL_LIBS = $(foreach vt,LVT SLVT, \
@@ -33,15 +35,15 @@ SCAN_MODELS = $(OWN_DIR)/models/cells.v tests/models/asap7_physical_cells.v tb/m
   tb/models/fakeregfile_128x64.sv
 
 check-scan: $(OWN_DIR)/models/cells.v
-	@mkdir -p $(OWN_DIR)/scan
+	@mkdir -p $(OWN_RESULTS_DIR)/scan
 	@for netlist in $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST); do \
 	  test -f $$netlist || { echo "check-scan: no netlist $$netlist"; exit 1; }; \
 	done
 	plusargs=$$(tclsh scripts/scan_chains.tcl $(SCAN_REPORTS)) && \
 	$(call SIM,scan_shift_tb) $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
-	  $$plusargs > $(OWN_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(OWN_DIR)/scan/shift.log; exit 1; }
-	@grep -q '^scan: all 10 chains shift' $(OWN_DIR)/scan/shift.log || { echo "check-scan: no verdict in the log"; exit 1; }
-	@grep '^scan' $(OWN_DIR)/scan/shift.log
+	  $$plusargs > $(OWN_RESULTS_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(OWN_RESULTS_DIR)/scan/shift.log; exit 1; }
+	@grep -q '^scan: all 10 chains shift' $(OWN_RESULTS_DIR)/scan/shift.log || { echo "check-scan: no verdict in the log"; exit 1; }
+	@grep '^scan' $(OWN_RESULTS_DIR)/scan/shift.log
 
 # the top's RTL from all X, both resets at their minimum length
 RESET_X_RTL ?= rtl
@@ -59,28 +61,32 @@ check-reset-x:
 # func and shift modes are timed again here whenever it is newer. Each run
 # may end in its own faults, which are read from its report.
 HIERARCHY_MODES = func shift
-HIERARCHY_REPORTS ?= flow=$(TOP_DIR)/reports/flat.rpt \
-  $(foreach mode,$(HIERARCHY_MODES),$(mode)=$(OWN_DIR)/flat/$(mode)/flat.rpt)
+HIERARCHY_LAYOUT ?= $(TOP_DIR)
+HIERARCHY_SDC ?= $(TOP_SDC)
+HIERARCHY_FLAT_REPORT ?= $(HIERARCHY_LAYOUT)/reports/flat.rpt
+HIERARCHY_FLAT_TARGET ?= flat-top
+HIERARCHY_REPORTS ?= flow=$(HIERARCHY_FLAT_REPORT) \
+  $(foreach mode,$(HIERARCHY_MODES),$(mode)=$(OWN_RESULTS_DIR)/flat/$(mode)/flat.rpt)
 FLOP_CELLS = '^ *(SDFH|SDFL|DFFH|DFFL|DFFASR)[A-Za-z0-9]*_ASAP7_75t_'
 
 check-hierarchy:
-	@test -f $(TOP_DIR)/reports/flat.rpt || { echo "check-hierarchy: no flat timing, run make flat-top"; exit 1; }
+	@test -f $(HIERARCHY_FLAT_REPORT) || { echo "check-hierarchy: no flat timing, run make $(HIERARCHY_FLAT_TARGET)"; exit 1; }
 	@for mode in $(HIERARCHY_MODES); do \
-	  report=$(OWN_DIR)/flat/$$mode/flat.rpt; \
-	  if [ ! -f $$report ] || [ $$report -ot $(TOP_DIR)/reports/flat.rpt ]; then \
+	  report=$(OWN_RESULTS_DIR)/flat/$$mode/flat.rpt; \
+	  if [ ! -f $$report ] || [ $$report -ot $(HIERARCHY_FLAT_REPORT) ]; then \
 	    echo "flat timing in mode $$mode"; \
-	    mkdir -p $(OWN_DIR)/flat/$$mode; \
+	    mkdir -p $(OWN_RESULTS_DIR)/flat/$$mode; \
 	    rm -f $$report; \
-	    SIGNOFF_MODE=$$mode DESIGN_NAME=lqm_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(OWN_DIR)/flat/$$mode \
-	      PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
-	      SLICE_DIR=$(SLICE_DIR) $(ROUTER) $(FLOW_DIR)/lqm_top/flat.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1 || true; \
+	    SIGNOFF_MODE=$$mode DESIGN_NAME=lqm_top RESULTS_DIR=$(HIERARCHY_LAYOUT) REPORTS_DIR=$(OWN_RESULTS_DIR)/flat/$$mode \
+	      PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(HIERARCHY_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
+	      SLICE_DIR=$(SLICE_DIR) $(ROUTER) $(FLOW_DIR)/lqm_top/flat.tcl > $(OWN_RESULTS_DIR)/flat/$$mode.log 2>&1 || true; \
 	  fi; \
 	done
-	@if grep -n 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	@if grep -n 'set_max_transition.*-clock_path' constraints/*.sdc $(filter-out constraints/%,$(HIERARCHY_SDC)); then \
 	  echo "check-hierarchy: the constraints bound clock slew, which nothing here measures"; exit 1; \
 	fi
 	@echo "hierarchy: no set_max_transition -clock_path in constraints/, so clock slew needs no check of its own"
-	@flops=$$(( $$(grep -cE $(FLOP_CELLS) $(TOP_DIR)/6_final.v) + 8 * $$(grep -cE $(FLOP_CELLS) $(SLICE_DIR)/6_final.v) )); \
+	@flops=$$(( $$(grep -cE $(FLOP_CELLS) $(HIERARCHY_LAYOUT)/6_final.v) + 8 * $$(grep -cE $(FLOP_CELLS) $(SLICE_DIR)/6_final.v) )); \
 	tclsh scripts/check_hierarchy.tcl $$flops $(HIERARCHY_REPORTS)
 
 # every check above, the SLVT share of both layouts and the slice's
@@ -96,8 +102,9 @@ own-checks:
 	    echo "FAIL $$target: see $(OWN_DIR)/$$target.log"; failed=1; \
 	  fi; \
 	done; \
-	for level in lqm_slice lqm_top; do \
-	  if result=$$(tclsh scripts/slvt_share.tcl build/$$level/6_final.def); then \
+	for pair in lqm_slice=$(SLICE_DIR) lqm_top=$(TOP_DIR); do \
+	  level=$${pair%%=*}; \
+	  if result=$$(tclsh scripts/slvt_share.tcl $${pair#*=}/6_final.def); then \
 	    echo "PASS slvt share $$level: $$result"; \
 	  else \
 	    echo "FAIL slvt share $$level: $$result"; failed=1; \
@@ -109,6 +116,32 @@ own-checks:
 	  echo "PASS slice utilization: $$line"; \
 	else \
 	  echo "FAIL slice utilization: '$$line' is not within $(word 1,$(SLICE_UTILIZATION_RANGE)) to $(word 2,$(SLICE_UTILIZATION_RANGE))%"; failed=1; \
+	fi; \
+	exit $$failed
+
+# The same on the ECO layout. The ECO leaves the scan chains, the RTL and
+# the slice as they were, so the chain lengths come from the base's scan
+# reports and the reset and utilization checks are not run again.
+ECO_FLAT_REPORT ?= $(ECO_DIR)/reports/flat.rpt
+OWN_ECO_SETTINGS = OWN_RESULTS_DIR=$(OWN_DIR)/eco SCAN_TOP_NETLIST=$(ECO_DIR)/6_final.v HIERARCHY_LAYOUT=$(ECO_DIR) \
+  HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(ECO_FLAT_REPORT) HIERARCHY_FLAT_TARGET=flat-eco
+
+own-checks-eco:
+	@mkdir -p $(OWN_DIR)/eco
+	@failed=0; \
+	for target in check-scan check-hierarchy; do \
+	  log=$(OWN_DIR)/eco/$$target.log; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(OWN_ECO_SETTINGS) > $$log 2>&1; then \
+	    echo "PASS $$target: $$(tail -n 1 $$log)"; \
+	  else \
+	    echo "FAIL $$target: see $$log"; failed=1; \
+	    grep -E '^(FAULT|ERROR|check-[a-z]+):' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if result=$$(tclsh scripts/slvt_share.tcl $(ECO_DIR)/6_final.def); then \
+	  echo "PASS slvt share lqm_top_eco: $$result"; \
+	else \
+	  echo "FAIL slvt share lqm_top_eco: $$result"; failed=1; \
 	fi; \
 	exit $$failed
 
