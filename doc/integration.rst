@@ -1,0 +1,307 @@
+Itapua-LQM integration
+======================
+
+Itapua-LQM reaches the chip as one hard block, ``lqm_top``, an L-shaped
+macro of 355.64 x 639.90 um in ASAP7 with eight hardened ``lqm_slice``
+partitions inside it. The vertical leg runs up the west side and the
+horizontal leg along the south side. The notch, the north-east rectangle
+from (86.83, 138.24) um to the die's corner, belongs to the transmit
+scheduler and is blocked in the block for cells, wires and pins on every
+layer up to Pad. The block routes signals up to M7 and carries its power mesh
+on M8 and M9.
+
+There are two revisions with one outline. The base revision is signed off.
+The ECO revision moves both response channels to the notch's inner edges and
+meets 555 ps channel budgets. It is made from the base's routed database by
+a script, with the clock tree, the slices and the APB logic unchanged, and
+it is not yet signed off (section Estimates and open items).
+
+Source of the figures
+---------------------
+
+Every figure on this page comes from the layouts below. The hand-off and the
+ECO change report were made on them with ``make handoff`` and ``make
+eco-report``, given their build folders through ``HANDOFF_SLICE_DIR``,
+``HANDOFF_BASE_DIR`` and ``HANDOFF_ECO_DIR``.
+
+=========== ============================ =================================== =======================
+Level       Commit                       Made by                             Build
+=========== ============================ =================================== =======================
+slice       72f639c (layout of e6adba0)  ``make flow-all``                   ``build/lqm_slice``
+base top    e49c360                      ``make flow-all``                   ``build/lqm_top``
+ECO top     846c47f                      ``make eco-top``, ``make flat-eco`` ``build/lqm_top_eco``
+=========== ============================ =================================== =======================
+
+Pins
+----
+
+The pin maps below were written by ``flow/common/pin_map.py`` from each
+revision's routed DEF. ``make handoff`` writes the same table as ``pins.rst``
+in each revision's folder. Positions are the pins' centres along the edge.
+The supply pins are listed under Supplies.
+
+============== ===== ========================= ===== ===========================
+Group          Ports Edge                      Layer Along the edge (um)
+============== ===== ========================= ===== ===========================
+``apb``        50    north end of the west leg M5    x 2.75 to 69.95 at y 639.90
+``apb``        33    north end of the west leg M7    x 2.77 to 69.84 at y 639.90
+``core_rst_n`` 1     west                      M4    y 136.57 at x 0.00
+``core_clk``   1     west                      M6    y 137.81 at x 0.00
+``req0``       74    west                      M4    y 4.38 to 136.86 at x 0.00
+``req0``       56    west                      M6    y 4.43 to 136.91 at x 0.00
+``req1``       80    west                      M4    y 2.84 to 114.88 at x 0.00
+``req1``       50    west                      M6    y 2.90 to 114.64 at x 0.00
+``rsp0``       74    south                     M5    x 86.84 to 105.28 at y 0.00
+``rsp0``       56    south                     M7    x 86.86 to 105.42 at y 0.00
+``rsp1``       55    south                     M7    x 92.62 to 105.55 at y 0.00
+``rsp1``       75    south                     M5    x 92.70 to 105.47 at y 0.00
+``scan``       13    west                      M4    y 2.75 to 138.20 at x 0.00
+``scan``       8     west                      M6    y 2.77 to 138.19 at x 0.00
+============== ===== ========================= ===== ===========================
+
+The ECO revision keeps every other pin in place and moves the 260 response
+pins (``valid``, ``ready`` and 128 data bits of each channel) onto the
+notch's inner edges beside the elbow, every ninth track over 57 um from 2 um
+beside the notch's corner. Each pin's shape touches the notch's edge from
+the outside, where the scheduler's wires arrive.
+
+============== ===== ========================= ===== =============================
+Group          Ports Edge                      Layer Along the edge (um)
+============== ===== ========================= ===== =============================
+``rsp0``       130   notch, south edge         M5    x 88.86 to 144.59 at y 138.24
+``rsp1``       130   notch, west edge          M4    y 140.27 to 196.00 at x 86.83
+============== ===== ========================= ===== =============================
+
+Port budgets
+------------
+
+The constraints give the chip's share of each port path as the delay
+outside the block. Every minimum is 0. The delays count from the mean clock
+arrival at the block's own registers, and the written SDC names the register
+clock pin nearest that mean as ``-reference_pin``. The inside budget from a
+channel pin to its register is therefore 1111 - 445 - 33 = 633 ps in the
+base and 523 ps in the ECO.
+
+================================================================= ========== ========= ========
+Ports                                                             Clock      Base (ps) ECO (ps)
+================================================================= ========== ========= ========
+``req*_valid``, ``req*_data``, ``rsp*_ready`` (in)                core_clk   445       555
+``req*_ready``, ``rsp*_valid``, ``rsp*_data`` (out)               core_clk   445       555
+``core_rst_n``, ``scan_in[8:0]`` (in), ``scan_out[8:0]`` (out)    core_clk   445       445
+``scan_en`` (in)                                                  each clock 445       445
+APB inputs, ``apb_rst_n``, ``scan_in[9]`` (in)                    apb_clk    4000      4000
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_out[9]``  apb_clk    4000      4000
+================================================================= ========== ========= ========
+
+The ``func`` mode runs ``core_clk`` at 1111 ps and ``apb_clk`` at 10 ns with
+``scan_en`` held at 0. The ``shift`` mode runs both clocks at 10 ns with
+``scan_en`` held at 1 and keeps the same port delays. In both modes the
+setup uncertainty is 33 ps and the hold uncertainty 8 ps, cells and wires
+carry a 5% derate, inputs are driven by ``BUFx2_ASAP7_75t_L`` and every
+output drives 10 fF. Paths between the two clocks go through synchronizers
+or held registers and get one core period with no hold check, so the chip
+needs no relation between the clocks.
+
+Clocks
+------
+
+``core_clk`` reaches 21,027 flops, those of the slices included, and
+``apb_clk`` 202. Latency is the middle of a flop's early and late arrival
+from the port, skew the spread of latency, and insertion the latest late
+arrival. The figures are from our flat timing through the hierarchy (``make
+flat-top``, ``build/lqm_top/reports/flat.rpt``, and ``make flat-eco``). The
+ECO's run ends in a fault on skew, which removes its report, so its figures
+are taken from ``build/lqm_top_eco/logs/flat.log``. The limits are 595 ps of
+insertion and 100 ps of skew.
+
+======== ====== ================ ========= ========= ================ ========= =========
+Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
+======== ====== ================ ========= ========= ================ ========= =========
+core_clk SS     402.0 to 487.7   85.7      526.0     410.1 to 511.0   **100.9** 550.8
+core_clk TT     305.7 to 370.8   65.1      400.1     311.3 to 390.5   79.2      420.5
+core_clk FF     250.1 to 305.4   55.3      329.2     251.4 to 321.9   70.6      346.4
+apb_clk  SS     288.5 to 308.7   20.2      334.1     288.5 to 308.7   20.2      334.1
+apb_clk  TT     232.1 to 244.4   12.4      264.7     232.1 to 244.4   12.4      264.7
+apb_clk  FF     198.7 to 208.0   9.3       225.5     198.8 to 208.0   9.1       225.5
+======== ====== ================ ========= ========= ================ ========= =========
+
+All figures are in ps. The ECO changes no clock cell or clock wire, but its
+new wires beside the clock trunk at the notch's corner slow two trunk stages
+by coupling, which is why its ``core_clk`` figures differ.
+
+Resets and configuration
+------------------------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. The sequences below are the ones that the
+interface specification gives in full (Itapua-LQM interface, sections
+Resets, Registers and Configuration). A start from power-up runs like this:
+
+1. Start ``core_clk`` and ``apb_clk``. Both must run while either reset is
+   low.
+2. Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns, which is
+   four ``apb_clk`` and 36 ``core_clk`` cycles. ``req0_ready``,
+   ``req1_ready``, ``rsp0_valid`` and ``rsp1_valid`` fall as soon as
+   ``core_rst_n`` falls, and ``apb_pready`` as soon as ``apb_rst_n`` falls.
+3. Release both resets. The slices then clear their lock words over 128
+   ``core_clk`` cycles and accept no request until that is done.
+4. Over APB, while ``CTRL.enable`` is 0 and ``STATUS.idle`` is 1, write
+   ``SEED``, ``BASE_LO`` and ``BASE_HI``. A write at any other time is
+   refused with ``apb_pslverr``.
+5. Write 1 to ``CTRL.enable``. The core waits until no lock is held and no
+   request is in flight, holds ``req0_ready`` and ``req1_ready`` low while it
+   takes its copies of the seed and base, then sets ``STATUS.active`` and
+   raises ready again.
+
+Until ``STATUS.active`` is set, acquires and try-acquires get
+``ERR_DISABLED`` and releases are served. To change the seed or base later,
+software clears ``CTRL.enable``, waits for ``STATUS.idle`` and repeats steps
+4 and 5. ``apb_rst_n`` alone clears the registers, and with them
+``CTRL.enable``, so the core stops being active but keeps its locks, waiters
+and copies. ``core_rst_n`` alone drops every request and response in flight
+without an answer. ``scan_en`` must be held low in functional operation.
+
+Supplies
+--------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
+are the vertical M9 straps of its mesh, 1.9 um wide and 6 um apart on each
+rail, with the two rails interleaved over the whole L. Inside it, each slice
+takes its supply on M6 through M7 straps centred on its pins. Sign-off feeds
+the top from the bump map that the plan assumes (Itapua-LQM plan, section
+Power grid and IR drop). Its 16 um pads sit on a 50 um grid in columns from
+25 um across, with ``VDD`` rows from 25 um and ``VSS`` rows from 50 um up,
+which puts 41 ``VDD`` and 34 ``VSS`` bumps on the L. Bumps over the notch
+belong to the scheduler.
+
+The Liberty views are characterized at SS 0.63 V and 100 C, TT 0.70 V and
+25 C, and FF 0.77 V and 0 C. The chip's 3% static drop per rail is shared
+between the levels, since their drops add.
+
+========== ========== ================================== =================
+Level      Share      Static drop                        Run
+========== ========== ================================== =================
+slice      0.5%       0.33%                              sign-off, 72f639c
+base top   2.5%       1.52% ``VDD``, 1.80% ``VSS``       sign-off, e49c360
+ECO top    2.5%       1.80%                              sign-off, 846c47f
+========== ========== ================================== =================
+
+Scan
+----
+
+The block has ten scan chains with no compression. ``scan_en`` high selects
+shift, and in the ``shift`` mode both clocks run at 100 MHz. Each chain
+shifts on one clock only, and all ten shift together, so a load takes 7019
+shift cycles, the length of chain 8. The lengths come from the layouts'
+chain reports (``build/lqm_top/reports/scan_scan_out_8.txt`` and ``_9.txt``,
+and ``build/lqm_slice/reports/scan_scan_out.txt``).
+
+===== ================================ ========== ===== ====================
+Chain Through                          Clock      Flops ``scan_out`` shows
+===== ================================ ========== ===== ====================
+0-7   ``u_slice0`` to ``u_slice7``     core_clk   1744  ``scan_in`` true
+8     the top's core registers         core_clk   7019  ``scan_in`` inverted
+9     the top's APB registers          apb_clk    190   ``scan_in`` true
+===== ================================ ========== ===== ====================
+
+Note that chain 8 inverts, so its expected data must be the complement of
+what was shifted in. The ECO adds only buffers and resizes only inverters,
+buffers and one AND gate (its change report), so its chains are the
+base's. ``make check-scan`` shifts a pattern through all ten chains of the
+routed base. It is recorded as passing on the base layout of e49c360 (Second
+whole sign-off of the top) and has not been run on the ECO.
+
+Views
+-----
+
+``make handoff`` builds each revision's views into ``build/handoff/base``
+and ``build/handoff/eco`` from the finished layouts, building any that are
+missing first. Each folder holds a ``MANIFEST`` with the sha256 of every
+file.
+
+========================= ===============================================================
+File                      Contents
+========================= ===============================================================
+``gds/lqm_top.gds``       the top with the slices' layouts merged in (the register file
+                          has no layout)
+``lef/lqm_top.lef``       abstract of the whole block
+``lib/lqm_top_*.lib``     timing model of the whole block at each corner
+``lef/lqm_slice.lef``     abstract of the slice
+``lib/lqm_slice_*.lib``   timing models of the slice, for timing through the hierarchy
+``netlist/lqm_top.v``     routed netlist of the top, with the slices as instances of
+                          ``lqm_slice``
+``netlist/lqm_slice.v``   routed netlist of the slice
+``spef/lqm_top_*.spef``   parasitics of the top at each corner
+``spef/lqm_slice_*.spef`` parasitics of the slice at each corner
+``sdc/lqm_top_*.sdc``     constraints of the top in each mode
+``sdc/lqm_slice_*.sdc``   constraints of the slice in each mode
+``pins.rst``              the pin map above
+``eco/`` (ECO only)       ``lqm_top_eco.tcl``, ``clock_wires.tcl`` and ``lqm_top_eco.sdc``
+========================= ===============================================================
+
+The corners are ``ss``, ``tt`` and ``ff``, and the modes ``func`` and
+``shift``. The kit's extraction rules hold a single process corner, so each
+level is extracted once, and its three SPEF files are copies of that one
+extraction (their checksums are equal). The SDC of each mode is the level's
+constraints read by the router on the routed level with that mode selected
+and written back, so it needs neither the sign-off helper that the
+constraints source nor the mode variable. For timing through the hierarchy,
+read both netlists and put the slice's SPEF on each of ``u_slice0`` to
+``u_slice7``, as our flat timing does.
+
+Rebuilding
+----------
+
+===================== ===================================================== ===============================
+Command               Builds                                                Into
+===================== ===================================================== ===============================
+``make flow-all``     slice and base top to GDS, their views, flat timing   ``build/lqm_slice``,
+                                                                            ``build/lqm_top``
+``make eco-top``      the ECO revision on the base's routed database        ``build/lqm_top_eco``
+``make views-eco``    the ECO's abstract and timing models                  ``build/lqm_top_eco``
+``make flat-eco``     flat timing of the ECO                                ``build/lqm_top_eco``
+``make eco-report``   the ECO's change report                               ``build/lqm_top_eco/reports``
+``make handoff``      the views of both revisions                           ``build/handoff``
+``make signoff``      every level and both revisions to GDS with views and  every build folder
+                      flat timing, then the whole sign-off of each and our
+                      own checks
+===================== ===================================================== ===============================
+
+``make eco-report`` reads both routed DEFs and writes ``eco_compare.rpt``. It
+names every clock cell (master, place and
+orientation) and every clock net (pins and routed shapes) that differs from
+the base, and every cell added, moved, resized or removed, with fill cells
+left out. The top's own cells are taken from the base's synthesis report,
+less the eight slices, and the target fails if a clock cell or net differs
+or more than 4% of them changed. ``make eco-report-cases`` runs it once on a
+moved clock buffer, once on a moved clock wire and once against a 2% share,
+and passes only if each of these fails. Three cells were both moved and
+resized, so 482 cells changed in all.
+
+================================ ==============================
+ECO against the base             846c47f on e49c360
+================================ ==============================
+clock cells changed              0 of 881
+clock nets changed               0 of 883, pins and wires
+cells added                      132
+cells moved                      264
+cells resized                    89
+cells removed                    0
+cells changed in all             482 (2.99% of 16,103)
+limit, 4% of the top's own cells 644.1
+================================ ==============================
+
+Estimates and open items
+------------------------
+
+* The ECO revision is not signed off. Its skew through the hierarchy is
+  100.9 ps at SS against the 100 ps limit.
+* The register file has a typical Liberty view only, which stands in at
+  every corner with a 10% derate. The SS and FF figures of paths through
+  it, the power and the IR drop are therefore estimates.
+* Each level's parasitics come from the one extraction described under
+  Views, at every corner.
+* The base's skew of 85.7 ps leaves 14 ps to its limit, and hold margins
+  are thin (+7.3 ps at the top, +6.5 ps in the slice, +6.3 ps in the ECO).
+* Sign-off's DRC judges a fifth of the top's 10 um windows. Over the rest of
+  the base die only the deck's V1 corner rules have run.
