@@ -9,6 +9,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
+include flow/equivalence.mk
 -include model/model.mk
 
 .PHONY: help ci check-function check-early check-floorplan model signoff
@@ -18,6 +20,7 @@ help:
 	@echo "make check-function  signoff lock, design, bench and mutants on both levels"
 	@echo "make model         Murphi models of the protocol and the slice pipeline (not in CI)"
 	@echo "make eco-top       the ECO revision of the top, on the routed base"
+	@echo "make handoff       views of both revisions for chip integration, in build/handoff"
 	@echo "make signoff       every level from a clean checkout to GDS, the ECO too, then the whole sign-off"
 
 # lock, design, bench and mutants of each level
@@ -29,10 +32,23 @@ check-function:
 ci:
 	bash scripts/ci.sh
 
-# every level from synthesis to GDS and the ECO revision, the whole sign-off
-# of each, then our own checks
-signoff: flow-all eco-top views-eco flat-eco
-	$(SIGNOFF) run signoff/lqm_slice.toml -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/lqm_top.toml -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/lqm_top_eco.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory own-checks
+# Every level from synthesis to GDS and the ECO revision, the whole sign-off
+# of each, then equivalence, the ECO's change report, the hand-off and our
+# own checks on both revisions. A failing step does not stop the later ones,
+# so one run shows every miss. SIGNOFF_FLAGS takes --release or --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco
+SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco
+
+signoff:
+	@for target in gds-slice views-slice gds-top views-top eco-top views-eco; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; exit 1; }; \
+	done
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || { echo "FAIL signoff $$level"; failed=1; }; \
+	done; \
+	for target in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=1; }; \
+	done; \
+	exit $$failed

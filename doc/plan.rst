@@ -417,6 +417,35 @@ rather than a separate macro tree. Insertion delay must stay at or under
 595 ps and skew at or under 100 ps through the hierarchy, measured by our own
 flat timing script, because the chip's I/O budgets assume them.
 
+Skew through the hierarchy has three parts. The top's own tree spreads its
+registers by 20 to 40 ps. Each slice spreads its own flops by the distance
+between the min and max clock tree paths of its view, 139 to 183 ps at SS
+(44 ps) and 82 to 109 ps at FF (27 ps). The third part is where each slice's
+clock pin sits. The tree builder lines up the latest of a slice's flops with
+the top's registers, so a slice's flops sat up to 44 ps ahead of them, and
+the pins of the eight slices spread by another 46 ps after routing. The base
+then read 85.7 ps at SS.
+
+The ECO can change no clock cell or wire, but its new wires couple onto any
+clock net that they run beside. In the first ECO, whose pins and buffers
+stood beside the trunk at the notch's corner, that added 15.2 ps at SS. We
+therefore build the base to at most 75 ps at SS, so the ECO keeps 25 ps, and
+keep the trunk away from the ECO's room:
+
+* While the tree is built, strips 12 um deep and 66 um long along both notch
+  edges, from the corner, are closed to its cells. The trunk's buffers then
+  stand on the slice side of both corridors, and their wires follow them.
+* After the tree is built, each slice's clock pin gets a chain of one to
+  three buffers that puts the middle of the slice's insertion delay (from its
+  view at the pin's slew) on the mean latency of the top's registers. The
+  chain is chosen at SS and FF together. Before routing it brought every
+  slice within 7.5 ps at both corners.
+
+The flat timing of the routed base then reads 72.8 ps of skew at SS and
+37.1 ps at FF (insertion 513.8 and 317.0 ps), and the ECO 66.3 and 33.1 ps.
+The slice pins spread again during routing, from 16 ps to 36 ps at SS, which
+is most of what is left above the slices' own 44 ps.
+
 Power grid and IR drop
 ----------------------
 
@@ -434,6 +463,14 @@ holds 41 VDD and 34 VSS bumps (``scripts/bump_sources.py`` writes them as
 every 6 um, and its M7 straps over each slice are centred on the slice's own
 M6 supply pins. The static drop limit of 3% per rail is shared as 0.5% in the slice
 and 2.5% in the top, since the drops add.
+
+The IR analysis of sign-off counts each register file at more than the
+specification's 2.5 mW. It takes the macro's own Liberty power at the
+workload's activity, about 4.84 mW, and adds the specification's 2.5 mW on
+top, so each register file counts as about 7.3 mW. We keep that figure
+because it bounds the specification's from above, which makes every IR figure
+in runs/ pessimistic. Both power figures are estimates, since the register
+file has only a typical timing and power view.
 
 RTL freeze
 ----------
@@ -484,8 +521,9 @@ router works (``eco/clock_wires.tcl``) and then gets its routed wire back
 exactly as in the base. The script
 writes ``eco_changes.rpt`` with the cells added, moved, resized and removed
 against the base, and fails if a clock cell or clock wire changed, if the channel paths
-still miss, or if more than 4% of the base's own cells at synthesis (16,103,
-so 644) were added, removed, moved or resized. The ECO's constraints
+still miss, or if more than 4% of the base's own cells at synthesis were
+added, removed, moved or resized. That count is read from the base's
+synthesis report, less the eight slices (16,103 cells, so 644). The ECO's constraints
 (``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both
 channels, ready lines too.
 
