@@ -15,6 +15,8 @@ set ::clock_tree_built 1
 load_timing
 set base_spef [file rootname $base_db].spef
 read_spef $base_spef
+# port delays count from the register nearest the mean arrival on these wires
+read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]

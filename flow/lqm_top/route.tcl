@@ -11,6 +11,11 @@ load_timing
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Sign-off extracts the wires on its own, a few percent apart from the
+# router's estimate, against the cells' 320 ps slew limit, so repair here
+# aims at 300 ps.
+set_max_transition 300 [current_design]
+
 # The gcells at the notch corner, where the elbow's wiring turns into both
 # corridors, are over-full by the global router's estimate even with the
 # whole of their tracks, and any reserve overflows them. The top is 8% full
@@ -20,4 +25,22 @@ set overflow [route_globally]
 repair_on_global_routes
 
 route_in_detail M7
+
+# Port delays count from the register clock pin nearest the mean arrival,
+# which was picked on estimated wires. Sign-off picks it on extracted ones,
+# where an APB input missed hold by 1.4 ps, so the constraints are read again
+# on the extracted wires and hold is repaired once more against them. The
+# nets that change are routed again.
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+read_sdc $::sdc_file
+set_max_transition 300 [current_design]
+run_step routed_repair {
+  global_route -start_incremental
+  repair_design -slew_margin 5
+  repair_timing -hold -hold_margin 8
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
+
 finish_routed_stage $overflow
