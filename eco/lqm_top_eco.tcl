@@ -17,6 +17,9 @@ set base_spef [file rootname $base_db].spef
 read_spef $base_spef
 # port delays count from the register nearest the mean arrival on these wires
 read_sdc $sdc_file
+# Repair aims at 300 ps of slew, against the cells' 320 ps, since sign-off
+# extracts the moved wires on its own a few percent apart.
+set_max_transition 300 [current_design]
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
