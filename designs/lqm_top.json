@@ -55,6 +55,7 @@
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/lqm_tb_pkg.sv",
       "tb/lqm_ref_model.sv",
+      "tb/lqm_slice_ports.sv",
       "tb/lqm_tb.sv"
     ],
     "inc": [],

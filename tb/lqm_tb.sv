@@ -14,6 +14,11 @@ module lqm_tb;
   localparam int RESPONSE_LIMIT = 3000;
   localparam bit [63:0] DEFAULT_BASE = 64'h0000_3A5C_91E0_0000;
 
+  // requests that one slice takes in while both response ready lines are low
+  localparam int HELD_ONE_CHANNEL = 43;
+  localparam int HELD_TWO_CHANNELS = 46;
+  localparam int HELD_RELEASES = 42;
+
   localparam int GEN_OFF = 0;
   localparam int GEN_RANDOM = 1;
   localparam int GEN_SPREAD = 2;
@@ -74,6 +79,10 @@ module lqm_tb;
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  lqm_slice_ports u_slice_ports (
+    .core_clk(core_clk)
   );
 
   lqm_model model;
@@ -458,6 +467,7 @@ module lqm_tb;
 
   // APB master: the transfer state moves at the edge, the bus a little later
   function automatic void apb_monitor();
+    bit read_access;
     if (checks_on && !pre_apb_rst_n && pre_pready !== 1'b0) begin
       tb_error("apb_pready high while apb_rst_n is low");
     end
@@ -466,6 +476,13 @@ module lqm_tb;
     end
     if (checks_on && apb_phase != 0 && $isunknown(pre_pready)) begin
       tb_error("unknown value on apb_pready");
+    end
+    read_access = 0;
+    if (apb_phase == 2) begin
+      read_access = !apb_cur.write;
+    end
+    if (checks_on && !read_access && pre_prdata !== 32'h0) begin
+      tb_error($sformatf("apb_prdata %h outside the access phase of a read", pre_prdata));
     end
     if (apb_phase == 2) begin
       apb_cur.access_cycles++;
@@ -2235,6 +2252,10 @@ module lqm_tb;
     end
     $display("idle check: %0d of %0d requests accepted into slice %0d with the responses held", taken + 1,
              list.size() + 1, s);
+    if (taken + 1 != HELD_RELEASES) begin
+      tb_error($sformatf("%0d releases accepted into slice %0d with the responses held, expected %0d", taken + 1, s,
+                         HELD_RELEASES));
+    end
     reg_check(REG_STATUS, 0, 0, "STATUS with requests waiting in a slice");
     reg_write(REG_SEED, 32'h0AB, 1, "SEED with requests waiting in a slice");
     reg_write(REG_CTRL, 1, 0, "enable with requests waiting in a slice");
@@ -2250,6 +2271,64 @@ module lqm_tb;
     model.active_state = ACTIVE_YES;
     reg_check(REG_SEED, 32'h02D, 0, "SEED unchanged after the refused writes");
     case_passed("not idle while requests wait", start_errors);
+  endtask
+
+  // With both response ready lines low, send try-acquires of a lock that
+  // another endpoint holds on the given channels until ready stays low. Each
+  // is answered with FAILED and changes nothing. Each channel has its own
+  // lock, since the model keeps exact order only within a channel.
+  task automatic fill_held_back(int locks[2], bit [1:0] channels, int want, string what);
+    tb_req_t list[$];
+    int unsigned first_accept;
+    int waited;
+    set_rsp_ready(0);
+    first_accept = accept_count;
+    for (int i = 0; i < 64; i++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (channels[c]) begin
+          list.push_back(lock_request(OP_TRY, locks[c], 52));
+          send(c, list[list.size() - 1]);
+        end
+      end
+    end
+    waited = 0;
+    while (waited < 64) begin
+      @(posedge core_clk);
+      waited = (core_edge - last_accept_edge > 1) ? waited + 1 : 0;
+    end
+    $display("held back: %0d try-acquires accepted on channels %b", accept_count - first_accept, channels);
+    if (int'(accept_count - first_accept) != want) begin
+      tb_error($sformatf("%s: %0d try-acquires accepted with the responses held, expected %0d", what,
+                         accept_count - first_accept, want));
+    end
+    set_rsp_ready(100);
+    foreach (list[i]) begin
+      expect_status(list[i], ST_FAILED, what);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic case_held_back(int s);
+    int unsigned start_errors;
+    tb_req_t r;
+    int locks[2];
+    start_errors = tb_errors;
+    for (int c = 0; c < 2; c++) begin
+      locks[c] = lock_at(s, 70 + c, cur_seed);
+      r = lock_request(OP_ACQUIRE, locks[c], 50);
+      send(c, r);
+      expect_status(r, ST_GRANTED, "owner before the responses are held");
+    end
+    wait_quiet();
+    fill_held_back(locks, 2'b01, HELD_ONE_CHANNEL, "one channel");
+    fill_held_back(locks, 2'b10, HELD_ONE_CHANNEL, "the other channel");
+    fill_held_back(locks, 2'b11, HELD_TWO_CHANNELS, "both channels");
+    for (int c = 0; c < 2; c++) begin
+      r = lock_request(OP_RELEASE, locks[c], 50);
+      send(c, r);
+      expect_status(r, ST_RELEASED, "owner after the responses were held");
+    end
+    case_passed("requests held back in one slice", start_errors);
   endtask
 
   task automatic test_config();
@@ -2291,6 +2370,7 @@ module lqm_tb;
     case_passed("registers while enabled", start_errors);
 
     case_idle_with_requests(0);
+    case_held_back(5);
 
     // errors in priority order while disabled, and releases still served
     start_errors = tb_errors;
@@ -2444,6 +2524,8 @@ module lqm_tb;
     check_error_count("after paired errors");
     $display("ERR_COUNT: %0d cycles with two error responses", two_error_edges);
     case_passed("error count", start_errors);
+
+    u_slice_ports.run_checks();
   endtask
 
   // --------------------------------------------------------------------------
