@@ -12,6 +12,7 @@ include eco/eco.mk
 include flow/handoff.mk
 include flow/equivalence.mk
 -include model/model.mk
+-include formal/formal.mk
 
 .PHONY: help ci check-function check-early check-floorplan model signoff
 
@@ -33,12 +34,13 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from synthesis to GDS and the ECO revision, the whole sign-off
-# of each, then equivalence, the ECO's change report, the hand-off and our
-# own checks on both revisions. A failing step does not stop the later ones,
-# so one run shows every miss. SIGNOFF_FLAGS takes --release or --record.
+# of each, then equivalence, the ECO's change report, the hand-off, our
+# own checks on both revisions and the RTL proofs. A failing step does not
+# stop the later ones, so one run shows every miss. SIGNOFF_FLAGS takes
+# --release or --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco
-SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco
+SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco formal
 
 signoff:
 	@for target in gds-slice views-slice gds-top views-top eco-top views-eco; do \

@@ -441,10 +441,11 @@ keep the trunk away from the ECO's room:
   chain is chosen at SS and FF together. Before routing it brought every
   slice within 7.5 ps at both corners.
 
-The flat timing of the routed base then reads 72.8 ps of skew at SS and
-37.1 ps at FF (insertion 513.8 and 317.0 ps), and the ECO 66.3 and 33.1 ps.
-The slice pins spread again during routing, from 16 ps to 36 ps at SS, which
-is most of what is left above the slices' own 44 ps.
+The flat timing of the routed base then reads 74.7 ps of skew at SS and
+36.0 ps at FF (insertion 515.6 and 314.8 ps), and the ECO 65.0 and 32.7 ps.
+The slice pins spread again during routing, from 16 ps to 44 ps at SS, which
+is most of what is left above the slices' own 44 ps, and leaves the base
+only 0.3 ps inside its 75 ps.
 
 Power grid and IR drop
 ----------------------
