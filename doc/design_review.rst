@@ -28,8 +28,11 @@ timing of the routed hierarchy.
      - Admission by opcode (one response for acquire and try-acquire, two for
        release), counting the entry that leaves at the same edge
      - ``single_lock_ops_per_kcycle`` and ``spread_ops_per_kcycle`` in the
-       workload run; the admission rule in the pipeline model
-     - passed
+       workload run; the admission rule in the pipeline model; config run:
+       with the responses held, one slice takes 43 try-acquires but only 42
+       releases on one channel (interface specification, section Requests
+       held back)
+     - passed, the config run in the sign-off bench of both levels
    * - R2
      - Waiter records two to a word: a release in P2 read the word that the
        acquire ahead wrote at the same edge, so the grant carried a corrupt
@@ -97,8 +100,11 @@ timing of the routed hierarchy.
      - moderate
      - The plan states the smallest depth that reaches one request a cycle; the
        planned 8 must reach it
-     - throughput at the chosen depth, and one run below the stated minimum
-     - passed
+     - throughput at the chosen depth, and one run below the stated minimum;
+       config run: 43 requests held back on one channel and 46 on both, and
+       exactly 12 request credits from a slice copy driven at its own ports;
+       both fail with 8 initial credits
+     - passed, the config run in the sign-off bench of both levels
    * - R10
      - A request outside the region or misaligned had no slice or index, so its
        response named lock 0 or never came
@@ -124,8 +130,10 @@ timing of the routed hierarchy.
      - While the core is not active it keeps its old copies, passes releases and
        answers acquires with ``ERR_DISABLED``; it takes copies only at an edge at
        which its own state is idle
-     - config run: re-enable with a lock held, and after an APB reset alone
-     - passed
+     - config run: re-enable with a lock held, and after an APB reset alone;
+       the slice's ``idle`` checked in every cycle on a slice copy driven at
+       its own ports (interface specification, section Slice ports)
+     - passed, the config run in the sign-off bench of both levels
    * - S2
      - The third bypass rule held P3 for a cycle when a release read the record
        that the acquire ahead linked at the same edge, so a contended lock took

@@ -182,6 +182,35 @@ With response ready held high, the block accepts a request on each channel
 in every cycle when the two channels go to locks in different slices, and one
 request per cycle in all when both go to one lock.
 
+Requests held back
+~~~~~~~~~~~~~~~~~~
+
+While no response can leave, the block goes on taking requests until every
+place on their way is full, and then holds ``req0_ready`` and ``req1_ready``
+low until a response leaves. Each place holds one request or one response:
+
+=============================================== ==========
+Place                                           Entries
+=============================================== ==========
+input and skid registers and hash stage         3 for each request channel
+request queue of the slice                      12
+response queue of the slice                     12
+landing buffer of the slice in the top          12
+output and skid registers of the response ports 2 for each response channel
+=============================================== ==========
+
+The queues are ``QUEUE_DEPTH`` deep. A slice starts a release only when its
+response queue has room for two responses, because a release may hand the
+lock on, so a release never takes the last entry of that queue.
+
+For example, with ``rsp0_ready`` and ``rsp1_ready`` held low and nothing in
+the block, try-acquires of a lock that another endpoint holds, all sent to
+one slice, are each answered with ``FAILED`` and fill every place. The block
+accepts exactly 43 of them on one request channel and 46 when both channels
+send. Releases of free locks sent to one slice on one channel are accepted
+42 times. Requests that fail the opcode, alignment, region or enable checks
+never reach a slice, and an acquire that queues takes no place at all.
+
 Hash
 ----
 
@@ -199,6 +228,8 @@ Registers
 APB transfers follow the AMBA APB protocol on ``apb_clk``. ``apb_pready`` is
 high in the access phase of every transfer except an ``ERR_COUNT`` read, which
 waits for its snapshot. Bits not listed read as zero and ignore writes.
+``apb_prdata`` is zero in every cycle outside the access phase of a read, so
+that the APB fabric can OR together the read data of its slaves.
 
 ====== ============= ====== ======= ==================================================
 Offset Name          Access Reset   Fields
@@ -286,3 +317,53 @@ both            Both of the above.
 A request accepted in the first cycle after a reset ends is served like any
 other. After a core reset it waits for the lock words to clear before it
 takes effect.
+
+Slice ports
+-----------
+
+Each slice (``lqm_slice``) is a hardened block that is signed off at its own
+ports, so they are specified here too, although only the top's crossbars
+drive them. Every slice port is registered on ``core_clk`` at both ends. A
+request or a response moves at each rising edge at which its valid is high,
+and credits return as one-cycle pulses, one credit a pulse.
+
+================ ===== ===== =========================================================
+Port             Dir   Width Use
+================ ===== ===== =========================================================
+``core_clk``     in    1     core clock
+``core_rst_n``   in    1     core reset, registered once inside the slice
+``req_valid``    in    1     a request arrives at this edge
+``req_op``       in    2     1 acquire, 2 try-acquire, 3 release
+``req_index``    in    9     lock word
+``req_endpoint`` in    16    requester endpoint
+``req_tag``      in    16    requester tag
+``req_credit``   out   1     one request credit
+``rsp_valid``    out   1     a response leaves at this edge
+``rsp_status``   out   4     status code, as in the response word
+``rsp_op``       out   2     op of the request answered
+``rsp_index``    out   9     lock word of the request answered
+``rsp_endpoint`` out   16    endpoint that the response is for
+``rsp_tag``      out   16    that endpoint's tag
+``rsp_credit``   in    1     one response credit
+``idle``         out   1     nothing in the slice, one cycle late (see below)
+``scan_en``      in    1     scan shift enable
+``scan_in``      in    1     scan chain input
+``scan_out``     out   1     scan chain output, tied low in the RTL
+================ ===== ===== =========================================================
+
+The top sends a request only while it holds a request credit. After a reset
+the slice clears its lock words for 128 cycles and gives no credit, then
+gives exactly 12 (``QUEUE_DEPTH``), and afterwards one for every request that
+leaves its request queue. In the same way the slice sends a response only
+while it holds a response credit. The top's landing buffer gives 12 after a
+reset and one for every response that it passes on.
+
+A request is in the slice from the edge at which it arrives until the edge
+at which its response leaves. ``idle`` is high in the cycle after edge t+1
+exactly when, after edge t, no request is in the slice and no lock is held.
+It therefore falls at the edge after a request arrives at an idle slice, and
+rises at the edge after the last response leaves with no lock held. It is
+low from the second edge at which ``core_rst_n`` is low, and rises at the
+second edge at which ``core_rst_n`` is high again, while the lock words are
+still being cleared. The top takes its copies of the seed and base only when
+every slice is idle and every accepted request has had its response.
