@@ -94,6 +94,7 @@ check-hierarchy:
 SLICE_UTILIZATION_RANGE = 49 57
 
 own-checks:
+	@mkdir -p $(OWN_DIR)
 	@failed=0; \
 	for target in check-scan check-reset-x check-hierarchy; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; then \
