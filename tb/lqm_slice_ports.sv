@@ -2,8 +2,8 @@
 // A copy of lqm_slice that the bench drives at the slice's own ports
 //
 // The top hides the slice's idle output and its credits behind counts of its
-// own, so here the bench plays the top. The copy's clock runs only during
-// run_checks, so the other runs do not pay for it.
+// own, so here the bench plays the top. The copy stays in reset outside
+// run_checks.
 module lqm_slice_ports
   import lqm_tb_pkg::*;
 (
@@ -13,7 +13,6 @@ module lqm_slice_ports
   localparam int QUEUE_DEPTH = 12;
   localparam int CLEAR_EDGES = 128;
 
-  logic clock_on = 1'b0;
   logic clk;
   logic rst_n = 1'b0;
 
@@ -58,12 +57,10 @@ module lqm_slice_ports
   int gap_left;
   bit [15:0] next_tag;
 
-  // the gate opens and closes while core_clk is low
-  always @(negedge core_clk) begin
-    clock_on <= running;
-  end
-
-  assign clk = core_clk & clock_on;
+  // The copy's clock runs through every test, held in reset outside its own
+  // checks, because sign-off's power run times every instance of the slice
+  // and fails on one whose clock stands still.
+  assign clk = core_clk;
 
   lqm_slice u_slice (
     .core_clk(clk),
