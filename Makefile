@@ -22,6 +22,10 @@ help:
 	@echo "make model         Murphi models of the protocol and the slice pipeline (not in CI)"
 	@echo "make eco-top       the ECO revision of the top, on the routed base"
 	@echo "make handoff       views of both revisions for chip integration, in build/handoff"
+	@echo "make eco-report    the ECO's clock cells, clock nets and changed cells against the base"
+	@echo "make equiv-top     the routed base top against the RTL (equiv-eco: the ECO top)"
+	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco: the ECO)"
+	@echo "make formal        RTL proofs: the CDC's held count reset and the response queue's second write"
 	@echo "make signoff       every level from a clean checkout to GDS, the ECO too, then the whole sign-off"
 
 # lock, design, bench and mutants of each level
