@@ -6,7 +6,8 @@ the plan, and later by a second reading of the plan against the requirements.
 Each row is a fault that they could show with a failing case, the fix now in
 the plan or the interface specification, and the test or run that covers it.
 The status column says whether that test or run has passed on the frozen
-design (RTL of commit 72f639c, layouts of commit e49c360): the bench runs,
+design (RTL of commit 72f639c, layouts of the clean rebuild of commit
+068d491): the bench runs,
 the Murphi models, the whole sign-off of both levels, and our own flat
 timing of the routed hierarchy.
 
@@ -85,15 +86,18 @@ timing of the routed hierarchy.
      - serious
      - Top 550 ps, slice 350 ps, 178 ps kept for skew and OCV
      - flat timing across the hierarchy at SS and FF, both directions of every
-       elbow-crossing path
-     - passed
+       elbow-crossing path, base and ECO
+     - passed in the clean rebuild: worst elbow crossing +391.6 ps setup at SS
+       and +36.2 ps hold at FF; skew 74.7 ps (base) and 65.0 ps (ECO) at SS
    * - R8
      - Bumps of each rail on a 100 um grid gave 3 to 5% of drop at the top
      - serious
      - Bumps on a 50 um grid with pad-sized sources, wide M8/M9 straps; limit
        shared 0.5% slice and 2.5% top
-     - sign-off IR drop at each level with the stated bump map
-     - passed: slice 0.33%, top 1.52% (VDD) and 1.80% (VSS)
+     - sign-off IR drop at each level with the stated bump map, each register
+       file counted at its Liberty power plus 2.5 mW (about 7.3 mW)
+     - passed in the clean rebuild: slice 0.33%, top 1.52% (VDD) and 1.80%
+       (VSS), ECO the same
    * - R9
      - At a queue depth of 4 the credit loop across the elbow let one slice take
        only 800 requests per 1000 cycles
@@ -119,8 +123,9 @@ timing of the routed hierarchy.
      - The box derived from its parts, 355.64 x 639.90 um from the measured
        slice outline, and frozen with the RTL
      - floorplan check in CI, which also holds both outlines to their frozen
-       sizes
-     - passed
+       sizes; sign-off's goals on the die areas (slice 5,698 um2, top 227,577
+       um2)
+     - passed; goals passed in the clean rebuild
    * - S1
      - Re-enabling while a lock is held: the core had to take its copies but
        could not while the lock was held, so it hung, or loaded them and moved

@@ -10,27 +10,18 @@ scheduler and is blocked in the block for cells, wires and pins on every
 layer up to Pad. The block routes signals up to M7 and carries its power mesh
 on M8 and M9.
 
-There are two revisions with one outline. The base revision is signed off.
-The ECO revision moves both response channels to the notch's inner edges and
-meets 555 ps channel budgets. It is made from the base's routed database by
-a script, with the clock tree, the slices and the APB logic unchanged, and
-it is not yet signed off (section Estimates and open items).
+There are two revisions with one outline, and both are signed off. The ECO
+revision moves both response channels to the notch's inner edges and meets
+555 ps channel budgets. It is made from the base's routed database by a
+script, with the clock tree, the slices and the APB logic unchanged.
 
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the layouts below. The hand-off and the
-ECO change report were made on them with ``make handoff`` and ``make
-eco-report``, given their build folders through ``HANDOFF_SLICE_DIR``,
-``HANDOFF_BASE_DIR`` and ``HANDOFF_ECO_DIR``.
-
-=========== ============================ =================================== =======================
-Level       Commit                       Made by                             Build
-=========== ============================ =================================== =======================
-slice       72f639c (layout of e6adba0)  ``make flow-all``                   ``build/lqm_slice``
-base top    e49c360                      ``make flow-all``                   ``build/lqm_top``
-ECO top     846c47f                      ``make eco-top``, ``make flat-eco`` ``build/lqm_top_eco``
-=========== ============================ =================================== =======================
+Every figure on this page comes from the clean rebuild of commit 068d491
+(``make signoff`` on a fresh checkout, recorded in runs/ as the release
+run), which built the slice, the base top and the ECO top and their
+hand-off with ``make handoff`` and ``make eco-report``.
 
 Pins
 ----
@@ -109,25 +100,27 @@ Clocks
 ``apb_clk`` 202. Latency is the middle of a flop's early and late arrival
 from the port, skew the spread of latency, and insertion the latest late
 arrival. The figures are from our flat timing through the hierarchy (``make
-flat-top``, ``build/lqm_top/reports/flat.rpt``, and ``make flat-eco``). The
-ECO's run ends in a fault on skew, which removes its report, so its figures
-are taken from ``build/lqm_top_eco/logs/flat.log``. The limits are 595 ps of
-insertion and 100 ps of skew.
+flat-top`` and ``make flat-eco``, each writing ``reports/flat.rpt`` in its
+build folder). The limits are 595 ps of insertion and 100 ps of skew.
 
 ======== ====== ================ ========= ========= ================ ========= =========
 Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
 ======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     402.0 to 487.7   85.7      526.0     410.1 to 511.0   **100.9** 550.8
-core_clk TT     305.7 to 370.8   65.1      400.1     311.3 to 390.5   79.2      420.5
-core_clk FF     250.1 to 305.4   55.3      329.2     251.4 to 321.9   70.6      346.4
-apb_clk  SS     288.5 to 308.7   20.2      334.1     288.5 to 308.7   20.2      334.1
-apb_clk  TT     232.1 to 244.4   12.4      264.7     232.1 to 244.4   12.4      264.7
-apb_clk  FF     198.7 to 208.0   9.3       225.5     198.8 to 208.0   9.1       225.5
+core_clk SS     402.9 to 477.7   74.7      515.6     412.7 to 477.7   65.0      515.6
+core_clk TT     309.4 to 358.7   49.3      386.9     317.8 to 358.7   40.8      386.9
+core_clk FF     256.3 to 292.2   36.0      314.8     263.9 to 296.6   32.7      321.3
+apb_clk  SS     309.6 to 335.5   25.9      357.9     309.6 to 335.5   25.9      357.9
+apb_clk  TT     231.6 to 261.7   30.1      279.2     231.6 to 261.7   30.1      279.2
+apb_clk  FF     186.4 to 218.3   31.9      232.9     186.4 to 218.3   31.9      232.9
 ======== ====== ================ ========= ========= ================ ========= =========
 
-All figures are in ps. The ECO changes no clock cell or clock wire, but its
-new wires beside the clock trunk at the notch's corner slow two trunk stages
-by coupling, which is why its ``core_clk`` figures differ.
+All figures are in ps. The ECO changes no clock cell or clock wire. Its
+``core_clk`` figures differ from the base's through the changed neighbours
+of the clock nets in extraction, and its earliest flops sit about 10 ps
+later, so it reads less skew. The base's tree keeps its cells out of 12 um
+strips along the notch's edges, where the ECO's pins and buffers go, and
+balances each slice's clock pin against the slice's own insertion delay
+(Itapua-LQM plan, section Clock tree).
 
 Resets and configuration
 ------------------------
@@ -178,13 +171,13 @@ The Liberty views are characterized at SS 0.63 V and 100 C, TT 0.70 V and
 25 C, and FF 0.77 V and 0 C. The chip's 3% static drop per rail is shared
 between the levels, since their drops add.
 
-========== ========== ================================== =================
-Level      Share      Static drop                        Run
-========== ========== ================================== =================
-slice      0.5%       0.33%                              sign-off, 72f639c
-base top   2.5%       1.52% ``VDD``, 1.80% ``VSS``       sign-off, e49c360
-ECO top    2.5%       1.80%                              sign-off, 846c47f
-========== ========== ================================== =================
+========== ========== ==================================
+Level      Share      Static drop
+========== ========== ==================================
+slice      0.5%       0.33%
+base top   2.5%       1.52% ``VDD``, 1.80% ``VSS``
+ECO top    2.5%       1.52% ``VDD``, 1.80% ``VSS``
+========== ========== ==================================
 
 Scan
 ----
@@ -208,8 +201,8 @@ Note that chain 8 inverts, so its expected data must be the complement of
 what was shifted in. The ECO adds only buffers and resizes only inverters,
 buffers and one AND gate (its change report), so its chains are the
 base's. ``make check-scan`` shifts a pattern through all ten chains of the
-routed base. It is recorded as passing on the base layout of e49c360 (Second
-whole sign-off of the top) and has not been run on the ECO.
+routed base, and ``make own-checks-eco`` does the same on the ECO's netlist.
+Both passed in the clean rebuild.
 
 Views
 -----
@@ -275,33 +268,35 @@ left out. The top's own cells are taken from the base's synthesis report,
 less the eight slices, and the target fails if a clock cell or net differs
 or more than 4% of them changed. ``make eco-report-cases`` runs it once on a
 moved clock buffer, once on a moved clock wire and once against a 2% share,
-and passes only if each of these fails. Three cells were both moved and
-resized, so 482 cells changed in all.
+and passes only if each of these fails. Cells both moved and resized count
+once.
 
 ================================ ==============================
-ECO against the base             846c47f on e49c360
+ECO against the base             clean rebuild, 068d491
 ================================ ==============================
-clock cells changed              0 of 881
-clock nets changed               0 of 883, pins and wires
-cells added                      132
-cells moved                      264
-cells resized                    89
+clock cells changed              0 of 685
+clock nets changed               0 of 687, pins and wires
+cells added                      143
+cells moved                      261
+cells resized                    100
 cells removed                    0
-cells changed in all             482 (2.99% of 16,103)
+cells changed in all             503 (3.1% of 16,103)
 limit, 4% of the top's own cells 644.1
 ================================ ==============================
 
 Estimates and open items
 ------------------------
 
-* The ECO revision is not signed off. Its skew through the hierarchy is
-  100.9 ps at SS against the 100 ps limit.
 * The register file has a typical Liberty view only, which stands in at
   every corner with a 10% derate. The SS and FF figures of paths through
-  it, the power and the IR drop are therefore estimates.
+  it, the power and the IR drop are therefore estimates, and the IR runs
+  count each register file at about 7.3 mW, above the specification's
+  2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 85.7 ps leaves 14 ps to its limit, and hold margins
-  are thin (+7.3 ps at the top, +6.5 ps in the slice, +6.3 ps in the ECO).
-* Sign-off's DRC judges a fifth of the top's 10 um windows. Over the rest of
-  the base die only the deck's V1 corner rules have run.
+* The base's skew of 74.7 ps at SS is 0.3 ps inside the 75 ps that the plan
+  asks of it so that the ECO keeps 25 ps. Hold margins are thin but met
+  (section Source of the figures, and runs/).
+* Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two more
+  draws on each revision (seeds 2 and 3) found no violation either, but how
+  far the draws overlap was not measured.

@@ -72,8 +72,12 @@ counts every unanswered request. The specification now describes the slice's
 ports and its ``idle`` (section Slice ports), and the bench drives a ninth
 copy of the slice at its own ports (``tb/lqm_slice_ports.sv``, in the config
 run). It checks ``idle`` in every cycle against the requests and locks that
-it has seen, and the 12 request credits after a reset. The copy's clock runs
-only during that check. Both design files list the new bench file.
+it has seen, and the 12 request credits after a reset. Both design files
+list the new bench file. At first the copy's clock ran only during that
+check, and the slice's whole sign-off then failed its power check, which
+times every instance of the slice in the workload run and found this one's
+clock standing still. The copy's clock now runs through every test, with the
+copy held in reset outside its check, and power passed at the same 45.96 mW.
 
 The ``apb_prdata`` reset value is in fact visible: the register drives the
 port from the reset until the first read. The specification now says that

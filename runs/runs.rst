@@ -24,9 +24,18 @@ M2 rails, flow               1e64cdb top       GDS            +54       0       
 whole sign-off, PASS         72f639c slice     GDS            +62       0       +6.5     0     0        cells 1,232
 whole sign-off, PASS         e49c360 top       GDS            +86       0       +7.3     0     0        cells 4,717
 ECO, whole sign-off, PASS    846c47f top ECO   GDS            +14       0       +6.3     --    0        cells 4,727
+clock balance, flow          b89b754 top       GDS            +89       0       +7.1     0     0        die 227,577
+clock balance, slack, FAIL   b89b754 top       GDS            +128      0       -1.4     0     --       die 227,577
+routed repair, slack, PASS   8c87d4e top       GDS            +128      0       +7.4     0     --       die 227,577
+ECO slew aim, slack, PASS    62cd56b top ECO   GDS            +26       0       +6.9     0     --       die 227,577
+clean run, PASS              068d491 slice     GDS            +62       0       +6.5     0     0        cells 1,232
+clean run, PASS              068d491 top       GDS            +128      0       +7.4     0     0        cells 4,521
+clean run, PASS              068d491 top ECO   GDS            +26       0       +6.9     0     0        cells 4,531
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `smallest QUEUE_DEPTH <queue-depth.rst>`_, `mutants <mutants.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
-`second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_.
+`second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
+`clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
+`clean run <clean-run.rst>`_.

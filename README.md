@@ -18,76 +18,75 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-The base revision is signed off. The whole sign-off of each level ended in
-SIGNOFF PASS: `lqm_slice` on the frozen RTL of commit 72f639c (its layout is
-unchanged since commit e6adba0), and `lqm_top` on the layout of commit
-e49c360, recorded in [runs/signoff.csv](runs/signoff.csv). Our own checks
-passed on the same layouts. The RTL is frozen at commit 72f639c, with both
-outlines fixed ([doc/plan.rst](doc/plan.rst), section RTL freeze).
+Both revisions are signed off. One `make signoff` on a clean checkout of
+commit 068d491 rebuilt the slice, the base top and the ECO top to GDS and
+hand-off views, and the whole sign-off of each level (`lqm_slice`,
+`lqm_top`, `lqm_top_eco`) ended in SIGNOFF PASS; its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) and every figure in the table below
+comes from that run ([runs/clean-run.rst](runs/clean-run.rst)). Our own
+checks passed in the same run on both revisions, and
+[signoff/pending](signoff/pending) lists nothing. The RTL is frozen at commit
+72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst), section RTL
+freeze). The release bars (`signoff run --release`) have not been run yet.
 
-The ECO revision (555 ps channel budgets, response pins on the notch's inner
-edges) is built by a script on the base's routed database (`make eco-top`,
-[eco/](eco/)). Its whole sign-off (`signoff/lqm_top_eco.toml`) ended in
-SIGNOFF PASS on the layout of commit 846c47f, with the clock tree, the
-slices and the outline frozen against the base, and is recorded too. It
-added 132 cells, moved 264 and resized 89 (482 cells, 3.0% of the top's 16,103). The
-revision is **not yet signed off** as a whole, because our own flat timing of
-the ECO layout reads 100.9 ps of clock skew through the hierarchy against
-the 100 ps limit ([runs/eco-first.rst](runs/eco-first.rst)); the miss stands
-in [signoff/pending](signoff/pending).
+The ECO revision (555 ps channel budgets, the 260 response pins on the
+notch's inner edges) is a script on the base's routed database (`make
+eco-top`, [eco/](eco/)), proved equivalent to the unchanged RTL. Chip
+integration's notes for both revisions are in
+[doc/integration.rst](doc/integration.rst).
 
-| Target | Limit | Measured | Where from |
+| Target | Limit | Base | ECO |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62 ps, top +86 ps | sign-off, slice 72f639c, top e49c360 |
-| hold at FF | at least 0 | slice +6.5 ps, top +7.3 ps, flat hierarchy +7.0 ps | sign-off and our flat timing, top e49c360 |
-| insertion delay through the hierarchy | at most 595 ps | 526 ps at SS | our flat timing (`make check-hierarchy`), e49c360 |
-| skew through the hierarchy | at most 100 ps | 85.7 ps at SS, 55.3 ps at FF | our flat timing, e49c360 |
-| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | workload run in sign-off, 72f639c |
-| requests per 1000 cycles, one lock | at least 1000 | 1000 | workload run in sign-off, 72f639c |
-| uncontended acquire to grant | at most 12 edges | 8 | workload run in sign-off, 72f639c |
-| release to the waiter's hand-off | at most 16 edges | 8 | workload run in sign-off, 72f639c |
-| slice utilization | 53% | 53.3% | our count on the routed slice, e6adba0 |
-| SLVT share | at most 35% | slice 0.8%, top 5.4% | our count on the routed layouts, e49c360 |
-| routing layers | slice M6, top M7 | met | sign-off routing, e49c360 |
-| channels between slices | at most 12 um | 11.88 um | top floorplan derivation, e49c360 |
-| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | sign-off ir, slice |
-| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS with the bump map and each slice's own power | sign-off ir, e49c360 |
-| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | sign-off size, 72f639c |
-| top's own cells (estimate) | about 16,000 | 16,103 at QUEUE_DEPTH 12 | sign-off size, e49c360 |
-| ECO: setup with 555 ps outside on both channels | at least 0 | +14.1 ps at SS (channel paths +16.9 ps) | sign-off of the ECO, 846c47f |
-| ECO: hold at FF | at least 0 | +6.3 ps | sign-off of the ECO, 846c47f |
-| ECO: cells added, moved or resized | at most 4% of the top's own (644) | 482 (132 added, 264 moved, 89 resized, three of them moved too) | sign-off frozen figures, 846c47f |
-| ECO: clock cells and wires | unchanged | 0 of 881 cells and 0 of 883 wires changed; frozen clock tree passed | ECO report and sign-off, 846c47f |
-| ECO: skew through the hierarchy | at most 100 ps | **100.9 ps at SS, missed** | our flat timing (`make flat-eco`), 846c47f |
-| ECO: top static IR drop | at most 2.5% | 1.80% | sign-off ir, 846c47f |
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62.4 ps, top +127.8 ps | +26.1 ps |
+| hold at FF | at least 0 | slice +6.5 ps, top +7.4 ps, flat hierarchy +7.0 ps | +6.9 ps, flat +7.0 ps |
+| request and response delay outside | 445 ps (base), 555 ps (ECO) | met in sign-off | met in sign-off, channel paths +16.8 ps setup in the ECO's own timing |
+| insertion delay through the hierarchy | at most 595 ps | 515.6 ps at SS | 515.6 ps at SS |
+| skew through the hierarchy | at most 100 ps | 74.7 ps at SS, 36.0 ps at FF | 65.0 ps at SS, 32.7 ps at FF |
+| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | 2000 |
+| requests per 1000 cycles, one lock | at least 1000 | 1000 | 1000 |
+| uncontended acquire to grant | at most 12 edges | 8 | 8 |
+| release to the waiter's hand-off | at most 16 edges | 8 | 8 |
+| slice utilization | 53% | 53.3% | unchanged |
+| SLVT share | at most 35% | slice 0.8%, top 2.1% | top 2.4% |
+| routing layers | slice M6, top M7 | met | met |
+| channels between slices | at most 12 um | 11.88 um | unchanged |
+| outlines fixed at RTL freeze | slice 5,698 um2, top box 227,577 um2 | 5,697.6 and 227,577 um2 | 227,577 um2 |
+| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | unchanged |
+| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS, with the bump map and each slice's own power | 1.52% VDD, 1.80% VSS |
+| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | unchanged |
+| top's own cells (estimate) | about 16,000 | 16,103 at QUEUE_DEPTH 12 | unchanged |
+| ECO cells added, moved or resized | at most 4% of the top's own (644) | | 503 (143 added, 261 moved, 100 resized) |
+| ECO clock cells and clock nets | identical to the base | | 0 of 685 cells and 0 of 687 nets differ (`make eco-report`) |
+| equivalence with the RTL | proved | top (routed); the placed slice in CI | top (routed) |
 
-The slice comes out four times below its cell estimate even at the largest
-accepted queue depth, because its storage is in SRAM. The design is not padded
-to reach the estimate ([runs/first-synthesis.rst](runs/first-synthesis.rst)).
-All runs are listed in [runs/runs.rst](runs/runs.rst), and the last round of
-the top in [runs/top-signoff-second.rst](runs/top-signoff-second.rst).
+All figures are from the clean run of commit 068d491, with the sign-off
+command's figures for slack and IR drop and our own flat timing
+(`make flat-top`, `make flat-eco`) for insertion and skew. The slice comes out
+four times below its cell estimate even at the largest accepted queue depth,
+because its storage is in SRAM. The design is not padded to reach the
+estimate ([runs/first-synthesis.rst](runs/first-synthesis.rst)). All runs are
+listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items
 
-- The ECO layout's clock skew through the hierarchy, 100.9 ps against 100.
-  No clock cell or wire changed, but the ECO's new wires run beside the
-  clock trunk where it passes the notch's corner, and their coupling adds 5
-  to 8 ps to two trunk stages. While the router works, the held clock wires
-  keep only the default spacing, not the double spacing of the trunk's rule.
-  Two trials, widened held shapes and obstructions around them, left the
-  router with hundreds of violations and are not kept.
-- Sign-off's DRC judges a fifth of the top's 10 um windows. A run of the
-  deck's V1 corner rules over the whole base die found none, but the rest of
-  the deck has not run on the other windows.
-- The base's flat skew of 85.7 ps leaves 14 ps to its limit, because the
-  slices' clock pins arrive 20 to 50 ps earlier than their timing views ask
-  for. Hold margins are thin but met: +7.3 ps at the top, +6.5 ps in the
-  slice and +6.3 ps in the ECO.
-- Three mutants survive on the top and three on the slice, none of them seen
-  at the ports; they are listed with their reasons in
-  [runs/mutants.rst](runs/mutants.rst).
+- The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout) has not been made. The sign-off command refuses `--release`
+  together with `--record`, so the record had to come first.
+- The base's flat skew of 74.7 ps at SS is only 0.3 ps inside the 75 ps that
+  the plan leaves the base so that the ECO keeps 25 ps
+  ([runs/clock-balance.rst](runs/clock-balance.rst)). Hold margins are thin
+  but met.
+- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two further
+  draws on each revision found no violation, but their overlap was not
+  measured ([runs/drc-seeds.rst](runs/drc-seeds.rst)).
+- Sign-off's mutant check still lists two survivors on the top (the CDC's
+  held count reset value and one response queue write select). Each is
+  covered by an SBY proof that no output can differ (`make formal`), under
+  the stated clock and reset limits and, for the queue, on one data bit
+  ([runs/mutants.rst](runs/mutants.rst)).
 - Power and IR figures rest on the register files' Liberty, which is a
-  typical-only view, so they are estimates.
+  typical-only view, so they are estimates, and the IR runs count each
+  register file at about 7.3 mW, above the specification's 2.5 mW.
 - The lock word's owner tag is written and read by no operation, and is
   kept at RTL freeze as part of the word's format ([doc/plan.rst](doc/plan.rst), section Slice).
 
@@ -101,15 +100,28 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the slice's flow through placement with its constraint, macro,
 supply, floorplan and scan gates, the equivalence check of the placed slice
 against the RTL, the top's placement and the early sign-off of both levels,
-and ends with a line of passed and failed steps. `make signoff` rebuilds every level
-to GDS and runs the whole sign-off of each and our own checks (`make
-own-checks`: scan shift through every chain, the four-state reset simulation,
-the hierarchy's clock and timing limits, SLVT share and utilization); it runs
-outside CI. `make model` runs the Murphi models of the protocol and the slice
-pipeline, also outside CI, and `make help` lists the other targets. `make
-eco-top` builds the ECO revision on the routed base and `make flat-eco` times
-it through the hierarchy; `make signoff` runs both. `build/` may be a link to a cache folder; every stage
-is redone when the content of its inputs changes.
+and ends with a line of passed and failed steps.
+
+`make signoff` runs outside CI. From a clean checkout it rebuilds the slice
+and the base top to GDS with their views (`make flow-all`), the ECO revision
+on the base's routed database (`make eco-top`, `make views-eco`), and then
+runs the whole sign-off of `lqm_slice`, `lqm_top` and `lqm_top_eco`, flat
+timing of both revisions (`make flat-top`, `make flat-eco`), the equivalence
+of both routed tops with the RTL (`make equiv-top`, `make equiv-eco`), the
+ECO's change report against the base (`make eco-report`), the hand-off views
+of both revisions (`make handoff`, into `build/handoff/base` and
+`build/handoff/eco`), our own checks on both revisions (`make own-checks`,
+`make own-checks-eco`: scan shift through every chain, the four-state reset
+simulation, the hierarchy's clock and timing limits, SLVT share and
+utilization) and the RTL proofs (`make formal`). It goes on past a failing
+step and fails at the end. `SIGNOFF_FLAGS=--record` writes the figures to
+runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
+Each check of our own fails once on its bad input with `make
+own-checks-cases`, `make equiv-cases`, `make eco-report-cases` and `make
+formal-cases`. `make model` runs the Murphi models of the protocol and the
+slice pipeline, and `make help` lists the other targets. `build/` may be a
+link to a cache folder; every stage is redone when the content of its inputs
+changes.
 
 ## Tools
 
