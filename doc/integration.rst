@@ -21,7 +21,9 @@ Source of the figures
 Every figure on this page comes from the clean rebuild of commit 068d491
 (``make signoff`` on a fresh checkout, recorded in runs/ as the release
 run), which built the slice, the base top and the ECO top and their
-hand-off with ``make handoff`` and ``make eco-report``.
+hand-off with ``make handoff`` and ``make eco-report``. Release 1.0, the
+clean rebuild of commit 2c4cb38 with the release bars, made the same
+layouts byte for byte and passed at every level.
 
 Pins
 ----

@@ -31,6 +31,9 @@ ECO slew aim, slack, PASS    62cd56b top ECO   GDS            +26       0       
 clean run, PASS              068d491 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 clean run, PASS              068d491 top       GDS            +128      0       +7.4     0     0        cells 4,521
 clean run, PASS              068d491 top ECO   GDS            +26       0       +6.9     0     0        cells 4,531
+release 1.0, PASS            2c4cb38 slice     GDS            +62       0       +6.5     0     0        cells 1,232
+release 1.0, PASS            2c4cb38 top       GDS            +128      0       +7.4     0     0        cells 4,521
+release 1.0, PASS            2c4cb38 top ECO   GDS            +26       0       +6.9     0     0        cells 4,531
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -38,4 +41,4 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
-`clean run <clean-run.rst>`_.
+`clean run <clean-run.rst>`_, `release 1.0 <release.rst>`_.

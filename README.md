@@ -18,21 +18,23 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Both revisions are signed off. One `make signoff` on a clean checkout of
-commit 068d491 rebuilt the slice, the base top and the ECO top to GDS and
-hand-off views, and the whole sign-off of each level (`lqm_slice`,
-`lqm_top`, `lqm_top_eco`) ended in SIGNOFF PASS; its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) and every figure in the table below
-comes from that run ([runs/clean-run.rst](runs/clean-run.rst)). Our own
-checks passed in the same run on both revisions, and
-[signoff/pending](signoff/pending) lists nothing. The RTL is frozen at commit
-72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst), section RTL
-freeze). The release bars (`signoff run --release`) have not been run yet.
+Release 1.0 is commit 2c4cb38, and both revisions are signed off. A clean
+checkout of it ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt the
+slice, the base top and the ECO top to GDS and hand-off views and ended in
+SIGNOFF PASS with the release bars at every level (`lqm_slice`, `lqm_top`,
+`lqm_top_eco`), with our own checks on both revisions passing in the same
+run ([runs/release.rst](runs/release.rst)). Its layouts are byte for byte
+those of the clean run of commit 068d491, whose `--record` run wrote
+[runs/signoff.csv](runs/signoff.csv) and gave the figures in the table below
+([runs/clean-run.rst](runs/clean-run.rst)). [signoff/pending](signoff/pending)
+lists nothing. The RTL is frozen at commit 72f639c, with both outlines fixed
+([doc/plan.rst](doc/plan.rst), section RTL freeze).
 
 The ECO revision (555 ps channel budgets, the 260 response pins on the
 notch's inner edges) is a script on the base's routed database (`make
 eco-top`, [eco/](eco/)), proved equivalent to the unchanged RTL. Chip
-integration's notes for both revisions are in
+integration's notes for both revisions, with the pin maps, budgets, clock
+figures, supplies, scan and the hand-off views, are in
 [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Base | ECO |
@@ -59,7 +61,8 @@ integration's notes for both revisions are in
 | ECO clock cells and clock nets | identical to the base | | 0 of 685 cells and 0 of 687 nets differ (`make eco-report`) |
 | equivalence with the RTL | proved | top (routed); the placed slice in CI | top (routed) |
 
-All figures are from the clean run of commit 068d491, with the sign-off
+All figures are from the clean run of commit 068d491, which the release run
+of 2c4cb38 matched within the record's 2%, with the sign-off
 command's figures for slack and IR drop and our own flat timing
 (`make flat-top`, `make flat-eco`) for insertion and skew. The slice comes out
 four times below its cell estimate even at the largest accepted queue depth,
@@ -69,9 +72,6 @@ listed in [runs/runs.rst](runs/runs.rst).
 
 ## Open items
 
-- The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout) has not been made. The sign-off command refuses `--release`
-  together with `--record`, so the record had to come first.
 - The base's flat skew of 74.7 ps at SS is only 0.3 ps inside the 75 ps that
   the plan leaves the base so that the ECO keeps 25 ps
   ([runs/clock-balance.rst](runs/clock-balance.rst)). Hold margins are thin
@@ -114,7 +114,10 @@ of both revisions (`make handoff`, into `build/handoff/base` and
 `make own-checks-eco`: scan shift through every chain, the four-state reset
 simulation, the hierarchy's clock and timing limits, SLVT share and
 utilization) and the RTL proofs (`make formal`). It goes on past a failing
-step and fails at the end. `SIGNOFF_FLAGS=--record` writes the figures to
+step and fails at the end. To rebuild one revision alone, `make flow-all`
+builds the slice and the base top with their views and flat timing, `make
+eco-top views-eco flat-eco` builds the ECO revision on the base's routed
+database, and `make handoff` writes the views of both. `SIGNOFF_FLAGS=--record` writes the figures to
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 Each check of our own fails once on its bad input with `make
 own-checks-cases`, `make equiv-cases`, `make eco-report-cases` and `make
