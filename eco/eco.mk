@@ -14,7 +14,7 @@ ECO_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/repo
 # the same thread count as the base top
 build/lqm_top_eco/%: private override NUM_CORES = 8
 
-eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png
+eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png $(ECO_DIR)/corner.png
 views-eco: $(ECO_DIR)/lqm_top.lef
 
 $(ECO_DIR)/hash/eco: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/reports/synth_results.txt eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC) \
@@ -45,6 +45,9 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DIR)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	  $(OPENROAD) $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/final_png.log 2>&1
+
+$(ECO_DIR)/corner.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/corner_image.tcl
+	$(call flow_corner_image,$(ECO_DIR))
 
 # flat timing of the ECO top with the routed slices, as for the base
 flat-eco: $(ECO_DIR)/reports/flat.rpt

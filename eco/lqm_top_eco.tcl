@@ -352,10 +352,12 @@ foreach name $moved_buffers {
 repair_design
 # Setup repair only sizes and adds buffers, since every removed or
 # rebuilt cell would count against the 4% too. It keeps 15 ps in hand,
-# since sign-off extracts the wires again.
+# since sign-off extracts the wires again. Hold keeps the base's 2 ps
+# beyond the constraints' uncertainty.
+set routed_hold_margin 2
 run_step eco_repair {
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin $::routed_hold_margin
 }
 legalize_changes $base_places
 global_route -end_incremental

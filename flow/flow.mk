@@ -265,11 +265,11 @@ check-top: $(TOP_DIR)/4_place.odb
 # its views for the chip
 cts-top: $(TOP_DIR)/5_cts.odb
 route-top: $(TOP_DIR)/6_final.odb
-gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png
+gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png $(TOP_DIR)/corner.png
 views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/block_clock.tcl \
+  $(FLOW_DIR)/common/block_clock.tcl $(FLOW_DIR)/common/scan.tcl \
   $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
@@ -303,6 +303,17 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	  $(OPENROAD) $(FLOW_DIR)/common/image.tcl > $(TOP_DIR)/logs/final_png.log 2>&1
+
+# the notch corner close up: clock nets and buffers, response pins and their
+# port buffers
+define flow_corner_image
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ \
+	  $(OPENROAD) -gui $(FLOW_DIR)/common/corner_image.tcl > $(1)/logs/corner_png.log 2>&1
+endef
+
+$(TOP_DIR)/corner.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/corner_image.tcl
+	$(call flow_corner_image,$(TOP_DIR))
 
 # Flat timing of the routed top with the routed slices' netlists and SPEF:
 # clock insertion and skew through the hierarchy against the chip's budget,

@@ -30,7 +30,8 @@ proc overlaps {a b} {
 
 # The next link of a scan chain behind a net: a scan flop's SI or a
 # block's scan_in, searched through the buffers and inverters that repair
-# put on the net, or else the output ports that the net reaches.
+# put on the net and the lock-up latches between clock branches, or else
+# the output ports that the net reaches.
 proc next_link {net} {
   set nets [list $net]
   set ports {}
@@ -54,7 +55,7 @@ proc next_link {net} {
         if {$pin eq "scan_in" && [[$inst getMaster] isBlock]} {
           return [list block $inst]
         }
-        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB|DLL)} [[$inst getMaster] getName]]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend buffered [$out getNet]

@@ -27,6 +27,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "req0_data[100]", "req0_data[101]", "req0_data[102]", "req0_data[103]", "req0_data[104]", "req0_data[105]", "req0_data[106]", "req0_data[107]", "req0_data[108]", "req0_data[109]", "req0_data[110]", "req0_data[111]", "req0_data[112]", "req0_data[113]", "req0_data[114]", "req0_data[115]", "req0_data[116]", "req0_data[117]", "req0_data[118]", "req0_data[119]", "req0_data[120]", "req0_data[121]", "req0_data[122]", "req0_data[123]", "req0_data[124]", "req0_data[125]", "req0_data[126]", "req0_data[127]", "req1_data[100]", "req1_data[101]", "req1_data[102]", "req1_data[103]", "req1_data[104]", "req1_data[105]", "req1_data[106]", "req1_data[107]", "req1_data[108]", "req1_data[109]", "req1_data[110]", "req1_data[111]", "req1_data[112]", "req1_data[113]", "req1_data[114]", "req1_data[115]", "req1_data[116]", "req1_data[117]", "req1_data[118]", "req1_data[119]", "req1_data[120]", "req1_data[121]", "req1_data[122]", "req1_data[123]", "req1_data[124]", "req1_data[125]", "req1_data[126]", "req1_data[127]"]
 reason = "the interface specification ignores apb_paddr[1:0] and the reserved request bits 127:100"
 
+[[allow]]
+what = "latch"
+names = ["scan_out_8_lockup_*"]
+reason = "lock-up latches where chain 8 passes from one clock branch to another, transparent while the launching clock is low, inserted with the scan stitching"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.enable", "u_cdc.load_ack_q", "u_cdc.load_request_q", "u_cdc.snapshot_ack_q", "u_cdc.snapshot_request_q", "u_core_control.active", "u_core_control.core_empty"]

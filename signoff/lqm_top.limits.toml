@@ -65,3 +65,9 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 227577
+
+# The top's own cell area, with the scan chains stitched along the clock
+# tree instead of held apart by hold buffers.
+[[goal]]
+figure = "cell_area_um2"
+max = 4250

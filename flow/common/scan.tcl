@@ -86,21 +86,16 @@ proc scan_flops {{clock ""}} {
   return $found
 }
 
-# One chain through the given scan flops, in columns of column_width um
-# taken east to west, down and up in turn, from scan_in to scan_out. SDFH
-# has only QN, so every stage inverts the shifted data.
-proc stitch_scan_chain {scan_in scan_out column_width flops_to_stitch} {
-  set block [ord::get_db_block]
-  set units [$block getDefUnits]
+# Scan flops in columns of column_width um taken east to west, down and up
+# in turn. Returns the column count and the ordered flops.
+proc serpentine_order {column_width flops_to_order} {
+  set units [[ord::get_db_block] getDefUnits]
   set step [expr {round($column_width * $units)}]
 
   set flops {}
-  foreach inst $flops_to_stitch {
+  foreach inst $flops_to_order {
     lassign [$inst getLocation] x y
     lappend flops [list [expr {-($x / $step)}] $y $inst]
-  }
-  if {![llength $flops]} {
-    error "scan: no scan flops for $scan_out"
   }
 
   set columns [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]]
@@ -116,6 +111,83 @@ proc stitch_scan_chain {scan_in scan_out column_width flops_to_stitch} {
     lappend ordered {*}[lmap member $members {lindex $member 2}]
     set downward [expr {!$downward}]
   }
+  return [list [llength $columns] $ordered]
+}
+
+# One chain through the given scan flops in serpentine order, from scan_in
+# to scan_out. SDFH has only QN, so every stage inverts the shifted data.
+proc stitch_scan_chain {scan_in scan_out column_width flops_to_stitch} {
+  if {![llength $flops_to_stitch]} {
+    error "scan: no scan flops for $scan_out"
+  }
+  lassign [serpentine_order $column_width $flops_to_stitch] column_count ordered
+  return [connect_scan_chain $scan_in $scan_out $ordered {} "in $column_count columns"]
+}
+
+# One chain whose flops are grouped by the net on their clock pin, that is
+# by clock gate, since the tree keeps each gate's flops on one branch. Each
+# group is taken in serpentine order, and the groups follow one another from
+# scan_in, the nearest end of a group first. A hop between groups crosses
+# branches of the tree, so it gets a lock-up latch and half a shift period
+# of hold.
+proc stitch_scan_chain_by_branch {scan_in scan_out column_width flops_to_stitch} {
+  if {![llength $flops_to_stitch]} {
+    error "scan: no scan flops for $scan_out"
+  }
+  set block [ord::get_db_block]
+
+  set groups [dict create]
+  foreach inst $flops_to_stitch {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set remaining {}
+  dict for {clock_net members} $groups {
+    lappend remaining [lindex [serpentine_order $column_width $members] 1]
+  }
+
+  set port_box [[$block findBTerm $scan_in] getBBox]
+  set here [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set ordered {}
+  set lockups {}
+  while {[llength $remaining]} {
+    set best {}
+    set index 0
+    foreach members $remaining {
+      foreach end {0 1} {
+        set distance [distance_to $here [lindex $members [expr {$end ? "end" : 0}]]]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $index $end]
+        }
+      }
+      incr index
+    }
+    lassign $best distance index end
+    set members [lindex $remaining $index]
+    set remaining [lreplace $remaining $index $index]
+    if {$end} {
+      set members [lreverse $members]
+    }
+    if {[llength $ordered]} {
+      lappend lockups [llength $ordered]
+    }
+    lappend ordered {*}$members
+    set here [[lindex $members end] getLocation]
+  }
+  return [connect_scan_chain $scan_in $scan_out $ordered $lockups \
+    "under [dict size $groups] clock branches with [llength $lockups] lock-up latches"]
+}
+
+proc distance_to {point inst} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+# Connects the ordered flops from scan_in to scan_out. A lock-up latch goes
+# ahead of each flop whose index is in lockups, transparent while the
+# previous flop's clock is low.
+proc connect_scan_chain {scan_in scan_out ordered lockups layout} {
+  set block [ord::get_db_block]
+  set chain_name [string map {[ _ ] {}} $scan_out]
 
   # Free scan_out from the tie that the RTL put on it.
   set out_net [port_net $block $scan_out]
@@ -127,38 +199,54 @@ proc stitch_scan_chain {scan_in scan_out column_width flops_to_stitch} {
     }
   }
 
+  set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
   set previous_net [port_net $block $scan_in]
+  set previous_inst NULL
+  set listed {}
   set index 0
   foreach inst $ordered {
+    if {$index in $lockups} {
+      set latch [odb::dbInst_create $block $latch_master ${chain_name}_lockup_$index]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block ${chain_name}_lockup_${index}_q]
+      [$latch findITerm Q] connect $previous_net
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      lappend listed "lockup [$latch getName]"
+    }
     [$inst findITerm SI] connect $previous_net
     set qn [$inst findITerm QN]
     set previous_net [$qn getNet]
     if {$previous_net eq "NULL"} {
-      set previous_net [odb::dbNet_create $block [string map {[ _ ] {}} $scan_out]_chain_$index]
+      set previous_net [odb::dbNet_create $block ${chain_name}_chain_$index]
       $qn connect $previous_net
     }
+    lappend listed [$inst getName]
+    set previous_inst $inst
     incr index
   }
 
   # The last flop drives scan_out through a buffer, so its own net keeps
   # its functional loads and name.
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] {}} $scan_out]_buffer]
+  set buffer [odb::dbInst_create $block $buffer_master ${chain_name}_buffer]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
   lassign [[lindex $ordered end] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  # The order and the parity go to a report for the pattern generator.
+  # The order, the latches and the parity go to a report for the pattern
+  # generator. The latches add no stage.
   set length [llength $ordered]
   set parity [expr {$length % 2 ? "inverted" : "true"}]
-  set summary "$scan_in to $scan_out: $length flops in [llength $columns] columns, $scan_out shows $scan_in $parity"
+  set summary "$scan_in to $scan_out: $length flops $layout, $scan_out shows $scan_in $parity"
   puts "scan: $summary"
-  set report [open $::reports_dir/scan_[string map {[ _ ] {}} $scan_out].txt w]
+  set report [open $::reports_dir/scan_$chain_name.txt w]
   puts $report $summary
-  foreach inst $ordered {
-    puts $report [$inst getName]
+  foreach line $listed {
+    puts $report $line
   }
   close $report
   return $length
@@ -197,4 +285,33 @@ proc remove_if_unloaded {inst} {
       }
     }
   }
+}
+
+# The lock-up latches with the flop that launches into each, found back
+# through any buffers on the chain
+proc lockup_latches {} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]] || ![string match *_lockup_* [$inst getName]]} {
+      continue
+    }
+    set launch [[$inst findITerm D] getNet]
+    while 1 {
+      set driver {}
+      foreach iterm [$launch getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "scan: nothing drives [$inst getName]"
+      }
+      if {[[$driver getMaster] findMTerm SI] ne "NULL"} {
+        break
+      }
+      set launch [[$driver findITerm A] getNet]
+    }
+    lappend pairs [list $inst $driver]
+  }
+  return $pairs
 }

@@ -10,11 +10,12 @@ proc legalize {} {
 }
 
 # Flat timing reads hold inside a block a few ps worse than the block alone,
-# and extraction moves it too, so hold is repaired with 8 ps in hand.
-proc repair_all {} {
+# and extraction moves it too, so a block repairs hold with 8 ps in hand.
+# The top gives its own margin.
+proc repair_all {{hold_margin 8}} {
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Global route, which must leave no overflow. Returns the overflow.
@@ -28,10 +29,10 @@ proc route_globally {} {
 }
 
 # repair on the global routes
-proc repair_on_global_routes {} {
+proc repair_on_global_routes {{hold_margin 8}} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_all
+  repair_all $hold_margin
   detailed_placement
   global_route -end_incremental
 }

@@ -3,6 +3,7 @@ set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/block_clock.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
@@ -36,11 +37,22 @@ set clear_strips [list \
 
 # The cells can stand only in the elbow, the corridors and the APB corner, so
 # the trunk runs from the elbow up and along the corridors.
+# A lock-up latch takes the clock of the flop that launches into it. As a
+# sink of its own, the builder gave each latch a buffer of its own, so the
+# latches join their flops' leaf nets once the tree stands.
+set lockups [lockup_latches]
+foreach pair $lockups {
+  [[lindex $pair 0] findITerm CLK] disconnect
+}
 set clock_skew_limit 50
 estimate_parasitics -placement
 run_step clock_tree clock_tree_synthesis
 foreach blockage $clear_strips {
   odb::dbBlockage_destroy $blockage
+}
+foreach pair $lockups {
+  lassign $pair latch launch
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
 }
 
 # The builder balances each slice's clock pin on the latest of its flops, so
@@ -53,8 +65,12 @@ balance_block_clock_pins core_clk {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_AS
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# The constraints carry 8 ps of hold uncertainty, and the routed top is
+# repaired again on its extracted wires. The router's repair also pads
+# endpoints that meet hold narrowly unless the margin is below zero, which
+# only the routed repair keeps, so here the margin is just under zero.
 estimate_parasitics -placement
-repair_all
+repair_all -0.01
 
 legalize
 

@@ -14,8 +14,8 @@ global_placement -timing_driven -density 0.6
 
 # Chains 8 and 9 run through the top's core_clk and apb_clk registers,
 # never mixing the clocks; chains 0 to 7 are the slices' own.
-stitch_scan_chain scan_in[8] scan_out[8] 20.0 [scan_flops core_clk]
-stitch_scan_chain scan_in[9] scan_out[9] 20.0 [scan_flops apb_clk]
+stitch_scan_chain_by_branch scan_in[8] scan_out[8] 20.0 [scan_flops core_clk]
+stitch_scan_chain_by_branch scan_in[9] scan_out[9] 20.0 [scan_flops apb_clk]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

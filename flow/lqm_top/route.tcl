@@ -22,7 +22,8 @@ set_max_transition 300 [current_design]
 # elsewhere and the detailed router closes the corner, so no reserve is kept.
 set_global_routing_layer_adjustment M2-M7 0.0
 set overflow [route_globally]
-repair_on_global_routes
+# The hold margin just under zero takes only real misses, as after the tree.
+repair_on_global_routes -0.01
 
 route_in_detail M7
 
@@ -30,14 +31,17 @@ route_in_detail M7
 # which was picked on estimated wires. Sign-off picks it on extracted ones,
 # where an APB input missed hold by 1.4 ps, so the constraints are read again
 # on the extracted wires and hold is repaired once more against them. The
-# nets that change are routed again.
+# nets that change are routed again. Hold gets 2 ps beyond the constraints'
+# uncertainty, since sign-off once read that APB input 1.4 ps short of the
+# router's figure.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 read_sdc $::sdc_file
 set_max_transition 300 [current_design]
+set routed_hold_margin 2
 run_step routed_repair {
   global_route -start_incremental
   repair_design -slew_margin 5
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin $::routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7
