@@ -26,6 +26,7 @@ help:
 	@echo "make equiv-top     the routed base top against the RTL (equiv-eco: the ECO top)"
 	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco: the ECO)"
 	@echo "make formal        RTL proofs: the CDC's held count reset and the response queue's second write"
+	@echo "make cell-figures  hold buffers, buffers, clock cells, lock-up latches and congestion of both routed tops"
 	@echo "make signoff       every level from a clean checkout to GDS, the ECO too, then the whole sign-off"
 
 # lock, design, bench and mutants of each level
@@ -44,7 +45,7 @@ ci:
 # --release or --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco
-SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco formal
+SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco formal cell-figures
 
 signoff:
 	@for target in gds-slice views-slice gds-top views-top eco-top views-eco; do \

@@ -195,3 +195,75 @@ timing of the routed hierarchy.
        before they release; the block answers such traffic by the usual rules
      - message model
      - passed
+
+Scan stitching along the clock tree
+-----------------------------------
+
+Release 1.1 orders the top's chains by clock gate and puts lock-up latches
+where a chain passes from one branch to another (plan, section Scan). That
+change was reviewed once more by a reviewer who had no part in it and got
+only the requirements and the plan. The reviewer recomputed the latch's hold
+and setup at FF and SS in both modes (5.6 ps into the latch with derates at
+the worst table corners, 446 ps out of it in the ``func`` mode and 4890 ps in
+the ``shift`` mode), the counts, the polarity, gated branches that are off,
+the ECO, equivalence and the four-state reset, and found them to hold. The
+rows below are the faults that the reviewer could show. The status is that
+of the 1.1 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - Groups are keyed on the clock net before the tree is built, but hold
+       depends on the leaf after it. The 12 ingress and egress gates drive 100
+       or 104 flops each, over one ICG's load limit, and the 1275 free flops
+       and the 190 APB flops spread over many leaves, so hops inside a group
+       still cross leaves with only 11 to 14 ps of hold margin at FF
+     - moderate
+     - None. The chain follows the gates, as planned, and the hops that miss
+       get buffers. In the base, 1561 of the 6910 hops inside a group cross
+       leaves and 240 of them have a buffer. A latch at every leaf change
+       would cost 1561 latches (342 um2), far more than those buffers
+     - chain walk of the routed base (``scripts/top_cell_figures.tcl``);
+       sign-off hold in both modes
+     - passed
+   * - L2
+     - The final netlist holds 108 latches, which sign-off's structure check
+       refuses unless they are listed
+     - moderate
+     - The latches are named ``scan_out_8_lockup_N`` and listed with their
+       reason in the sign-off configuration that the base and the ECO share
+     - sign-off ``structure`` on both revisions
+     - passed
+   * - L3
+     - A latch's clock pin added to a leaf after the tree is balanced delays
+       that leaf by about 2.4 ps, and the base had only 0.3 ps left under its
+       75 ps share of skew
+     - minor
+     - The latches join their leaves right after the tree is built, before
+       the slice clock pins are balanced, and the skew is measured again
+     - flat timing of the routed base and ECO
+     - passed
+   * - L4
+     - If the latches' clocks were joined only after the tree, their clock
+       pins would float from the stitching on, and the placed top would have
+       unconstrained endpoints
+     - minor
+     - Each latch takes its launching flop's clock net at the stitching; the
+       pin is opened only while the tree is built. The plan now says so
+     - CI's checks of the placed top in every mode
+     - passed
+   * - L5
+     - The plan's budget table gave no delays for the scan pins
+     - minor
+     - The table now gives them: the delays of the pins of their clock, in
+       both modes, as the constraints already set
+     - sign-off ``constrained`` and ``slack`` in both modes
+     - passed

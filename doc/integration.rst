@@ -189,22 +189,27 @@ shift, and in the ``shift`` mode both clocks run at 100 MHz. Each chain
 shifts on one clock only, and all ten shift together, so a load takes 7019
 shift cycles, the length of chain 8. The lengths come from the layouts'
 chain reports (``build/lqm_top/reports/scan_scan_out_8.txt`` and ``_9.txt``,
-and ``build/lqm_slice/reports/scan_scan_out.txt``).
+and ``build/lqm_slice/reports/scan_scan_out.txt``), which list the flops in
+shift order and the lock-up latches where they stand.
 
-===== ================================ ========== ===== ====================
-Chain Through                          Clock      Flops ``scan_out`` shows
-===== ================================ ========== ===== ====================
-0-7   ``u_slice0`` to ``u_slice7``     core_clk   1744  ``scan_in`` true
-8     the top's core registers         core_clk   7019  ``scan_in`` inverted
-9     the top's APB registers          apb_clk    190   ``scan_in`` true
-===== ================================ ========== ===== ====================
+===== ================================ ========== ===== ============ ====================
+Chain Through                          Clock      Flops Latches      ``scan_out`` shows
+===== ================================ ========== ===== ============ ====================
+0-7   ``u_slice0`` to ``u_slice7``     core_clk   1744  none         ``scan_in`` true
+8     the top's core registers         core_clk   7019  108          ``scan_in`` inverted
+9     the top's APB registers          apb_clk    190   none         ``scan_in`` true
+===== ================================ ========== ===== ============ ====================
 
 Note that chain 8 inverts, so its expected data must be the complement of
-what was shifted in. The ECO adds only buffers and resizes only inverters,
-buffers and one AND gate (its change report), so its chains are the
-base's. ``make check-scan`` shifts a pattern through all ten chains of the
-routed base, and ``make own-checks-eco`` does the same on the ECO's netlist.
-Both passed in the clean rebuild.
+what was shifted in. From release 1.1, chain 8 runs through its flops one
+clock gate at a time and passes from one gate's branch to the next through
+a lock-up latch (``scan_out_8_lockup_N``, transparent while the launching
+flop's clock is low). The latches add no shift stage and do not invert, so
+the lengths and polarities are those of release 1.0. Chain 9 has no gated
+flops and no latch. The ECO changes only cells of the response paths, so
+its chains are the base's. ``make check-scan`` shifts a pattern through all ten
+chains of the routed base, and ``make own-checks-eco`` does the same on the
+ECO's netlist.
 
 Views
 -----

@@ -289,12 +289,64 @@ synchronized reset after its flop, so it falls as soon as the reset is
 asserted.
 
 In the ``func`` mode both clocks run at speed. In the ``shift`` mode both run
-at 100 MHz with ``scan_en`` high. Scan uses the kit's SDFH flops, swapped in
-after the floorplan and stitched by location after the first placement. Each
-slice has one chain, brought to its own scan pins, and the top has one chain
-per clock, so no chain mixes the two clocks. Clock gates are the kit's ICG
-cell behind ``lqm_clock_gate`` with its test enable on ``scan_en``, on the
-queue and landing-buffer storage.
+at 100 MHz with ``scan_en`` high. Clock gates are the kit's ICG cell behind
+``lqm_clock_gate`` with its test enable on ``scan_en``, on the queue and
+landing-buffer storage.
+
+Scan
+----
+
+Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched
+after the first placement. Each slice has one chain, brought to its own scan
+pins, and the top has one chain per clock, so no chain mixes the two clocks.
+The slice's chain runs through its flops in 10 um columns, as released.
+
+The top's chains follow the clock tree. A scan hop is a hold path from one
+flop's ``QN`` to the next flop's ``SI``, and at FF it has about 30 ps of
+clock-to-output against the ``SI`` hold time (up to 15 ps) and our 8 ps of
+hold uncertainty. That leaves a few ps for skew, which two flops on one
+leaf of the tree meet, but two flops on different branches often do not,
+since the branches' latencies differ and 5% OCV applies to their whole
+uncommon part. Release 1.0 stitched chain 8 by placement alone, so most of
+its hops crossed branches. After its tree was built, 3,004 endpoints missed
+hold by up to 34.4 ps, most of them ``SI`` pins, and the finished layout
+held about 4,300 hold buffers on ``SI`` pins.
+
+Each chain is therefore ordered by the net on the flops' clock pins, which
+before the tree is built is the output of their clock gate, or the root for
+flops without one. Within such a group the flops follow one another in 20 um
+columns, and the groups follow one another from ``scan_in``, the nearest end
+of the next group first. Chain 8 holds 7019 flops in 109 groups: 1275 flops
+on the root, 1232 under the 12 gates of the ingress and egress registers
+(100 or 104 each), and 4512 under the 96 landing-buffer entry gates (47
+each). So 108 of its hops cross from one branch to another, and every other
+hop stays under one gate. Chain 9 holds the 190 APB flops, none of them
+gated, so it has no crossing.
+
+Each crossing gets a lock-up latch (``DLLx1``, transparent while its clock
+is low) between the last flop of one group (A) and the first of the next
+(B). The latch sits beside A and takes A's clock net from the stitching on.
+While the tree is built its clock pin is left open, since as a sink of its
+own it got a clock buffer of its own from the tree builder, and right after
+the tree it joins A's leaf net, before the slice clock pins are balanced.
+The latch holds at FF in both modes:
+
+* A to the latch: the latch closes at the rising edge on which A launches,
+  on the same leaf net. A's clock-to-``QN`` at FF is at least 26 ps, against
+  the latch's hold time of at most 12 ps and 8 ps of uncertainty, so about
+  6 ps remain. The check is made at one edge, so it is the same in both
+  modes.
+* The latch to B: the latch opens only at the falling edge, so B sees the
+  new bit half a period after the edge on which it captures. Hold then has
+  half a period less the skew between the branches (at most 100 ps), the
+  uncertainty and B's ``SI`` hold time: over 400 ps in the ``func`` mode and
+  over 4.8 ns in the ``shift`` mode. Setup from the latch to B has the other
+  half period: 555 ps in the ``func`` mode, which no short hop approaches.
+
+The ``SI`` hold check of SDFH has no condition on ``SE``, so sign-off times
+the chains in the ``func`` mode as well, which is why the crossings cost
+buffers in both modes before. The latches add no shift stage, and they are
+non-inverting, so each chain's length and polarity stay those of its flops.
 
 Timing budgets
 --------------
@@ -316,6 +368,8 @@ and a far slice's output register to the top     kept for skew and clock OCV bet
 request pin to ingress register, egress register 633 ps inside (445 ps outside); 523 ps after
 to response pin                                  the ECO (555 ps outside)
 APB pins                                         4.0 ns outside, on the 10 ns clock
+scan pins                                        as the pins of their clock (445 ps or 4.0 ns
+                                                 outside, minimum 0) in both modes
 ================================================ ============================================
 
 The elbow split adds up as 550 + 350 + 178 + 33 = 1111 ps. The slice's port
@@ -446,6 +500,10 @@ The flat timing of the routed base then reads 74.7 ps of skew at SS and
 The slice pins spread again during routing, from 16 ps to 44 ps at SS, which
 is most of what is left above the slices' own 44 ps, and leaves the base
 only 0.3 ps inside its 75 ps.
+
+With the chains of release 1.1 (section Scan) and fewer hold buffers, the
+routed base reads 62.2 ps at SS and 42.9 ps at FF (insertion 497.5 ps), and
+the ECO 58.5 and 40.6 ps (insertion 497.8 ps).
 
 Power grid and IR drop
 ----------------------

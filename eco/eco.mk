@@ -46,7 +46,7 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	  $(OPENROAD) $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/final_png.log 2>&1
 
-$(ECO_DIR)/corner.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/corner_image.tcl
+$(ECO_DIR)/corner.png: $(ECO_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl $(FLOW_DIR)/common/notch.tcl
 	$(call flow_corner_image,$(ECO_DIR))
 
 # flat timing of the ECO top with the routed slices, as for the base

@@ -175,3 +175,19 @@ own-checks-cases: $(OWN_DIR)/models/cells.v
 	  fi; \
 	done; \
 	exit $$failed
+
+# Hold buffers by what they drive, buffers, clock tree cells, lock-up
+# latches and chain 8 hop by hop, and the global router's congestion, for
+# both routed revisions
+.PHONY: cell-figures
+FIGURE_LEFS = $(abspath $(ASAP7_LEFS)) $(abspath $(SLICE_DIR)/lqm_slice.lef)
+
+cell-figures:
+	@for level in $(TOP_DIR) $(ECO_DIR); do \
+	  DEF_FILE=$$level/6_final.def LEF_FILES="$(FIGURE_LEFS)" $(OPENROAD) scripts/top_cell_figures.tcl \
+	    > $$level/logs/cell_figures.log 2>&1 || { tail -n 5 $$level/logs/cell_figures.log; exit 1; }; \
+	  grep -E '^(hold buffers|buffers and|chain 8)' $$level/logs/cell_figures.log > $$level/reports/cell_figures.txt; \
+	  DB_FILE=$$level/6_final.odb $(ROUTER) scripts/corner_congestion.tcl > $$level/logs/corner_congestion.log 2>&1 \
+	    || { tail -n 5 $$level/logs/corner_congestion.log; exit 1; }; \
+	  echo "== $$level"; cat $$level/reports/cell_figures.txt; \
+	done

@@ -269,7 +269,7 @@ gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/final.png $(TOP_DIR)/corner.png
 views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
-  $(FLOW_DIR)/common/block_clock.tcl $(FLOW_DIR)/common/scan.tcl \
+  $(FLOW_DIR)/common/block_clock.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/notch.tcl \
   $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
@@ -307,12 +307,12 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl
 # the notch corner close up: clock nets and buffers, response pins and their
 # port buffers
 define flow_corner_image
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
-	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ \
-	  $(OPENROAD) -gui $(FLOW_DIR)/common/corner_image.tcl > $(1)/logs/corner_png.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) \
+	  EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef IMAGE_FILE=$@ IMAGE_VIEW=corner IMAGE_RESOLUTION=0.2 \
+	  $(OPENROAD) -gui $(FLOW_DIR)/common/image.tcl > $(1)/logs/corner_png.log 2>&1
 endef
 
-$(TOP_DIR)/corner.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/corner_image.tcl
+$(TOP_DIR)/corner.png: $(TOP_DIR)/6_final.gds $(FLOW_DIR)/common/image.tcl $(FLOW_DIR)/common/notch.tcl
 	$(call flow_corner_image,$(TOP_DIR))
 
 # Flat timing of the routed top with the routed slices' netlists and SPEF:

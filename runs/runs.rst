@@ -34,6 +34,9 @@ clean run, PASS              068d491 top ECO   GDS            +26       0       
 release 1.0, PASS            2c4cb38 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 release 1.0, PASS            2c4cb38 top       GDS            +128      0       +7.4     0     0        cells 4,521
 release 1.0, PASS            2c4cb38 top ECO   GDS            +26       0       +6.9     0     0        cells 4,531
+scan by branch, first try   --      top       GDS            +118      0       +10.1    0     0        cells+taps 4,525
+scan by branch, sign-off     63f8f4a top       GDS            +127      0       +11.7    0     --       cells 4,161
+scan by branch, sign-off     63f8f4a top ECO   GDS            +39       0       +11.7    0     --       cells 4,174
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -41,4 +44,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
-`clean run <clean-run.rst>`_, `release 1.0 <release.rst>`_.
+`clean run <clean-run.rst>`_, `release 1.0 <release.rst>`_,
+`scan chains along the clock tree <scan-recovery.rst>`_.

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/block_clock.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/notch.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
@@ -17,16 +18,7 @@ set_wire_rc -clock -layer M5
 # into the skew that the ECO may not change. Strips along both edges are
 # closed to the tree's cells while it is built, so its wires keep to the
 # slice side of the corridors.
-set block [ord::get_db_block]
-set units [$block getDefUnits]
-set die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch_x [expr {[$box xMin] / double($units)}]
-    set notch_y [expr {[$box yMin] / double($units)}]
-  }
-}
+lassign [notch_corner] notch_x notch_y
 set clear_depth 12.0
 set clear_length 66.0
 set clear_strips [list \
@@ -35,8 +27,6 @@ set clear_strips [list \
   [create_blockage -region [list $notch_x [expr {$notch_y - $clear_depth}] \
     [expr {$notch_x + $clear_length}] $notch_y]]]
 
-# The cells can stand only in the elbow, the corridors and the APB corner, so
-# the trunk runs from the elbow up and along the corridors.
 # A lock-up latch takes the clock of the flop that launches into it. As a
 # sink of its own, the builder gave each latch a buffer of its own, so the
 # latches join their flops' leaf nets once the tree stands.
@@ -44,6 +34,9 @@ set lockups [lockup_latches]
 foreach pair $lockups {
   [[lindex $pair 0] findITerm CLK] disconnect
 }
+
+# The cells can stand only in the elbow, the corridors and the APB corner, so
+# the trunk runs from the elbow up and along the corridors.
 set clock_skew_limit 50
 estimate_parasitics -placement
 run_step clock_tree clock_tree_synthesis

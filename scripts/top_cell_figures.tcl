@@ -1,0 +1,136 @@
+# Hold buffers by what they drive, buffers, clock tree cells and lock-up
+# latches of a routed top, from its DEF:
+#   DEF_FILE=... LEF_FILES="..." openroad -exit scripts/top_cell_figures.tcl
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+
+# what a cell's output drives: a flop's SI or D, another hold buffer, a
+# lock-up latch, or anything else
+proc load_kind {inst} {
+  set kinds {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set pin [[$load getMTerm] getName]
+      set load_inst [$load getInst]
+      if {[string match hold* [$load_inst getName]]} {
+        lappend kinds buffer
+      } elseif {$pin in {SI D} && [regexp {^(SDF|DFF)} [[$load_inst getMaster] getName]]} {
+        lappend kinds $pin
+      } elseif {[string match DLL* [[$load_inst getMaster] getName]]} {
+        lappend kinds lockup
+      } else {
+        lappend kinds other
+      }
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      lappend kinds other
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  if {[llength $kinds] == 1} {
+    return $kinds
+  }
+  return mixed
+}
+
+set counts [dict create hold 0 hold_SI 0 hold_D 0 hold_buffer 0 hold_lockup 0 hold_other 0 hold_mixed 0 \
+  buffers 0 lockups 0 clock_cells 0]
+set hold_area 0.0
+set units [$block getDefUnits]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+    dict incr counts buffers
+  }
+  if {[string match DLL* $master_name]} {
+    dict incr counts lockups
+  }
+  if {[string match hold* [$inst getName]]} {
+    dict incr counts hold
+    dict incr counts hold_[load_kind $inst]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+  }
+}
+
+# clock tree cells: every cell that drives a clock net
+set drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+}
+dict set counts clock_cells [llength [lsort -unique $drivers]]
+
+puts [format "hold buffers %d (%.1f um2): SI %d, D %d, another hold buffer %d, lock-up latch %d, other %d, mixed %d" \
+  [dict get $counts hold] $hold_area [dict get $counts hold_SI] [dict get $counts hold_D] \
+  [dict get $counts hold_buffer] [dict get $counts hold_lockup] [dict get $counts hold_other] \
+  [dict get $counts hold_mixed]]
+puts [format "buffers and inverters %d, clock tree cells %d, lock-up latches %d" \
+  [dict get $counts buffers] [dict get $counts clock_cells] [dict get $counts lockups]]
+
+# Chain 8 hop by hop: whether the two flops share a leaf net of the tree,
+# whether a lock-up latch stands between them, and whether a buffer does
+proc next_scan_flop {net} {
+  set front [list [list $net {}]]
+  while {[llength $front]} {
+    set next_front {}
+    foreach entry $front {
+      lassign $entry net through
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list [$iterm getInst] $through]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match DLL* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend next_front [list [[$inst findITerm Q] getNet] [concat $through latch]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+          lappend next_front [list [[$inst findITerm Y] getNet] [concat $through buffer]]
+        }
+      }
+    }
+    set front $next_front
+  }
+  return [list "" {}]
+}
+
+set hops [dict create]
+set launch ""
+set net [[$block findBTerm {scan_in[8]}] getNet]
+while 1 {
+  lassign [next_scan_flop $net] capture through
+  if {$capture eq ""} {
+    break
+  }
+  if {$launch ne ""} {
+    set same [expr {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet] ? "one leaf" : "two leaves"}]
+    set latched [expr {"latch" in $through ? "latch" : "no latch"}]
+    set buffered [expr {"buffer" in $through ? "buffered" : "direct"}]
+    dict incr hops "$same, $latched, $buffered"
+  }
+  set launch $capture
+  set net [[$capture findITerm QN] getNet]
+}
+dict for {kind count} $hops {
+  puts "chain 8 hops on $kind: $count"
+}
