@@ -7,7 +7,7 @@ Each row is a fault that they could show with a failing case, the fix now in
 the plan or the interface specification, and the test or run that covers it.
 The status column says whether that test or run has passed on the frozen
 design (RTL of commit 72f639c, layouts of the clean rebuild of commit
-068d491): the bench runs,
+5e7759e, release 1.1): the bench runs,
 the Murphi models, the whole sign-off of both levels, and our own flat
 timing of the routed hierarchy.
 
@@ -87,8 +87,8 @@ timing of the routed hierarchy.
      - Top 550 ps, slice 350 ps, 178 ps kept for skew and OCV
      - flat timing across the hierarchy at SS and FF, both directions of every
        elbow-crossing path, base and ECO
-     - passed in the clean rebuild: worst elbow crossing +391.6 ps setup at SS
-       and +36.2 ps hold at FF; skew 74.7 ps (base) and 65.0 ps (ECO) at SS
+     - passed in the clean rebuild: worst elbow crossing +348.6 ps setup at SS
+       and +32.1 ps hold at FF; skew 62.2 ps (base) and 58.5 ps (ECO) at SS
    * - R8
      - Bumps of each rail on a 100 um grid gave 3 to 5% of drop at the top
      - serious
@@ -208,7 +208,7 @@ the worst table corners, 446 ps out of it in the ``func`` mode and 4890 ps in
 the ``shift`` mode), the counts, the polarity, gated branches that are off,
 the ECO, equivalence and the four-state reset, and found them to hold. The
 rows below are the faults that the reviewer could show. The status is that
-of the 1.1 layouts.
+of the clean rebuild of 5e7759e.
 
 .. list-table::
    :header-rows: 1

@@ -18,12 +18,14 @@ script, with the clock tree, the slices and the APB logic unchanged.
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the clean rebuild of commit 068d491
-(``make signoff`` on a fresh checkout, recorded in runs/ as the release
-run), which built the slice, the base top and the ECO top and their
-hand-off with ``make handoff`` and ``make eco-report``. Release 1.0, the
-clean rebuild of commit 2c4cb38 with the release bars, made the same
-layouts byte for byte and passed at every level.
+Every figure on this page comes from the clean rebuild of commit 5e7759e
+(``make signoff`` on a fresh checkout, recorded in runs/ as the clean run of
+release 1.1), which built the slice, the base top and the ECO top and their
+hand-off with ``make handoff`` and ``make eco-report``. Release 1.1 is the
+commit that records that run, and its release run, with the checksums of
+both revisions' routed DEF and GDS, is in runs/release.rst. Release 1.0 (commit 2c4cb38) had the same
+slice, ports, pins and budgets, and the figures of its tops are in
+runs/clean-run.rst.
 
 Pins
 ----
@@ -108,18 +110,19 @@ build folder). The limits are 595 ps of insertion and 100 ps of skew.
 ======== ====== ================ ========= ========= ================ ========= =========
 Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
 ======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     402.9 to 477.7   74.7      515.6     412.7 to 477.7   65.0      515.6
-core_clk TT     309.4 to 358.7   49.3      386.9     317.8 to 358.7   40.8      386.9
-core_clk FF     256.3 to 292.2   36.0      314.8     263.9 to 296.6   32.7      321.3
-apb_clk  SS     309.6 to 335.5   25.9      357.9     309.6 to 335.5   25.9      357.9
-apb_clk  TT     231.6 to 261.7   30.1      279.2     231.6 to 261.7   30.1      279.2
-apb_clk  FF     186.4 to 218.3   31.9      232.9     186.4 to 218.3   31.9      232.9
+core_clk SS     402.3 to 464.4   62.2      497.5     406.2 to 464.7   58.5      497.8
+core_clk TT     303.3 to 351.7   48.4      377.0     306.3 to 351.9   45.7      377.2
+core_clk FF     247.3 to 290.2   42.9      310.5     249.8 to 290.4   40.6      310.7
+apb_clk  SS     304.2 to 320.6   16.4      341.5     304.2 to 321.9   17.7      342.7
+apb_clk  TT     228.1 to 241.0   12.9      256.6     228.1 to 241.9   13.7      257.4
+apb_clk  FF     184.7 to 196.1   11.4      208.6     184.7 to 196.7   12.0      209.2
 ======== ====== ================ ========= ========= ================ ========= =========
 
 All figures are in ps. The ECO changes no clock cell or clock wire. Its
 ``core_clk`` figures differ from the base's through the changed neighbours
-of the clock nets in extraction, and its earliest flops sit about 10 ps
-later, so it reads less skew. The base's tree keeps its cells out of 12 um
+of the clock nets in extraction, and its earliest flops sit about 4 ps
+later, so it reads less skew. The lock-up latches of the scan chains hang on
+their flops' leaf nets and are not counted as flops here. The base's tree keeps its cells out of 12 um
 strips along the notch's edges, where the ECO's pins and buffers go, and
 balances each slice's clock pin against the slice's own insertion delay
 (Itapua-LQM plan, section Clock tree).
@@ -279,15 +282,15 @@ and passes only if each of these fails. Cells both moved and resized count
 once.
 
 ================================ ==============================
-ECO against the base             clean rebuild, 068d491
+ECO against the base             clean rebuild, 5e7759e
 ================================ ==============================
-clock cells changed              0 of 685
-clock nets changed               0 of 687, pins and wires
-cells added                      143
-cells moved                      261
-cells resized                    100
+clock cells changed              0 of 725
+clock nets changed               0 of 727, pins and wires
+cells added                      168
+cells moved                      264
+cells resized                    88
 cells removed                    0
-cells changed in all             503 (3.1% of 16,103)
+cells changed in all             517 (3.2% of 16,103)
 limit, 4% of the top's own cells 644.1
 ================================ ==============================
 
@@ -301,9 +304,9 @@ Estimates and open items
   2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 74.7 ps at SS is 0.3 ps inside the 75 ps that the plan
-  asks of it so that the ECO keeps 25 ps. Hold margins are thin but met
-  (section Source of the figures, and runs/).
+* The base's skew of 62.2 ps at SS is 12.8 ps inside the 75 ps that the
+  plan asks of it so that the ECO keeps 25 ps. Hold is met with 11.7 ps at
+  FF in both revisions, and with 7.0 ps inside the slices in flat timing.
 * Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two more
   draws on each revision (seeds 2 and 3) found no violation either, but how
   far the draws overlap was not measured.

@@ -37,6 +37,9 @@ release 1.0, PASS            2c4cb38 top ECO   GDS            +26       0       
 scan by branch, first try   --      top       GDS            +118      0       +10.1    0     0        cells+taps 4,525
 scan by branch, sign-off     63f8f4a top       GDS            +127      0       +11.7    0     --       cells 4,161
 scan by branch, sign-off     63f8f4a top ECO   GDS            +39       0       +11.7    0     --       cells 4,174
+clean run 1.1, PASS          5e7759e slice     GDS            +62       0       +6.5     0     0        cells 1,232
+clean run 1.1, PASS          5e7759e top       GDS            +127      0       +11.7    0     0        cells 4,161
+clean run 1.1, PASS          5e7759e top ECO   GDS            +39       0       +11.7    0     0        cells 4,174
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -45,4 +48,4 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
 `clean run <clean-run.rst>`_, `release 1.0 <release.rst>`_,
-`scan chains along the clock tree <scan-recovery.rst>`_.
+`scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_.

@@ -20,33 +20,33 @@ lqm_top,bench_acquire_grant_cycles,8
 lqm_top,bench_handoff_grant_cycles,8
 lqm_top,bench_single_lock_ops_per_kcycle,1000
 lqm_top,bench_spread_ops_per_kcycle,2000
-lqm_top,cell_area_um2,4520.81
+lqm_top,cell_area_um2,4160.8
 lqm_top,core_area_um2,222230
 lqm_top,die_area_um2,227577
 lqm_top,excepted_endpoints,456
 lqm_top,exceptions,12
-lqm_top,hold_slack_ns,0.007438
+lqm_top,hold_slack_ns,0.011748
 lqm_top,max_delays_ns,33.333
 lqm_top,period_ns,1.111
-lqm_top,power_mw,372.328
-lqm_top,setup_slack_ns,0.127806
+lqm_top,power_mw,372.302
+lqm_top,setup_slack_ns,0.126893
 lqm_top,synth_cells,16103
-lqm_top,timed_endpoints,30352
-lqm_top,wire_length_um,421557
+lqm_top,timed_endpoints,30568
+lqm_top,wire_length_um,428841
 lqm_top_eco,bench_acquire_grant_cycles,8
 lqm_top_eco,bench_handoff_grant_cycles,8
 lqm_top_eco,bench_single_lock_ops_per_kcycle,1000
 lqm_top_eco,bench_spread_ops_per_kcycle,2000
-lqm_top_eco,cell_area_um2,4531.48
+lqm_top_eco,cell_area_um2,4173.93
 lqm_top_eco,core_area_um2,222230
 lqm_top_eco,die_area_um2,227577
 lqm_top_eco,excepted_endpoints,456
 lqm_top_eco,exceptions,12
-lqm_top_eco,hold_slack_ns,0.006879
+lqm_top_eco,hold_slack_ns,0.011748
 lqm_top_eco,max_delays_ns,33.333
 lqm_top_eco,period_ns,1.111
-lqm_top_eco,power_mw,372.396
-lqm_top_eco,setup_slack_ns,0.026083
+lqm_top_eco,power_mw,372.361
+lqm_top_eco,setup_slack_ns,0.03888
 lqm_top_eco,synth_cells,16103
-lqm_top_eco,timed_endpoints,30352
-lqm_top_eco,wire_length_um,440672
+lqm_top_eco,timed_endpoints,30568
+lqm_top_eco,wire_length_um,445353
