@@ -303,7 +303,7 @@ The slice's chain runs through its flops in 10 um columns, as released.
 
 The top's chains follow the clock tree. A scan hop is a hold path from one
 flop's ``QN`` to the next flop's ``SI``, and at FF it has about 30 ps of
-clock-to-output against the ``SI`` hold time (up to 15 ps) and our 8 ps of
+clock-to-output against the ``SI`` hold time (15 to 18 ps) and our 8 ps of
 hold uncertainty. That leaves a few ps for skew, which two flops on one
 leaf of the tree meet, but two flops on different branches often do not,
 since the branches' latencies differ and 5% OCV applies to their whole
@@ -320,8 +320,11 @@ of the next group first. Chain 8 holds 7019 flops in 109 groups: 1275 flops
 on the root, 1232 under the 12 gates of the ingress and egress registers
 (100 or 104 each), and 4512 under the 96 landing-buffer entry gates (47
 each). So 108 of its hops cross from one branch to another, and every other
-hop stays under one gate. Chain 9 holds the 190 APB flops, none of them
-gated, so it has no crossing.
+hop stays under one gate. Such a hop is not always on one leaf, since a gate
+or the root with many flops drives several leaf buffers: in the routed base
+1,561 of the 6,910 hops inside a group join two leaves, and 240 of them keep
+a hold buffer (design review, L1). Chain 9 holds the 190 APB flops, none of
+them gated, so it has no crossing.
 
 Each crossing gets a lock-up latch (``DLLx1``, transparent while its clock
 is low) between the last flop of one group (A) and the first of the next
@@ -341,10 +344,13 @@ The latch holds at FF in both modes:
   half a period less the skew between the branches (at most 100 ps), the
   uncertainty and B's ``SI`` hold time: over 400 ps in the ``func`` mode and
   over 4.8 ns in the ``shift`` mode. Setup from the latch to B has the other
-  half period: 555 ps in the ``func`` mode, which no short hop approaches.
+  half period: 555 ps in the ``func`` mode, which no short hop approaches,
+  and 5 ns in the ``shift`` mode, where the chain's setup slack falls from
+  about 5.06 to 4.81 ns at SS.
 
-The ``SI`` hold check of SDFH has no condition on ``SE``, so sign-off times
-the chains in the ``func`` mode as well, which is why the crossings cost
+Besides its checks conditioned on ``SE``, the SDFH view has an ``SI`` hold
+check with no condition, so sign-off times the chains in the ``func`` mode
+as well, which is why the crossings cost
 buffers in both modes before. The latches add no shift stage, and they are
 non-inverting, so each chain's length and polarity stay those of its flops.
 
