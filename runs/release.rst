@@ -1,5 +1,75 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit e1c7bef, which records the clean run of 5e7759e
+(`clean run of release 1.1 <clean-run-1.1.rst>`_). A fresh checkout of it,
+with an empty build folder, ran every level with the release bars, under
+which nothing may be open and every figure must lie within 2% of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   git clone <main> release && cd release
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+It rebuilt the slice, the base top and the ECO top to GDS, their views,
+pictures and both hand-off folders, and ran the whole sign-off of each
+level, flat timing of both revisions, both equivalence proofs, the ECO's
+change report, our own checks on both revisions, the two RTL proofs and the
+cell figures. It took 74 min of wall time, with one DRC run of three threads
+beside it for most of that time, and its largest process peaked at 13.8 GB
+of resident memory (by ``/usr/bin/time -v``). The layouts are byte for byte
+those of the clean run, so every figure of that run holds for the release.
+
+.. code-block:: text
+
+   SIGNOFF PASS lqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lqm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lqm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   build/lqm_top/6_final.v: equivalent, 7 s
+   build/lqm_top_eco/6_final.v: equivalent, 8 s
+   verdict: PASS, no clock cell or clock net changed, 517 cells changed against 644.1 allowed (4% of 16103)
+   PASS check-scan: scan: all 10 chains shift
+   PASS check-reset-x: reset x: control outputs known in all 3604 samples
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)
+   PASS slvt share lqm_slice: slvt share: 62 of 7954 cells, 0.8% (limit 35.0%); LVT 7892, RVT 0
+   PASS slvt share lqm_top: slvt share: 444 of 22154 cells, 2.0% (limit 35.0%); LVT 21710, RVT 0
+   PASS slice utilization: utilization 53.3% of 5526.6 um2 (cells and taps 1260.6, macros 1685.4)
+   PASS check-scan: scan: all 10 chains shift                                            (ECO)
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)    (ECO)
+   PASS slvt share lqm_top_eco: slvt share: 495 of 22322 cells, 2.2% (limit 35.0%); LVT 21827, RVT 0
+   PASS cdc_held_count_reset: Elapsed clock time [H:MM:SS (secs)]: 0:00:40 (40)
+   PASS rsp_queue_second_write: Elapsed clock time [H:MM:SS (secs)]: 0:02:19 (139)
+
+Checksums (sha256) of the release's layouts, the same in the clean run and
+the release run. A later rebuild can be compared with them byte for byte.
+
+.. code-block:: text
+
+   a2c184883c819b10470e18c9ab461f9fc660c500640f9377020715d824274416  lqm_top/6_final.def
+   e6f810eab8472156917aaf3e89fed1e2301343f434f4779bc1644d64316b62c5  lqm_top/6_final.gds
+   e3e3f9fcdb17e7ae2720f700277919a89d743ea4dedd969002752cbc1a674b97  lqm_top_eco/6_final.def
+   d6c7f628bce5665ca994b406ca9cb77738509a54ff4f216ea853492cd88e35f4  lqm_top_eco/6_final.gds
+   435a4ba19af7d7b619197611ceb24001f351c4d6cb1e20d8210ac9f74f5cfb1b  lqm_slice/6_final.def
+   6c82e265d7087deec55446eb5c7c899f69826c055d1093df52ba106f372fbd52  lqm_slice/6_final.gds
+
+The paths are below ``build/``. The slice's files are those of release 1.0.
+
+One more DRC draw ran on the base's layout (``--only drc --seed 2 -j 3``,
+60 min) and judged no violation in 461 windows. It found 247,872 markers in
+16 rules that stock blocks break too, one more rule than the draws on
+release 1.0: 11 ``GATE.S.1`` markers at x = 111.4 um, y = 137.7 um, where an
+LVT inverter, a half-width filler and an SLVT AO32 abut. No further draw ran
+on the ECO.
+
+What it covers and what it leaves out is as for release 1.0 below, with the
+scan chains of `the scan recovery <scan-recovery.rst>`_.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 2c4cb38. A fresh checkout of it, with an empty build
 folder, ran every level with the release bars, under which nothing may be
@@ -17,7 +87,14 @@ checks on both revisions and the two RTL proofs. It took 60 min of wall time,
 and its largest process peaked at 14.1 GB of resident memory (by
 ``/usr/bin/time -v``). The layouts are byte for byte those of the clean run
 of 068d491 (DEF and GDS of both tops by md5), so every figure of
-`the clean run <clean-run.rst>`_ holds for the release.
+`the clean run <clean-run.rst>`_ holds for the release. Their sha256:
+
+.. code-block:: text
+
+   f8e51924ece37954bb1ece772e6e49a1505a67a368d61a69655e0bfb519901e6  lqm_top/6_final.def
+   41443090258a32c2106f51b30a4eda0db0a4b2f596a45cd59abcad8f2956faae  lqm_top/6_final.gds
+   74e151342363e830151ab210540644cc06211fb0d1a6866ff85959ee21cfa34a  lqm_top_eco/6_final.def
+   cc58a67ba0c039cb014f679103033b774943e6b66ccdf9ced7759e81e0566b91  lqm_top_eco/6_final.gds
 
 .. code-block:: text
 

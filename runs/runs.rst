@@ -40,6 +40,9 @@ scan by branch, sign-off     63f8f4a top ECO   GDS            +39       0       
 clean run 1.1, PASS          5e7759e slice     GDS            +62       0       +6.5     0     0        cells 1,232
 clean run 1.1, PASS          5e7759e top       GDS            +127      0       +11.7    0     0        cells 4,161
 clean run 1.1, PASS          5e7759e top ECO   GDS            +39       0       +11.7    0     0        cells 4,174
+release 1.1, PASS            e1c7bef slice     GDS            +62       0       +6.5     0     0        cells 1,232
+release 1.1, PASS            e1c7bef top       GDS            +127      0       +11.7    0     0        cells 4,161
+release 1.1, PASS            e1c7bef top ECO   GDS            +39       0       +11.7    0     0        cells 4,174
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -47,5 +50,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
-`clean run <clean-run.rst>`_, `release 1.0 <release.rst>`_,
+`clean run <clean-run.rst>`_, `releases 1.0 and 1.1 <release.rst>`_,
 `scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_.

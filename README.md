@@ -18,15 +18,16 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Both revisions are signed off. A clean checkout of commit 5e7759e ran `make
-signoff SIGNOFF_FLAGS=--record`, which rebuilt the slice, the base top and
-the ECO top to GDS and hand-off views and ended in SIGNOFF PASS at every
-level (`lqm_slice`, `lqm_top`, `lqm_top_eco`), with our own checks on both
-revisions passing in the same run. It wrote
+Release 1.1 is commit e1c7bef, and both revisions are signed off. A clean
+checkout of it ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt the
+slice, the base top and the ECO top to GDS and hand-off views and ended in
+SIGNOFF PASS with the release bars at every level (`lqm_slice`, `lqm_top`,
+`lqm_top_eco`), with our own checks on both revisions passing in the same
+run ([runs/release.rst](runs/release.rst), with the sha256 of both
+revisions' routed DEF and GDS). Its layouts are byte for byte those of the
+clean run of commit 5e7759e, whose `--record` run wrote
 [runs/signoff.csv](runs/signoff.csv) and gave the figures in the table below
-([runs/clean-run-1.1.rst](runs/clean-run-1.1.rst)). Release 1.1 is made from
-the commit that records that run, and its release run is recorded in
-[runs/release.rst](runs/release.rst).
+([runs/clean-run-1.1.rst](runs/clean-run-1.1.rst)).
 [signoff/pending](signoff/pending) lists nothing. The RTL is frozen at
 commit 72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst),
 section RTL freeze), and the slice is the one of release 1.0, byte for byte.
@@ -71,8 +72,8 @@ figures, supplies, scan and the hand-off views, are in
 | ECO clock cells and clock nets | identical to the base | | 0 of 725 cells and 0 of 727 nets differ (`make eco-report`) |
 | equivalence with the RTL | proved | top (routed); the placed slice in CI | top (routed) |
 
-All figures are from the clean run of commit 5e7759e, with the sign-off
-command's figures for
+All figures are from the clean run of commit 5e7759e, which the release run
+of e1c7bef matched byte for byte, with the sign-off command's figures for
 slack, cell area and IR drop and our own flat timing (`make flat-top`, `make
 flat-eco`) for insertion and skew. The slice comes out four times below its
 cell estimate even at the largest accepted queue depth, because its storage
@@ -112,8 +113,11 @@ of 5e7759e):
   design, and is still over 4.7 ns.
 - Sign-off's DRC judges 461 of the top's 2,304 windows in a run. On release
   1.0's layouts two further draws on each revision found no violation, but
-  their overlap was not measured ([runs/drc-seeds.rst](runs/drc-seeds.rst));
-  on release 1.1's only sign-off's own draw was run.
+  their overlap was not measured ([runs/drc-seeds.rst](runs/drc-seeds.rst)).
+  On release 1.1's, one further draw ran on the base and none on the ECO;
+  it judged no violation, and its stock-class markers include a rule that
+  the earlier draws did not meet (`GATE.S.1`, 11 markers where cells of two
+  Vt flavours abut, [runs/release.rst](runs/release.rst)).
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
