@@ -77,5 +77,6 @@ mode setup slack fell from 5.06 to 4.81 ns at SS, because each lock-up
 latch gives its hop half of the 10 ns period. Hold rose at every corner in
 both modes.
 
-Not run here: further DRC draws on these layouts beyond sign-off's own (the
-draws of `DRC on further windows <drc-seeds.rst>`_ were on release 1.0's).
+Not run here: further DRC draws on these layouts beyond sign-off's own. One
+more draw on each revision is recorded with release 1.1 (runs/release.rst);
+the draws of `DRC on further windows <drc-seeds.rst>`_ were on release 1.0's.

@@ -58,12 +58,13 @@ the release run. A later rebuild can be compared with them byte for byte.
 
 The paths are below ``build/``. The slice's files are those of release 1.0.
 
-One more DRC draw ran on the base's layout (``--only drc --seed 2 -j 3``,
-60 min) and judged no violation in 461 windows. It found 247,872 markers in
-16 rules that stock blocks break too, one more rule than the draws on
-release 1.0: 11 ``GATE.S.1`` markers at x = 111.4 um, y = 137.7 um, where an
-LVT inverter, a half-width filler and an SLVT AO32 abut. No further draw ran
-on the ECO.
+One more DRC draw ran on each revision's layout (``--only drc --seed 2``,
+60 min on 3 threads for the base, 19 min on 12 for the ECO), and each judged
+no violation in 461 windows. They found 247,872 (base) and 247,506 (ECO)
+markers in 16 rules that stock blocks break too, one more rule than the
+draws on release 1.0: 11 ``GATE.S.1`` markers in each, at x = 111.4 um,
+y = 137.7 um, where an LVT inverter, a half-width filler and an SLVT AO32
+abut. Sign-off does not judge that class, and it was left as it is.
 
 What it covers and what it leaves out is as for release 1.0 below, with the
 scan chains of `the scan recovery <scan-recovery.rst>`_.

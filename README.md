@@ -34,7 +34,7 @@ section RTL freeze), and the slice is the one of release 1.0, byte for byte.
 
 Release 1.1 takes area and hold buffers out of the top. Its scan chains run
 through the flops one clock gate at a time, with a lock-up latch where a
-chain passes from one clock branch to another, so scan hops no longer need
+chain passes from one clock branch to another, so most scan hops no longer need
 hold buffers, and hold repair keeps its margin only on the extracted routed
 top ([doc/plan.rst](doc/plan.rst), section Scan;
 [runs/scan-recovery.rst](runs/scan-recovery.rst)). The previous release,
@@ -114,10 +114,10 @@ of 5e7759e):
 - Sign-off's DRC judges 461 of the top's 2,304 windows in a run. On release
   1.0's layouts two further draws on each revision found no violation, but
   their overlap was not measured ([runs/drc-seeds.rst](runs/drc-seeds.rst)).
-  On release 1.1's, one further draw ran on the base and none on the ECO;
-  it judged no violation, and its stock-class markers include a rule that
-  the earlier draws did not meet (`GATE.S.1`, 11 markers where cells of two
-  Vt flavours abut, [runs/release.rst](runs/release.rst)).
+  On release 1.1's, one further draw on each revision judged no violation,
+  and their stock-class markers include a rule that the earlier draws did
+  not meet (`GATE.S.1`, 11 markers where cells of two Vt flavours abut,
+  [runs/release.rst](runs/release.rst)).
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
