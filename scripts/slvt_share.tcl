@@ -7,6 +7,9 @@ set channel [open $path r]
 set text [read $channel]
 close $channel
 
+# Spare cells are not the design's, so their lines go first.
+regsub -all -line {^.*\mspare_.*$} $text {} text
+
 # Taps, end caps, fill and decap cells do no logic and are not counted.
 set counts [dict create L 0 SL 0 R 0]
 foreach {match flavour} [regexp -all -inline {\m(?!TAPCELL|FILLER|DECAP)[A-Za-z0-9]+_ASAP7_75t_(SL|L|R)\M} $text] {

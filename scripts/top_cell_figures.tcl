@@ -1,5 +1,5 @@
 # Hold buffers by what they drive, buffers, clock tree cells and lock-up
-# latches of a routed top, from its DEF:
+# latches of a routed top, spares counted apart, from its DEF:
 #   DEF_FILE=... LEF_FILES="..." openroad -exit scripts/top_cell_figures.tcl
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -46,9 +46,14 @@ set counts [dict create hold 0 hold_SI 0 hold_D 0 hold_buffer 0 hold_lockup 0 ho
   buffers 0 lockups 0 clock_cells 0]
 set hold_area 0.0
 set units [$block getDefUnits]
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
     dict incr counts buffers
   }
@@ -80,8 +85,8 @@ puts [format "hold buffers %d (%.1f um2): SI %d, D %d, another hold buffer %d, l
   [dict get $counts hold] $hold_area [dict get $counts hold_SI] [dict get $counts hold_D] \
   [dict get $counts hold_buffer] [dict get $counts hold_lockup] [dict get $counts hold_other] \
   [dict get $counts hold_mixed]]
-puts [format "buffers and inverters %d, clock tree cells %d, lock-up latches %d" \
-  [dict get $counts buffers] [dict get $counts clock_cells] [dict get $counts lockups]]
+puts [format "buffers and inverters %d, clock tree cells %d, lock-up latches %d, spare cells apart %d" \
+  [dict get $counts buffers] [dict get $counts clock_cells] [dict get $counts lockups] $spares]
 
 # Chain 8 hop by hop: whether the two flops share a leaf net of the tree,
 # whether a lock-up latch stands between them, and whether a buffer does

@@ -19,9 +19,24 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 tee -quiet -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_input_delay \
   -no_output_delay -no_clock -multiple_clock -loops -generated_clocks}
-foreach line [split $setup_messages \n] {
+# Spare flops have their clock pins tied, so they are the only unclocked
+# registers allowed, and are counted apart.
+set warning ""
+set listed {}
+foreach line [concat [split $setup_messages \n] Warning] {
   if {[string match Warning* $line]} {
-    lappend faults "constraints: $line"
+    if {$warning ne ""} {
+      set others [lmap pin $listed {expr {[string match spare_* $pin] ? [continue] : $pin}}]
+      if {[regexp {unclocked register/latch pins} $warning] && [llength $listed] && ![llength $others]} {
+        puts "constraints: [llength $listed] spare flop clock pins, tied and unclocked, counted apart"
+      } else {
+        lappend faults "constraints: $warning"
+      }
+    }
+    set warning $line
+    set listed {}
+  } elseif {$warning ne "" && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
   }
 }
 tee -quiet -variable unconstrained {report_checks -unconstrained -format end -group_path_count 10}

@@ -4,8 +4,9 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
 
-  set counts [dict create cells 0 flops 0 scan_flops 0 buffers 0 taps 0 fill 0 macros 0 slvt 0]
+  set counts [dict create cells 0 flops 0 scan_flops 0 buffers 0 taps 0 fill 0 macros 0 slvt 0 spares 0 spare_flops 0]
   set cell_area 0.0
+  set spare_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -25,6 +26,15 @@ proc report_stage {stage} {
       set cell_area [expr {$cell_area + $area}]
       continue
     }
+    # spares take area but are not the design's cells
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      if {[$master isSequential]} {
+        dict incr counts spare_flops
+      }
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match SDF* $name]} {
@@ -42,7 +52,7 @@ proc report_stage {stage} {
 
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
 
   lassign [buffer_tree scan_en] tree_buffers tree_depth tree_fanout tree_sinks
 
@@ -54,8 +64,8 @@ proc report_stage {stage} {
       [sta::worst_slack -max {*}$scope] [sta::total_negative_slack -max {*}$scope] \
       [sta::worst_slack -min {*}$scope] [sta::total_negative_slack -min {*}$scope]]
   }
-  puts $report [format "utilization %.1f%% of %.1f um2 (cells and taps %.1f, macros %.1f)" \
-    $utilization $core_area $cell_area $macro_area]
+  puts $report [format "utilization %.1f%% of %.1f um2 (cells and taps %.1f, spares %.1f, macros %.1f)" \
+    $utilization $core_area $cell_area $spare_area $macro_area]
   dict for {key value} $counts {
     puts $report "$key $value"
   }

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 load_stage 3_pdn
 load_timing
@@ -14,6 +15,17 @@ global_placement -timing_driven -density 0.6
 
 # Columns of 10 um give a chain that stays within a few rows of itself.
 stitch_scan_chain scan_in scan_out 10.0 [scan_flops]
+
+# spare islands beside the queues and the pipeline stages, after the chain
+# so that no spare joins it
+add_spare_islands {
+  request_queue {u_req_queue.*}
+  response_queue {u_rsp_queue.g_entry*}
+  response_out {u_rsp_queue.out_* u_rsp_queue.credit* u_rsp_queue.count*}
+  allocator {u_pipe.u_alloc.*}
+  link_read {u_pipe.p2_* u_pipe.init_* u_pipe.held_count*}
+  update {u_pipe.p3_* u_pipe.recent_*}
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 load_stage 3_pdn
 load_timing
@@ -16,6 +17,28 @@ global_placement -timing_driven -density 0.6
 # never mixing the clocks; chains 0 to 7 are the slices' own.
 stitch_scan_chain_by_branch scan_in[8] scan_out[8] 20.0 [scan_flops core_clk]
 stitch_scan_chain_by_branch scan_in[9] scan_out[9] 20.0 [scan_flops apb_clk]
+
+# spare islands beside the elbow's units and each landing buffer, after the
+# chains so that no spare joins one
+add_spare_islands {
+  ingress0 {g_channel?0?.u_ingress.*}
+  ingress1 {g_channel?1?.u_ingress.*}
+  hash0 {g_channel?0?.u_hash.*}
+  hash1 {g_channel?1?.u_hash.*}
+  egress0 {g_channel?0?.u_egress.*}
+  egress1 {g_channel?1?.u_egress.*}
+  request_crossbar {u_req_xbar.*}
+  response_arbiter {u_rsp_xbar.above_last_q* u_rsp_xbar.error_first_q*}
+  landing0 {u_rsp_xbar.g_landing?0?.*}
+  landing1 {u_rsp_xbar.g_landing?1?.*}
+  landing2 {u_rsp_xbar.g_landing?2?.*}
+  landing3 {u_rsp_xbar.g_landing?3?.*}
+  landing4 {u_rsp_xbar.g_landing?4?.*}
+  landing5 {u_rsp_xbar.g_landing?5?.*}
+  landing6 {u_rsp_xbar.g_landing?6?.*}
+  landing7 {u_rsp_xbar.g_landing?7?.*}
+  apb {u_apb_regs.*}
+}
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
