@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/fix.mk
 include flow/handoff.mk
 include flow/equivalence.mk
 -include model/model.mk
@@ -21,13 +22,14 @@ help:
 	@echo "make check-function  signoff lock, design, bench and mutants on both levels"
 	@echo "make model         Murphi models of the protocol and the slice pipeline (not in CI)"
 	@echo "make eco-top       the ECO revision of the top, on the routed base"
-	@echo "make handoff       views of both revisions for chip integration, in build/handoff"
-	@echo "make eco-report    the ECO's clock cells, clock nets and changed cells against the base"
-	@echo "make equiv-top     the routed base top against the RTL (equiv-eco: the ECO top)"
-	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco: the ECO)"
+	@echo "make fix-top       the metal-only fix lqm_top_fix, on the routed ECO revision (fix-sources: its patched RTL and bench)"
+	@echo "make handoff       views of the three revisions for chip integration, in build/handoff"
+	@echo "make eco-report    the ECO's clock cells, clock nets and changed cells against the base (fix-report: the fix against the ECO)"
+	@echo "make equiv-top     the routed base top against the RTL (equiv-eco: the ECO top, equiv-fix: the fix against the patched RTL)"
+	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco, own-checks-fix)"
 	@echo "make formal        RTL proofs: the CDC's held count reset and the response queue's second write"
 	@echo "make cell-figures  hold buffers, buffers, clock cells, lock-up latches and congestion of both routed tops"
-	@echo "make signoff       every level from a clean checkout to GDS, the ECO too, then the whole sign-off"
+	@echo "make signoff       every level from a clean checkout to GDS, the ECO and the fix too, then the whole sign-off"
 
 # lock, design, bench and mutants of each level
 check-function:
@@ -38,17 +40,19 @@ check-function:
 ci:
 	bash scripts/ci.sh
 
-# Every level from synthesis to GDS and the ECO revision, the whole sign-off
-# of each, then equivalence, the ECO's change report, the hand-off, our
-# own checks on both revisions and the RTL proofs. A failing step does not
+# Every level from synthesis to GDS, the ECO revision and the metal-only
+# fix on it, the whole sign-off of each, then equivalence, the change
+# reports, the hand-off, our own checks on every revision and the RTL
+# proofs. A failing step does not
 # stop the later ones, so one run shows every miss. SIGNOFF_FLAGS takes
 # --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco
-SIGNOFF_AFTER = flat-top flat-eco equiv-top equiv-eco eco-report handoff own-checks own-checks-eco formal cell-figures
+SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco lqm_top_fix
+SIGNOFF_AFTER = flat-top flat-eco flat-fix equiv-top equiv-eco equiv-fix eco-report fix-report handoff own-checks \
+  own-checks-eco own-checks-fix formal cell-figures
 
 signoff:
-	@for target in gds-slice views-slice gds-top views-top eco-top views-eco; do \
+	@for target in gds-slice views-slice gds-top views-top eco-top views-eco fix-sources fix-top views-fix; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; exit 1; }; \
 	done
 	@failed=0; \

@@ -90,12 +90,12 @@ Code   Name              Meaning
 ====== ================= ==============================================================
 0      ``GRANTED``       acquire or try-acquire on a free lock: the requester owns it now
 1      ``HANDOFF``       a queued acquire is granted, because the owner released
-2      ``FAILED``        try-acquire on a held lock; nothing changed
+2      ``FAILED``        try-acquire on a held lock; nothing changed (see also Revisions)
 3      ``RELEASED``      release by the owner; the lock is free or handed to the next waiter
 8      ``ERR_REGION``    address outside the lock region
 9      ``ERR_ALIGN``     address not 8-byte aligned
 10     ``ERR_OPCODE``    unknown opcode
-11     ``ERR_DISABLED``  acquire or try-acquire while the block is not active
+11     ``ERR_DISABLED``  acquire or try-acquire while the block is not active (see Revisions)
 12     ``ERR_OWNER``     acquire or try-acquire from the endpoint that owns the lock
 13     ``ERR_NOT_HELD``  release of a free lock
 14     ``ERR_NOT_OWNER`` release from an endpoint that does not own the lock
@@ -261,7 +261,8 @@ only when it is idle.
 
 * The core is active when it holds copies and the synchronized ``enable`` is
   high. Then every request is served.
-* While the core is not active, acquire and try-acquire get ``ERR_DISABLED``,
+* While the core is not active, acquire and try-acquire get ``ERR_DISABLED``
+  (a try-acquire gets ``FAILED`` in revision ``lqm_top_fix``, see Revisions),
   and releases and the region check use the old copies, so that owners can
   still release.
 * When the core sees ``enable`` high and is not active, it waits until no
@@ -317,6 +318,44 @@ both            Both of the above.
 A request accepted in the first cycle after a reset ends is served like any
 other. After a core reset it waits for the lock words to clear before it
 takes effect.
+
+Revisions
+---------
+
+The base and the ECO revision behave alike at every port and register.
+Revision ``lqm_top_fix`` is the ECO revision with one answer changed, and
+behaves as described above in every other case.
+
+In ``lqm_top_fix``, a try-acquire that passes the opcode, alignment and region
+checks while the core is not active gets ``FAILED`` (2) instead of
+``ERR_DISABLED`` (11). Like every answer, it carries the request's address,
+endpoint, tag and opcode. It changes no lock, and since bit 3 of its status is
+clear it is not counted in ``ERR_COUNT``. The host's lock library retries a
+try-acquire that fails and reports every error as a fault, so it can now poll
+locks while the block is disabled to drain it or to change the seed. Note
+that ``FAILED`` then no longer tells that the lock is held: the disabled
+check comes before the lock's own checks, so a try-acquire of a free lock,
+or from the lock's owner, also gets ``FAILED`` while the core is not active.
+
+The order of the checks is unchanged, and the region check still uses the
+core's copy of the base. A try-acquire outside the copied region therefore
+still gets ``ERR_REGION`` and is counted, while the core is not active too.
+For example, after the host writes a new base with ``enable`` low, a
+try-acquire at the new base's addresses gets ``ERR_REGION`` until the core
+becomes active and takes the copy, and one at the old base's addresses gets
+``FAILED``. After a core reset with ``enable`` low the copies are 0, so only
+a try-acquire in the region at base 0 gets ``FAILED``.
+
+================================================= ========================== ==========================
+Request while the core is not active              Base and ECO revision      ``lqm_top_fix``
+================================================= ========================== ==========================
+try-acquire inside the copied region              ``ERR_DISABLED``, counted  ``FAILED``, not counted
+acquire inside the copied region                  ``ERR_DISABLED``, counted  the same
+acquire or try-acquire outside the copied region  ``ERR_REGION``, counted    the same
+misaligned or unknown opcode                      ``ERR_ALIGN`` or           the same
+                                                  ``ERR_OPCODE``, counted
+release                                           served as when active      the same
+================================================= ========================== ==========================
 
 Slice ports
 -----------

@@ -537,6 +537,73 @@ because it bounds the specification's from above, which makes every IR figure
 in runs/ pessimistic. Both power figures are estimates, since the register
 file has only a typical timing and power view.
 
+Spare cells
+-----------
+
+From release 1.2 every level carries spare cells, so that a functional fix
+found after the base layers are released can be made in metal alone. They
+are grouped in islands beside the logic that a late fix would most likely
+touch. Each island is the same kit of 16 gates and one tie-low cell:
+
+=========================== ===== =====================================================
+Cell                        Count Use in a fix
+=========================== ===== =====================================================
+``INVx2``                   2     a missing inversion, or a select's complement
+``BUFx2``                   1     drive for a longer new wire
+``NAND2xp5``, ``NOR2xp33``  2 + 2 a term added to or taken from a condition
+``AND2x2``, ``OR2x2``       2 + 1 the same, in the true sense
+``NAND3xp33``               1     a three-input term, as in a decoded state
+``AOI21xp5``, ``OAI21xp5``  1 + 1 a term and an override in one gate
+``AOI22xp5``                1     with an inverter, a 2-to-1 select
+``XOR2xp5``                 1     a sense flipped under a condition, or a compare bit
+``DFFHQNx1``                1     a missing register stage (see below)
+``TIELOx1``                 1     holds every input of the island low
+=========================== ===== =====================================================
+
+So one island can absorb a change of two or three terms in one unit, which
+is the usual size of a late fix in control logic. A fix of the datapath's
+width does not fit any spare scheme and is a new base release.
+
+Every input of an island is tied low through its own tie cell and every
+output is open. The gates are ``dont_touch``, so repair leaves them as they
+are. The flop is not, since a ``dont_touch`` flop stops the clock tree
+builder. Its clock pin is on the tie net, so the tree never sees it as a
+sink and it is on no scan chain. Using it in a fix means moving its clock
+pin to a leaf net of the frozen tree, a new sink that the ECO's rules
+forbid. Such a fix needs a written clock-tree exception with its reason,
+and flat timing again for that leaf's skew. Our own checks that count flops
+(the hierarchy check, the stage reports) count spare flops apart by name,
+and the SLVT share leaves spares out.
+
+The islands are placed by query from the data flow. After global placement
+and the scan stitching, each island's cells go in at the mean place of the
+registers of one unit, found by their names, and legalization then finds
+free sites nearby:
+
+========= ======= ===================================================================
+Level     Islands Units
+========= ======= ===================================================================
+top       17      ingress and hash of each channel, egress of each channel, request
+                  crossbar, response arbiter, the eight landing buffers in the
+                  corridors, APB registers
+slice     6       request queue, response queue entries, response output and credit,
+                  allocator, link read (P2 and the lock-word clear), update (P3)
+========= ======= ===================================================================
+
+Spares are counted apart from the design's cells in every table, and never
+towards the cell estimates. Their area counts against the top's cell-area
+goal and the slice's utilization range:
+
+========= ====== ======================= ========== ====================================
+Level     Spares Share of its own cells  Area (um2) Against
+========= ====== ======================= ========== ====================================
+top       272    1.7% of 16,103          24.8       goal of at most 4,250 um2 of cells
+slice     96     1.6% of 5,979           8.7        utilization 53% +/- 4 (53.5% routed)
+========= ====== ======================= ========== ====================================
+
+The area includes the 17 and 6 tie cells. The pin ECO leaves every spare
+where it is, since it locks every cell it does not change.
+
 RTL freeze
 ----------
 
@@ -592,6 +659,59 @@ synthesis report, less the eight slices (16,103 cells, so 644). The ECO's constr
 (``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both
 channels, ready lines too.
 
+Metal-only fix
+--------------
+
+Revision ``lqm_top_fix`` is the first late change made in metal alone, on the
+routed ECO revision of release 1.2, whose base layers are taken as released.
+A try-acquire that meets a disabled core is answered ``FAILED`` instead of
+``ERR_DISABLED`` (interface specification, Revisions). The RTL and bench
+changes are patches in ``eco/`` that make applies to copies
+(``make fix-sources``), and the patched RTL is synthesized on its own as the
+reference for equivalence.
+
+In the ingress, the status of a failed request is written into one of two
+error entries. ``ERR_DISABLED`` (11) is the only error with both bits 0 and
+1 set, and only an acquire or a try-acquire can get it, so opcode bit 1
+tells the two apart. For each channel the fix takes four spares of that
+channel's ingress island and wires them to existing nets:
+
+=========== ======================================= ===============================
+Spare       Inputs                                  Output
+=========== ======================================= ===============================
+``INVx2``   ``QN`` of ``head_q[97]`` (opcode bit 1)  ``try``
+``NAND3``   status bits 0 and 1 as written, ``try``  ``keep``, low for a disabled try-acquire
+``AND2``    status bit 0, ``keep``                  bit 0 input of both entries
+``AND2``    status bit 3 (the reset term), ``keep`` bit 3 input of both entries
+=========== ======================================= ===============================
+
+The region compare and the rest of the old logic stay in place, and each
+status bit's old input already carries the core's synchronous reset, so
+both new inputs stay 0 in reset. No gate is left without a load.
+
+The script (``eco/lqm_top_fix.tcl``, run by ``make fix-top``) adds, removes,
+moves and resizes no cell, fill included. It makes the new connections,
+then wires only the nets whose pins changed, with every other net held:
+
+1. A net that lost pins (a status input, a reset net, a tie net) keeps its
+   wire less the branches that only reached those pins. A branch is cut
+   only on M1 to M3, so where the old branch climbs higher, the wire above
+   stays as dead metal joined to the rest of the net and the upper masks
+   hold.
+2. A net that gained pins stands as special wires of its kept shapes, with
+   only its nearest kept pin and its new pins connected, so the router
+   draws just the new branch.
+3. Every other routed net, about 22,600, stands as special wires of its own
+   shapes while the router works on M2 and M3, and gets its wire back step
+   for step afterwards.
+
+The script fails if a held net's wire differs from the ECO's, if a patched
+net is not in one piece or touches another net's pin, if a cell changed, or
+if a path misses. Its report (``fix_changes.rpt``) gives the spares used,
+the cut branches, the new wires' layers and the slack of the channel paths
+and of the patched paths before and after. The masks above M3 and V2 are
+unchanged, which sign-off's frozen check holds to.
+
 Verification
 ------------
 
@@ -625,5 +745,5 @@ pipeline (``lqm_pipeline.m``)    the request queue and credit loop, the response
                                  lasting at most one cycle, which is asserted.
 ================================ ================================================================
 
-What the models found is in the design review (rows S2, M1, M2 and M3), and
+What the models found is in the design review (rows C2, M1, M2 and M3), and
 each pipeline counterexample is a directed case of the bench.

@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-eco own-checks-cases
+.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-eco own-checks-fix own-checks-cases
 
 OWN_DIR := build/own
 # The ECO's runs of check-scan and check-hierarchy go to a folder of their own.
@@ -49,12 +49,13 @@ check-scan: $(OWN_DIR)/models/cells.v
 RESET_X_RTL ?= rtl
 
 check-reset-x:
-	@mkdir -p $(OWN_DIR)/reset_x
+	@mkdir -p $(OWN_RESULTS_DIR)/reset_x
 	$(call SIM,reset_x_tb) $(RESET_X_RTL)/lqm_pkg.sv $(filter-out %/lqm_pkg.sv,$(sort $(wildcard $(RESET_X_RTL)/*.sv))) \
 	  tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_L.sv tests/reset_x_tb.sv \
-	  > $(OWN_DIR)/reset_x/reset_x.log 2>&1 || { tail -n 10 $(OWN_DIR)/reset_x/reset_x.log; exit 1; }
-	@grep -q '^reset x: control outputs known' $(OWN_DIR)/reset_x/reset_x.log || { echo "check-reset-x: no verdict in the log"; exit 1; }
-	@grep '^reset x' $(OWN_DIR)/reset_x/reset_x.log
+	  > $(OWN_RESULTS_DIR)/reset_x/reset_x.log 2>&1 || { tail -n 10 $(OWN_RESULTS_DIR)/reset_x/reset_x.log; exit 1; }
+	@grep -q '^reset x: control outputs known' $(OWN_RESULTS_DIR)/reset_x/reset_x.log \
+	  || { echo "check-reset-x: no verdict in the log"; exit 1; }
+	@grep '^reset x' $(OWN_RESULTS_DIR)/reset_x/reset_x.log
 
 # Flat timing of the whole hierarchy against the insertion, skew and slack
 # limits. The flow's own report (scan_en free) is read as it is, and the
@@ -86,7 +87,11 @@ check-hierarchy:
 	  echo "check-hierarchy: the constraints bound clock slew, which nothing here measures"; exit 1; \
 	fi
 	@echo "hierarchy: no set_max_transition -clock_path in constraints/, so clock slew needs no check of its own"
-	@flops=$$(( $$(grep -cE $(FLOP_CELLS) $(HIERARCHY_LAYOUT)/6_final.v) + 8 * $$(grep -cE $(FLOP_CELLS) $(SLICE_DIR)/6_final.v) )); \
+	@flops=$$(( $$(grep -E $(FLOP_CELLS) $(HIERARCHY_LAYOUT)/6_final.v | grep -vc ' spare_') \
+	  + 8 * $$(grep -E $(FLOP_CELLS) $(SLICE_DIR)/6_final.v | grep -vc ' spare_') )); \
+	spares=$$(( $$(grep -E $(FLOP_CELLS) $(HIERARCHY_LAYOUT)/6_final.v | grep -c ' spare_') \
+	  + 8 * $$(grep -E $(FLOP_CELLS) $(SLICE_DIR)/6_final.v | grep -c ' spare_') )); \
+	echo "hierarchy: $$spares spare flops, clock pins tied, counted apart from the $$flops clocked ones"; \
 	tclsh scripts/check_hierarchy.tcl $$flops $(HIERARCHY_REPORTS)
 
 # every check above, the SLVT share of both layouts and the slice's
@@ -146,6 +151,33 @@ own-checks-eco:
 	fi; \
 	exit $$failed
 
+# The same on the fix, whose RTL is the patched copy: scan shift through its
+# netlist, the four-state reset of the patched RTL, flat timing and the SLVT
+# share.
+FIX_FLAT_REPORT ?= $(FIX_DIR)/reports/flat.rpt
+OWN_FIX_SETTINGS = OWN_RESULTS_DIR=$(OWN_DIR)/fix SCAN_TOP_NETLIST=$(FIX_DIR)/6_final.v HIERARCHY_LAYOUT=$(FIX_DIR) \
+  HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(FIX_FLAT_REPORT) HIERARCHY_FLAT_TARGET=flat-fix \
+  RESET_X_RTL=$(FIX_SRC)/rtl
+
+own-checks-fix: $(FIX_SRC)/applied
+	@mkdir -p $(OWN_DIR)/fix
+	@failed=0; \
+	for target in check-scan check-reset-x check-hierarchy; do \
+	  log=$(OWN_DIR)/fix/$$target.log; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(OWN_FIX_SETTINGS) > $$log 2>&1; then \
+	    echo "PASS $$target: $$(tail -n 1 $$log)"; \
+	  else \
+	    echo "FAIL $$target: see $$log"; failed=1; \
+	    grep -E '^(FAULT|ERROR|check-[a-z-]+):' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if result=$$(tclsh scripts/slvt_share.tcl $(FIX_DIR)/6_final.def); then \
+	  echo "PASS slvt share lqm_top_fix: $$result"; \
+	else \
+	  echo "FAIL slvt share lqm_top_fix: $$result"; failed=1; \
+	fi; \
+	exit $$failed
+
 # Each check run once on a bad input from tests/cases, where it must fail:
 # a cut scan chain, a missing reset, a lowered insertion limit, a negative
 # slack and a report line of unknown form.
@@ -183,7 +215,7 @@ own-checks-cases: $(OWN_DIR)/models/cells.v
 FIGURE_LEFS = $(abspath $(ASAP7_LEFS)) $(abspath $(SLICE_DIR)/lqm_slice.lef)
 
 cell-figures:
-	@for level in $(TOP_DIR) $(ECO_DIR); do \
+	@for level in $(TOP_DIR) $(ECO_DIR) $(FIX_DIR); do \
 	  DEF_FILE=$$level/6_final.def LEF_FILES="$(FIGURE_LEFS)" $(OPENROAD) scripts/top_cell_figures.tcl \
 	    > $$level/logs/cell_figures.log 2>&1 || { tail -n 5 $$level/logs/cell_figures.log; exit 1; }; \
 	  grep -E '^(hold buffers|buffers and|chain 8)' $$level/logs/cell_figures.log > $$level/reports/cell_figures.txt; \

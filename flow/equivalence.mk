@@ -2,7 +2,7 @@
 # (included by the project Makefile after eco/eco.mk, whose ECO_DIR the
 # targets take when they are read)
 
-.PHONY: equiv-top equiv-eco equiv-cases
+.PHONY: equiv-top equiv-eco equiv-fix equiv-cases
 
 # folders of the routed netlists and of the results
 EQUIV_TOP_LAYOUT ?= $(TOP_DIR)
@@ -20,7 +20,8 @@ equiv_netlist_env = DESIGN_NAME=lqm_top RESULTS_DIR=$(2) REPORTS_DIR=$(2)/logs P
   SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) EXTRA_LEFS=$(EQUIV_SLICE_LEF) \
   EQ_SOURCE=$(1) EQ_NETLIST=$(2)/eq/in/net.v
 
-# $(call equiv_top,NETLIST,OUT) proves NETLIST against the RTL in OUT/eq.
+# $(call equiv_top,NETLIST,OUT,RTL,HINTS) proves NETLIST against the RTL in
+# OUT/eq, with the stages of a synthesis of that RTL as hints.
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real path with in/ below. Only its exit 0 is a pass, and
 # the verdict file keeps the outcome either way.
@@ -28,9 +29,9 @@ define equiv_top
 	rm -rf $(2)/eq
 	mkdir -p $(2)/eq/in $(2)/logs
 	$(call flow_router,$(FLOW_DIR)/common/eq_routed_netlist.tcl,$(2),$(call equiv_netlist_env,$(1),$(2)),eq_netlist)
-	$(call EQUIV_TOP_REFERENCE,$(2)/eq/in) $(TOP_RTL) rtl/lqm_slice.sv > $(2)/logs/eq_reference.log 2>&1 \
+	$(call EQUIV_TOP_REFERENCE,$(2)/eq/in) $(3) > $(2)/logs/eq_reference.log 2>&1 \
 	  || { tail -n 20 $(2)/logs/eq_reference.log; exit 1; }
-	cp -r $(EQUIV_HINTS) $(2)/eq/in/stages
+	cp -r $(4) $(2)/eq/in/stages
 	@start=$$SECONDS; status=0; \
 	cd -P $(2)/eq || exit 1; \
 	$(EQUIV) $(CURDIR)/$(EQUIV_TOP_JOB) > run.log 2>&1 || status=$$?; \
@@ -54,7 +55,7 @@ $(EQUIV_TOP_OUT)/hash/equivalence: $(EQUIV_TOP_LAYOUT)/6_final.v $(EQUIV_TOP_INP
 	$(flow_hash)
 
 $(EQUIV_TOP_OUT)/eq/verdict: $(EQUIV_TOP_OUT)/hash/equivalence
-	$(call equiv_top,$(EQUIV_TOP_LAYOUT)/6_final.v,$(EQUIV_TOP_OUT))
+	$(call equiv_top,$(EQUIV_TOP_LAYOUT)/6_final.v,$(EQUIV_TOP_OUT),$(TOP_RTL) rtl/lqm_slice.sv,$(EQUIV_HINTS))
 
 equiv-top: $(EQUIV_TOP_OUT)/eq/verdict
 	@grep -qx equivalent $< || { echo "ERROR: $(EQUIV_TOP_LAYOUT)/6_final.v: $$(cat $<)"; exit 1; }
@@ -64,17 +65,32 @@ $(EQUIV_ECO_OUT)/hash/equivalence: $(EQUIV_ECO_LAYOUT)/6_final.v $(EQUIV_TOP_INP
 	$(flow_hash)
 
 $(EQUIV_ECO_OUT)/eq/verdict: $(EQUIV_ECO_OUT)/hash/equivalence
-	$(call equiv_top,$(EQUIV_ECO_LAYOUT)/6_final.v,$(EQUIV_ECO_OUT))
+	$(call equiv_top,$(EQUIV_ECO_LAYOUT)/6_final.v,$(EQUIV_ECO_OUT),$(TOP_RTL) rtl/lqm_slice.sv,$(EQUIV_HINTS))
 
 equiv-eco: $(EQUIV_ECO_OUT)/eq/verdict
 	@grep -qx equivalent $< || { echo "ERROR: $(EQUIV_ECO_LAYOUT)/6_final.v: $$(cat $<)"; exit 1; }
+
+# the metal-only fix, against the patched RTL and its own synthesis
+EQUIV_FIX_LAYOUT ?= $(FIX_DIR)
+EQUIV_FIX_OUT ?= $(FIX_DIR)
+EQUIV_FIX_HINTS ?= $(FIX_DIR)/synth_stages
+
+$(EQUIV_FIX_OUT)/hash/equivalence: $(EQUIV_FIX_LAYOUT)/6_final.v $(EQUIV_TOP_INPUTS) $(FIX_RTL) $(FIX_DIR)/1_synth.v \
+  flow-force
+	$(flow_hash)
+
+$(EQUIV_FIX_OUT)/eq/verdict: $(EQUIV_FIX_OUT)/hash/equivalence
+	$(call equiv_top,$(EQUIV_FIX_LAYOUT)/6_final.v,$(EQUIV_FIX_OUT),$(FIX_RTL) $(FIX_SRC)/rtl/lqm_slice.sv,$(EQUIV_FIX_HINTS))
+
+equiv-fix: $(EQUIV_FIX_OUT)/eq/verdict
+	@grep -qx equivalent $< || { echo "ERROR: $(EQUIV_FIX_LAYOUT)/6_final.v: $$(cat $<)"; exit 1; }
 
 # Each proof run once on a copy of its netlist with two inputs of one gate
 # exchanged, where it must end in a difference and not in any other failure.
 EQUIV_CASES_DIR ?= $(OWN_DIR)/equiv_cases
 
 equiv-cases:
-	@for pair in top=$(EQUIV_TOP_LAYOUT) eco=$(EQUIV_ECO_LAYOUT); do \
+	@for pair in top=$(EQUIV_TOP_LAYOUT) eco=$(EQUIV_ECO_LAYOUT) fix=$(EQUIV_FIX_LAYOUT); do \
 	  level=$${pair%%=*}; layout=$${pair#*=}; \
 	  mkdir -p $(EQUIV_CASES_DIR)/$${level}_layout; \
 	  sed -f tests/cases/top_gate_swapped.sed $$layout/6_final.v > $(EQUIV_CASES_DIR)/$${level}_layout/6_final.v || exit 1; \
@@ -83,7 +99,7 @@ equiv-cases:
 	  fi; \
 	done
 	@failed=0; \
-	for level in top eco; do \
+	for level in top eco fix; do \
 	  settings="EQUIV_$${level^^}_LAYOUT=$(EQUIV_CASES_DIR)/$${level}_layout EQUIV_$${level^^}_OUT=$(EQUIV_CASES_DIR)/$$level"; \
 	  log=$(EQUIV_CASES_DIR)/equiv-$$level.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-$$level $$settings EQUIV_HINTS=$(EQUIV_HINTS) \

@@ -6,6 +6,7 @@
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
 HANDOFF_BASE_DIR ?= $(TOP_DIR)
 HANDOFF_ECO_DIR ?= $(ECO_DIR)
+HANDOFF_FIX_DIR ?= $(FIX_DIR)
 HANDOFF_OUT ?= build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_TAGS = ss tt ff
@@ -13,7 +14,7 @@ HANDOFF_TAGS = ss tt ff
 # the SDC sessions on four threads, whatever NUM_CORES the caller gives
 $(HANDOFF_OUT)/%: private override NUM_CORES = 4
 
-handoff: $(HANDOFF_OUT)/base/MANIFEST $(HANDOFF_OUT)/eco/MANIFEST
+handoff: $(HANDOFF_OUT)/base/MANIFEST $(HANDOFF_OUT)/eco/MANIFEST $(HANDOFF_OUT)/fix/MANIFEST
 
 # the finished files of each level
 HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE_DIR)/,6_final.odb 6_final.v 6_final.spef lqm_slice.lef \
@@ -26,6 +27,7 @@ HANDOFF_SCRIPTS = flow/handoff.mk $(FLOW_DIR)/common/mode_sdc.tcl $(FLOW_DIR)/co
 # The top's timing views are written in the same sessions as its abstract.
 $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BASE_DIR)/lqm_top_$(tag).lib): | $(HANDOFF_BASE_DIR)/lqm_top.lef
 $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_ECO_DIR)/lqm_top_$(tag).lib): | $(HANDOFF_ECO_DIR)/lqm_top.lef
+$(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_FIX_DIR)/lqm_top_$(tag).lib): | $(HANDOFF_FIX_DIR)/lqm_top.lef
 
 HANDOFF_SLICE_ENV = DESIGN_NAME=lqm_slice RESULTS_DIR=$(HANDOFF_SLICE_DIR) REPORTS_DIR=$(HANDOFF_OUT)/logs \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR)
@@ -46,7 +48,8 @@ HANDOFF_NOTES = \
 
 # A revision's folder is written beside its place and moved in once
 # complete, so a failed run leaves no folder that looks finished. Words:
-# folder, top's build folder, top's SDC, title, files for eco/.
+# folder, top's build folder, top's SDC, title, files for eco/ and the
+# note on them.
 define handoff_views
 	@for file in $^; do test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@rm -rf $(1).new
@@ -72,7 +75,7 @@ define handoff_views
 	done
 	python3 $(FLOW_DIR)/common/pin_map.py $(2)/6_final.def > $(1).new/pins.rst
 	{ printf '# %s\n' $(4) "built from $(HANDOFF_SLICE_DIR) and $(2)" $(HANDOFF_NOTES) \
-	    $(if $(5),"eco/: the script and constraints that make this revision from the base's routed database") \
+	    $(if $(5),$(6)) \
 	    "sha256 of each file:"; \
 	  cd $(1).new && find . -type f | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; } > $(1).manifest
 	mv $(1).manifest $(1).new/MANIFEST
@@ -84,6 +87,10 @@ endef
 HANDOFF_BASE_TITLE = "lqm_top hand-off, base revision"
 HANDOFF_ECO_TITLE = "lqm_top hand-off, ECO revision"
 HANDOFF_ECO_SCRIPTS = eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC)
+HANDOFF_ECO_NOTE = "eco/: the script and constraints that make this revision from the base's routed database"
+HANDOFF_FIX_TITLE = "lqm_top hand-off, revision lqm_top_fix"
+HANDOFF_FIX_SCRIPTS = eco/lqm_top_fix.tcl eco/metal_patch.tcl eco/clock_wires.tcl $(ECO_SDC) $(FIX_PATCHES)
+HANDOFF_FIX_NOTE = "eco/: the metal-only fix's script and constraints, made from the ECO revision's routed database, and the RTL and bench patches"
 
 $(HANDOFF_OUT)/base/MANIFEST: $(HANDOFF_SLICE_FILES) $(call handoff_top_files,$(HANDOFF_BASE_DIR)) $(HANDOFF_SCRIPTS) \
   $(TOP_SDC)
@@ -91,7 +98,11 @@ $(HANDOFF_OUT)/base/MANIFEST: $(HANDOFF_SLICE_FILES) $(call handoff_top_files,$(
 
 $(HANDOFF_OUT)/eco/MANIFEST: $(HANDOFF_SLICE_FILES) $(call handoff_top_files,$(HANDOFF_ECO_DIR)) $(HANDOFF_SCRIPTS) \
   $(TOP_SDC) $(HANDOFF_ECO_SCRIPTS)
-	$(call handoff_views,$(HANDOFF_OUT)/eco,$(HANDOFF_ECO_DIR),$(ECO_SDC),$(HANDOFF_ECO_TITLE),$(HANDOFF_ECO_SCRIPTS))
+	$(call handoff_views,$(HANDOFF_OUT)/eco,$(HANDOFF_ECO_DIR),$(ECO_SDC),$(HANDOFF_ECO_TITLE),$(HANDOFF_ECO_SCRIPTS),$(HANDOFF_ECO_NOTE))
+
+$(HANDOFF_OUT)/fix/MANIFEST: $(HANDOFF_SLICE_FILES) $(call handoff_top_files,$(HANDOFF_FIX_DIR)) $(HANDOFF_SCRIPTS) \
+  $(TOP_SDC) $(HANDOFF_FIX_SCRIPTS)
+	$(call handoff_views,$(HANDOFF_OUT)/fix,$(HANDOFF_FIX_DIR),$(ECO_SDC),$(HANDOFF_FIX_TITLE),$(HANDOFF_FIX_SCRIPTS),$(HANDOFF_FIX_NOTE))
 
 # ECO's change report: every clock cell and clock net against the base, and
 # the cells added, moved, resized and removed against the specification's

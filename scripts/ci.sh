@@ -35,7 +35,7 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$out.log"
 }
 
-for tool in signoff verilator yosys openroad make python3 tclsh sha256sum; do
+for tool in signoff verilator yosys openroad make python3 tclsh sha256sum patch; do
   command -v "$tool" > /dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 mkdir -p build/signoff
@@ -44,6 +44,9 @@ step "function lqm_top" signoff_step build/signoff/ci_top_function \
   signoff/lqm_top.toml --only lock,design,bench,coverage,mutants
 step "function lqm_slice" signoff_step build/signoff/ci_slice_function \
   signoff/lqm_slice.toml --only lock,design,bench,coverage,mutants
+step "fix sources" make --no-print-directory fix-sources
+step "function lqm_top_fix" signoff_step build/signoff/ci_fix_function \
+  signoff/lqm_top_fix.toml --only design,bench
 step "slice flow through placement" make --no-print-directory ci-flow
 step "slice equivalence" make --no-print-directory equiv-slice
 step "early lqm_slice" signoff_step build/signoff/ci_slice_early \

@@ -1,4 +1,5 @@
-include = ["signoff/lqm_top.limits.toml", "signoff/lqm_top.power.toml", "signoff/lqm_top.common.toml"]
+include = ["signoff/lqm_top.limits.toml", "signoff/lqm_top.power.toml", "signoff/lqm_top.common.toml",
+  "signoff/lqm_top_eco.budgets.toml"]
 design = "designs/lqm_top.json"
 
 # The ECO changes no RTL, so the base's synthesized netlist stays the
@@ -19,19 +20,3 @@ sdc = ["eco/lqm_top_eco.sdc"]
 [frozen]
 start = "build/lqm_top/6_final.def"
 keep = ["logic", "clock_tree", "outline"]
-
-# chip integration's budgets for the ECO revision: 555 ps outside on both
-# channels, in both directions
-[[timing.port]]
-name = "req*"
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "rsp*"
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10

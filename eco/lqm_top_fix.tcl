@@ -1,0 +1,394 @@
+# lqm_top_fix on the routed ECO revision: a try-acquire that meets a
+# disabled core is answered FAILED. Spare gates of each ingress island are
+# wired to the error entry's status inputs, in metal only, with every other
+# net held.
+set flow_corners {slow fast}
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/stages.tcl
+source eco/clock_wires.tcl
+source eco/metal_patch.tcl
+
+set start_db $::env(ECO_DB)
+read_db $start_db
+set ::clock_tree_built 1
+load_timing
+read_spef [file rootname $start_db].spef
+read_sdc $sdc_file
+set block [ord::get_db_block]
+
+# The patch's wires stay on the lowest layers that reach the spares, and
+# the cut of an old connection removes nothing above them.
+set patch_layers {M1 V1 M2 V2 M3}
+set top_patch_layer M3
+
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ ""} [$inst getName]] $inst
+}
+
+# the one instance whose name, without escapes, starts with the prefix
+proc named {prefix} {
+  set hits [dict keys $::instances [string map {* \\* ? \\? [ \\[ ] \\]} $prefix]*]
+  if {[llength $hits] != 1} {
+    error "fix: [llength $hits] instances named $prefix"
+  }
+  return [dict get $::instances [lindex $hits 0]]
+}
+
+proc status_flops {channel bit} {
+  return [lmap entry {0 1} {named "g_channel\[$channel\].u_ingress.g_error_entry\[$entry\].stored_q\[$bit\]\$"}]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Worst setup slack at SS and hold slack at FF, in ps, of the channel
+# paths and of the paths into each channel's patched status inputs
+proc slack_of {kind corner args} {
+  with_output_to_variable text [list report_checks {*}$args -path_delay $kind -scenes $corner -digits 1]
+  if {![regexp {\n\s*(-?[0-9.]+)\s+slack} $text -> slack]} {
+    error "fix: no $kind path at $corner for $args"
+  }
+  return $slack
+}
+
+proc fix_paths {} {
+  set slacks [dict create]
+  set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
+  dict set slacks channels [list [slack_of max slow -through $ports] [slack_of min fast -through $ports]]
+  foreach channel {0 1} {
+    foreach bit {100 103} {
+      set pins [lmap inst [status_flops $channel $bit] {sta_pin [$inst findITerm D]}]
+      dict set slacks "status bit [expr {$bit - 100}], channel $channel" \
+        [list [slack_of max slow -to $pins] [slack_of min fast -to $pins]]
+    }
+  }
+  return $slacks
+}
+
+set before [fix_paths]
+
+# every cell's place and master, and every routed net's wire, as they were
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set start_steps [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set start_steps [$net getName] [wire_steps [$net getWire]]
+  }
+}
+
+set_routing_layers -signal M2-$top_patch_layer -clock M4-M7
+global_route -start_incremental
+
+# the patch
+set lost [dict create]
+set gained [dict create]
+set new_nets {}
+set spares_used {}
+
+proc move_pin {iterm net} {
+  set old [$iterm getNet]
+  $net setDoNotTouch 0
+  [$iterm getInst] setDoNotTouch 0
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+    dict lappend ::lost [$old getName] $iterm
+  }
+  $iterm connect $net
+  if {[$net getName] ni $::new_nets} {
+    dict lappend ::gained [$net getName] $iterm
+  }
+}
+
+proc new_net {name} {
+  lappend ::new_nets $name
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "fix: no spare $name"
+  }
+  $inst setDoNotTouch 0
+  lappend ::spares_used $name
+  return $inst
+}
+
+proc one_net {iterms} {
+  set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
+  if {[llength $nets] != 1} {
+    error "fix: status inputs on nets $nets, not one"
+  }
+  return [[ord::get_db_block] findNet [lindex $nets 0]]
+}
+
+# Status 11 is ERR_DISABLED, and no other error sets bits 0 and 1 both, so
+# a try-acquire (opcode bit 1) that meets them takes FAILED: bits 3 and 0
+# cleared. Each bit's input already carries the core reset.
+foreach channel {0 1} {
+  set bit0_pins [lmap inst [status_flops $channel 100] {$inst findITerm D}]
+  set bit1_pins [lmap inst [status_flops $channel 101] {$inst findITerm D}]
+  set bit3_pins [lmap inst [status_flops $channel 103] {$inst findITerm D}]
+  set bit0 [one_net $bit0_pins]
+  set bit1 [one_net $bit1_pins]
+  set bit3 [one_net $bit3_pins]
+  set opcode_inverted [[[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN] getNet]
+
+  set island spare_ingress$channel
+  set inverter [spare ${island}_inv_0]
+  set nand [spare ${island}_nand3_0]
+  set and_bit0 [spare ${island}_and2_0]
+  set and_bit3 [spare ${island}_and2_1]
+
+  set try [new_net fix_ingress${channel}_try]
+  set keep [new_net fix_ingress${channel}_keep]
+  set status0 [new_net fix_ingress${channel}_status0]
+  set status3 [new_net fix_ingress${channel}_status3]
+
+  move_pin [$inverter findITerm A] $opcode_inverted
+  move_pin [$inverter findITerm Y] $try
+  move_pin [$nand findITerm A] $bit0
+  move_pin [$nand findITerm B] $bit1
+  move_pin [$nand findITerm C] $try
+  move_pin [$nand findITerm Y] $keep
+  move_pin [$and_bit0 findITerm A] $bit0
+  move_pin [$and_bit0 findITerm B] $keep
+  move_pin [$and_bit0 findITerm Y] $status0
+  move_pin [$and_bit3 findITerm A] $bit3
+  move_pin [$and_bit3 findITerm B] $keep
+  move_pin [$and_bit3 findITerm Y] $status3
+  foreach iterm $bit0_pins {
+    move_pin $iterm $status0
+  }
+  foreach iterm $bit3_pins {
+    move_pin $iterm $status3
+  }
+}
+puts "fix: [llength $spares_used] spares used: $spares_used"
+
+global_route -end_incremental
+
+# Old nets keep their wire less the branches that only reached lost pins.
+# One that gained pins stands as special shapes of its own while the router
+# draws a branch from its kept pin nearest the new ones, so that the rest of
+# its wire stays as it was.
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_pin {net targets} {
+  lassign [centre [lindex $targets 0]] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {$iterm in $targets} {
+      continue
+    }
+    lassign [centre $iterm] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc wire_to_shapes {net steps} {
+  draw_wire $net $steps
+  set held [hold_wire $net]
+  $net clearSpecial
+}
+
+set kept [dict create]
+set parked [dict create]
+set pruned_report {}
+foreach name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
+  set net [$block findNet $name]
+  set steps [dict get $start_steps $name]
+  if {[dict exists $lost $name]} {
+    lassign [prune_paths $net $steps [dict get $lost $name] $patch_layers] steps removed count
+    lappend pruned_report [format "%-28s %3d of %3d paths cut" $name $removed $count]
+  }
+  dict set kept $name $steps
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![dict exists $gained $name]} {
+    draw_wire $net $steps
+    continue
+  }
+  set new_pins [dict get $gained $name]
+  set anchor [nearest_pin $net $new_pins]
+  wire_to_shapes $net $steps
+  set others [lmap iterm [$net getITerms] {expr {$iterm eq $anchor || $iterm in $new_pins ? [continue] : $iterm}}]
+  foreach iterm $others {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+  }
+  dict set parked $name $others
+}
+
+# every other routed net held as special wires of its own shapes
+set held [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $parked $name] || $name in $new_nets} {
+    continue
+  }
+  dict set held $name [hold_wire $net]
+}
+puts "fix: [dict size $held] nets held, [dict size $parked] old nets and [llength $new_nets] new nets to route"
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_patch_layer \
+  -output_drc $reports_dir/fix_route_drc.rpt -verbose 1
+
+# Each old net gets back its kept wire with the new branch and its pins.
+set new_wire_layers {}
+dict for {name others} $parked {
+  set net [$block findNet $name]
+  set branch {}
+  if {[$net getWire] ne "NULL"} {
+    set branch [wire_steps [$net getWire]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach iterm $others {
+    $iterm connect $net
+  }
+  set offset 1000000
+  set branch [lmap step $branch {
+    if {[lindex $step 0] in {point point_ext via tech_via}} {
+      lset step 1 [expr {[lindex $step 1] + $offset}]
+    }
+    set step
+  }]
+  foreach path [wire_paths $branch] {
+    lappend new_wire_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
+  }
+  draw_wire $net [concat [dict get $kept $name] $branch]
+}
+foreach name $new_nets {
+  foreach path [wire_paths [wire_steps [[$block findNet $name] getWire]]] {
+    lappend new_wire_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
+  }
+}
+set new_wire_layers [lsort -unique $new_wire_layers]
+dict for {name steps} $held {
+  release_wire [$block findNet $name] $steps
+}
+
+# checks: the held nets' wires as they were, every patched net in one
+# piece, and no cell added, moved or resized
+set faults {}
+set moved_wires {}
+dict for {name steps} $start_steps {
+  if {[dict exists $kept $name]} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_steps $wire] ne $steps} {
+    lappend moved_wires $name
+  }
+}
+if {[llength $moved_wires]} {
+  lappend faults "wires of [llength $moved_wires] held nets changed: [lrange $moved_wires 0 9]"
+}
+# Shorts are looked for among the cells near the patched wires.
+set patched [concat [dict keys $kept] $new_nets]
+set region [odb::Rect]
+set first 1
+foreach name $patched {
+  set box [[[$block findNet $name] getWire] getBBox]
+  if {$first} {
+    $region init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set first 0
+  } else {
+    $region merge $box
+  }
+}
+set nearby [lmap inst [$block getInsts] {
+  set box [$inst getBBox]
+  expr {[$box xMax] < [$region xMin] || [$box xMin] > [$region xMax] || [$box yMax] < [$region yMin] || [$box yMin] > [$region yMax] ? [continue] : $inst}
+}]
+foreach name $patched {
+  set net [$block findNet $name]
+  if {![net_in_one_piece $net]} {
+    lappend faults "net $name is not in one piece"
+  }
+  set foreign [foreign_pins $net $nearby]
+  if {[llength $foreign]} {
+    lappend faults "net $name touches pins of other nets: [lrange $foreign 0 4]"
+  }
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $start_places $name] || [dict get $start_places $name] ne $place} {
+    lappend changed_cells $name
+  }
+}
+if {[llength $changed_cells] || [llength [$block getInsts]] != [dict size $start_places]} {
+  lappend faults "cells added, moved or resized: [lrange $changed_cells 0 9]"
+}
+
+# The database is written before extraction, which drops the router's
+# patches. No fill is taken out or put in.
+save_stage 6_final
+write_verilog $results_dir/6_final.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_final.spef
+read_spef $results_dir/6_final.spef
+report_stage 6_final
+report_clock_tree 6_final
+set after [fix_paths]
+
+set report [open $reports_dir/fix_changes.rpt w]
+puts $report "Metal-only fix against $start_db"
+puts $report "spares used: [llength $spares_used]"
+foreach name $spares_used {
+  set inst [$block findInst $name]
+  puts $report [format "  %-28s %s at %s" $name [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts $report "new nets: [llength $new_nets]"
+puts $report "old nets with new pins or cut branches: [dict size $kept]"
+foreach line $pruned_report {
+  puts $report "  $line"
+}
+puts $report "nets held: [dict size $held], wires changed among them: [llength $moved_wires]"
+puts $report "cells added, moved or resized: [llength $changed_cells]"
+puts $report "layers of the new wires: $new_wire_layers"
+puts $report ""
+puts $report [format "%-26s %10s %10s %10s %10s" "worst slack, ps" "setup SS" "hold FF" "setup SS" "hold FF"]
+puts $report [format "%-26s %21s %21s" "" "ECO revision" "fix"]
+dict for {label slacks} $before {
+  puts $report [format "%-26s %10.1f %10.1f %10.1f %10.1f" $label {*}$slacks {*}[dict get $after $label]]
+}
+close $report
+set channel [open $reports_dir/fix_changes.rpt r]
+puts [read $channel]
+close $channel
+
+dict for {label slacks} $after {
+  lassign $slacks setup hold
+  if {$setup < 0 || $hold < 0} {
+    lappend faults "$label misses: setup $setup ps, hold $hold ps"
+  }
+}
+foreach fault $faults {
+  puts "FAULT: $fault"
+}
+if {[llength $faults]} {
+  error "fix: [llength $faults] faults"
+}

@@ -1,0 +1,24 @@
+include = ["signoff/lqm_top.limits.toml", "signoff/lqm_top.power.toml", "signoff/lqm_top.common.toml",
+  "signoff/lqm_top_eco.budgets.toml"]
+design = "designs/lqm_top_fix.json"
+
+# The fix changes the ingress's status logic, so equivalence is judged
+# against a synthesis of the patched RTL.
+[files]
+synth = "build/lqm_top_fix/1_synth.v"
+def = "build/lqm_top_fix/6_final.def"
+gds = "build/lqm_top_fix/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/lqm_top_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/lqm_top_eco.sdc"]
+
+[frozen]
+start = "build/lqm_top_eco/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "outline"]
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the fix is made in metal only, on spare cells of the ECO revision, with its wires on M1 to M3"
