@@ -49,7 +49,7 @@ FIX_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(FIX_DIR) REPORTS_DIR=$(FIX_DIR)/repo
   EXTRA_LIBS_TYPICAL=$(SLICE_DIR)/lqm_slice_tt.lib EXTRA_LIBS_FAST=$(SLICE_DIR)/lqm_slice_ff.lib \
   ECO_DB=$(ECO_DIR)/6_final.odb
 
-fix-top: $(FIX_DIR)/6_final.gds $(FIX_DIR)/final.png $(FIX_DIR)/patch.png
+fix-top: $(FIX_DIR)/6_final.gds $(FIX_DIR)/final.png $(FIX_DIR)/patch.png $(FIX_DIR)/1_synth.v
 views-fix: $(FIX_DIR)/lqm_top.lef
 
 $(FIX_DIR)/hash/fix: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef eco/lqm_top_fix.tcl eco/metal_patch.tcl \

@@ -321,6 +321,26 @@ set nearby [lmap inst [$block getInsts] {
   set box [$inst getBBox]
   expr {[$box xMax] < [$region xMin] || [$box xMin] > [$region xMax] || [$box yMax] < [$region yMin] || [$box yMin] > [$region yMax] ? [continue] : $inst}
 }]
+# The router's own rule check over the patch's region, less the markers
+# that name no patched net (the notch's obstruction against the supply
+# straps, which the ECO revision has too)
+set margin [expr {2 * [$block getDefUnits]}]
+drt::check_drc -output_file $reports_dir/fix_drc.rpt -box [list [expr {[$region xMin] - $margin}] \
+  [expr {[$region yMin] - $margin}] [expr {[$region xMax] + $margin}] [expr {[$region yMax] + $margin}]]
+set channel [open $reports_dir/fix_drc.rpt r]
+set markers [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*} [read $channel]]
+close $channel
+set patched_markers 0
+foreach marker $markers {
+  foreach source [regexp -all -inline {net:\S+} $marker] {
+    if {[string range $source 4 end] in $patched} {
+      lappend faults "rule check: [join [split $marker \n] {, }]"
+      incr patched_markers
+      break
+    }
+  }
+}
+
 foreach name $patched {
   set net [$block findNet $name]
   if {![net_in_one_piece $net]} {
@@ -369,6 +389,7 @@ foreach line $pruned_report {
 puts $report "nets held: [dict size $held], wires changed among them: [llength $moved_wires]"
 puts $report "cells added, moved or resized: [llength $changed_cells]"
 puts $report "layers of the new wires: $new_wire_layers"
+puts $report "rule check over the patch: $patched_markers markers on patched nets, [llength $markers] in all"
 puts $report ""
 puts $report [format "%-26s %10s %10s %10s %10s" "worst slack, ps" "setup SS" "hold FF" "setup SS" "hold FF"]
 puts $report [format "%-26s %21s %21s" "" "ECO revision" "fix"]

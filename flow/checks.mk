@@ -159,7 +159,8 @@ OWN_FIX_SETTINGS = OWN_RESULTS_DIR=$(OWN_DIR)/fix SCAN_TOP_NETLIST=$(FIX_DIR)/6_
   HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(FIX_FLAT_REPORT) HIERARCHY_FLAT_TARGET=flat-fix \
   RESET_X_RTL=$(FIX_SRC)/rtl
 
-own-checks-fix: $(FIX_SRC)/applied
+own-checks-fix:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory fix-sources > /dev/null
 	@mkdir -p $(OWN_DIR)/fix
 	@failed=0; \
 	for target in check-scan check-reset-x check-hierarchy; do \

@@ -20,5 +20,5 @@ sdc = ["eco/lqm_top_eco.sdc"]
 [frozen]
 start = "build/lqm_top_eco/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the fix is made in metal only, on spare cells of the ECO revision, with its wires on M1 to M3"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the fix is made in metal only, on spare cells of the ECO revision, with its new wires and cuts on M1 to M3 and V1 to V2"
