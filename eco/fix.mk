@@ -29,7 +29,7 @@ build/lqm_top_fix/%: private override NUM_CORES = 8
 
 $(FIX_RTL) $(FIX_SRC)/rtl/lqm_slice.sv: $(FIX_SRC)/applied
 
-$(FIX_DIR)/hash/1_synth: $(FIX_RTL) $(TOP_SDC) $(SLICE_DIR)/lqm_slice.lef tools/synth.tcl tools/tools.mk flow-force
+$(FIX_DIR)/hash/1_synth: $(FIX_RTL) $(TOP_SDC) $(SLICE_VIEWS) tools/synth.tcl tools/tools.mk flow-force
 	$(flow_hash)
 
 $(FIX_DIR)/1_synth.v: $(FIX_DIR)/hash/1_synth

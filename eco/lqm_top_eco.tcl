@@ -117,10 +117,15 @@ if {$notch eq ""} {
 set corner_x [$notch xMin]
 set corner_y [$notch yMin]
 
-# Pins on the notch's inner edges, from 2 um beside the corner along 57 um,
+# Pins on the notch's inner edges, from 6 um beside the corner along 57 um,
 # each on a routing track: rsp0 along the notch's south edge on M5, rsp1 up
 # its west edge on M4. Every pin's shape lies outside the notch and touches
-# its edge, where the scheduler's wires arrive.
+# its edge, where the scheduler's wires arrive. The corner itself carries the
+# crossbar buses of both corridors; with the pins from 2 um, the 1.2 base's
+# incremental global route left 88 tracks over capacity there and the
+# detailed route did not close, from 6 um it left 46.
+set pin_start 6.0
+set pin_length 57.0
 proc channel_ports {channel} {
   set names [list ${channel}_valid ${channel}_ready]
   for {set bit 0} {$bit < 128} {incr bit} {
@@ -139,8 +144,8 @@ proc track_positions {layer_name axis from to} {
 proc place_channel {channel layer_name edge corner_x corner_y} {
   set units [[ord::get_db_block] getDefUnits]
   set ports [channel_ports $channel]
-  set start [expr {round(2.0 * $units)}]
-  set length [expr {round(57.0 * $units)}]
+  set start [expr {round($::pin_start * $units)}]
+  set length [expr {round($::pin_length * $units)}]
   if {$edge eq "south"} {
     set tracks [track_positions $layer_name x [expr {$corner_x + $start}] [expr {$corner_x + $start + $length}]]
   } else {
@@ -176,8 +181,8 @@ proc step_back_obstruction {layer_name edge notch} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set gap [expr {round(0.2 * $units)}]
-  set from [expr {round(0.5 * $units)}]
-  set to [expr {round(59.5 * $units)}]
+  set from [expr {round(($::pin_start - 1.5) * $units)}]
+  set to [expr {round(($::pin_start + $::pin_length + 0.5) * $units)}]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -287,6 +292,16 @@ proc reroute_changes {snapshot} {
     }
   }
   route_in_detail M7
+  # Where a call ends with violations left, the router says that a further
+  # call goes on from its wires and may close the route. At the notch's
+  # corner one call left 59 on a base with other placement.
+  for {set call 2} {$call <= 4 && [drt::detailed_route_num_drvs] > 0} {incr call} {
+    puts "eco: [drt::detailed_route_num_drvs] violations left, detailed route call $call"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::reports_dir/6_route_drc.rpt -verbose 1
+  }
+  if {[drt::detailed_route_num_drvs] > 0} {
+    error "eco: [drt::detailed_route_num_drvs] routing violations left after four calls"
+  }
   dict for {name steps} $held {
     release_wire [$block findNet $name] $steps
   }

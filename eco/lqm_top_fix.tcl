@@ -18,9 +18,7 @@ read_spef [file rootname $start_db].spef
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# The patch's wires stay on the lowest layers that reach the spares, and
-# the cut of an old connection removes nothing above them.
-set patch_layers {M1 V1 M2 V2 M3}
+# The patch's wires stay on the lowest layers that reach the spares.
 set top_patch_layer M3
 
 set instances [dict create]
@@ -176,110 +174,48 @@ puts "fix: [llength $spares_used] spares used: $spares_used"
 
 global_route -end_incremental
 
-# Old nets keep their wire less the branches that only reached lost pins.
-# One that gained pins stands as special shapes of its own while the router
-# draws a branch from its kept pin nearest the new ones, so that the rest of
-# its wire stays as it was.
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc nearest_pin {net targets} {
-  lassign [centre [lindex $targets 0]] x y
-  set best ""
-  foreach iterm [$net getITerms] {
-    if {$iterm in $targets} {
-      continue
-    }
-    lassign [centre $iterm] u v
-    set distance [expr {abs($u - $x) + abs($v - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $iterm
-      set best_distance $distance
-    }
+# Every net whose pins changed is routed again whole, on M2 and M3. A cut
+# that kept the old wire above M3 as dead metal was tried: on this layout it
+# left end-of-line and minimum-area faults beside the cut ends, or, with the
+# cut via's upper enclosure kept, no way onto the spare's pin (runs record
+# Spare cells and the metal-only fix). The old nets' wires above M3 go with
+# them, and the report names those layers.
+set rerouted [lsort -unique [concat [dict keys $lost] [dict keys $gained]]]
+set removed_layers {}
+foreach name $rerouted {
+  foreach path [wire_paths [dict get $start_steps $name]] {
+    lappend removed_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
   }
-  return $best
-}
-
-proc wire_to_shapes {net steps} {
-  draw_wire $net $steps
-  set held [hold_wire $net]
-  $net clearSpecial
-}
-
-set kept [dict create]
-set parked [dict create]
-set pruned_report {}
-foreach name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
   set net [$block findNet $name]
-  set steps [dict get $start_steps $name]
-  if {[dict exists $lost $name]} {
-    lassign [prune_paths $net $steps [dict get $lost $name] $patch_layers] steps removed count
-    lappend pruned_report [format "%-28s %3d of %3d paths cut" $name $removed $count]
-  }
-  dict set kept $name $steps
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {![dict exists $gained $name]} {
-    draw_wire $net $steps
-    continue
-  }
-  set new_pins [dict get $gained $name]
-  set anchor [nearest_pin $net $new_pins]
-  wire_to_shapes $net $steps
-  set others [lmap iterm [$net getITerms] {expr {$iterm eq $anchor || $iterm in $new_pins ? [continue] : $iterm}}]
-  foreach iterm $others {
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-  }
-  dict set parked $name $others
 }
+set removed_layers [lsort -unique $removed_layers]
 
 # every other routed net held as special wires of its own shapes
 set held [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $parked $name] || $name in $new_nets} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $name in $rerouted || $name in $new_nets} {
     continue
   }
   dict set held $name [hold_wire $net]
 }
-puts "fix: [dict size $held] nets held, [dict size $parked] old nets and [llength $new_nets] new nets to route"
+puts "fix: [dict size $held] nets held, [llength $rerouted] old nets and [llength $new_nets] new nets to route"
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_patch_layer \
   -output_drc $reports_dir/fix_route_drc.rpt -verbose 1
 
-# Each old net gets back its kept wire with the new branch and its pins.
+set route_violations [drt::detailed_route_num_drvs]
+
 set new_wire_layers {}
-dict for {name others} $parked {
-  set net [$block findNet $name]
-  set branch {}
-  if {[$net getWire] ne "NULL"} {
-    set branch [wire_steps [$net getWire]]
-    odb::dbWire_destroy [$net getWire]
+foreach name [concat $rerouted $new_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
   }
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  foreach iterm $others {
-    $iterm connect $net
-  }
-  set offset 1000000
-  set branch [lmap step $branch {
-    if {[lindex $step 0] in {point point_ext via tech_via}} {
-      lset step 1 [expr {[lindex $step 1] + $offset}]
-    }
-    set step
-  }]
-  foreach path [wire_paths $branch] {
-    lappend new_wire_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
-  }
-  draw_wire $net [concat [dict get $kept $name] $branch]
-}
-foreach name $new_nets {
-  foreach path [wire_paths [wire_steps [[$block findNet $name] getWire]]] {
+  foreach path [wire_paths [wire_steps $wire]] {
     lappend new_wire_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
   }
 }
@@ -291,9 +227,12 @@ dict for {name steps} $held {
 # checks: the held nets' wires as they were, every patched net in one
 # piece, and no cell added, moved or resized
 set faults {}
+if {$route_violations > 0} {
+  lappend faults "the router left $route_violations violations"
+}
 set moved_wires {}
 dict for {name steps} $start_steps {
-  if {[dict exists $kept $name]} {
+  if {$name in $rerouted} {
     continue
   }
   set wire [[$block findNet $name] getWire]
@@ -305,7 +244,7 @@ if {[llength $moved_wires]} {
   lappend faults "wires of [llength $moved_wires] held nets changed: [lrange $moved_wires 0 9]"
 }
 # Shorts are looked for among the cells near the patched wires.
-set patched [concat [dict keys $kept] $new_nets]
+set patched [concat $rerouted $new_nets]
 set region [odb::Rect]
 set first 1
 foreach name $patched {
@@ -382,10 +321,11 @@ foreach name $spares_used {
   puts $report [format "  %-28s %s at %s" $name [[$inst getMaster] getName] [$inst getLocation]]
 }
 puts $report "new nets: [llength $new_nets]"
-puts $report "old nets with new pins or cut branches: [dict size $kept]"
-foreach line $pruned_report {
-  puts $report "  $line"
+puts $report "old nets routed again, their pins changed: [llength $rerouted]"
+foreach name $rerouted {
+  puts $report "  $name"
 }
+puts $report "layers of the old nets' removed wires: $removed_layers"
 puts $report "nets held: [dict size $held], wires changed among them: [llength $moved_wires]"
 puts $report "cells added, moved or resized: [llength $changed_cells]"
 puts $report "layers of the new wires: $new_wire_layers"
@@ -401,9 +341,18 @@ set channel [open $reports_dir/fix_changes.rpt r]
 puts [read $channel]
 close $channel
 
+# The channel budgets are sign-off's to judge, whose port delays follow the
+# tree in its own way: on the 1.2 ECO revision this session reads -3.4 ps on
+# the channel paths where sign-off reads +33. So the fix must not take more
+# than 1 ps from them, and the patched paths must meet.
 dict for {label slacks} $after {
   lassign $slacks setup hold
-  if {$setup < 0 || $hold < 0} {
+  lassign [dict get $before $label] setup_before hold_before
+  if {$label eq "channels"} {
+    if {$setup < $setup_before - 1.0 || $hold < $hold_before - 1.0} {
+      lappend faults "channel paths lose slack: setup $setup_before to $setup ps, hold $hold_before to $hold ps"
+    }
+  } elseif {$setup < 0 || $hold < 0} {
     lappend faults "$label misses: setup $setup ps, hold $hold ps"
   }
 }

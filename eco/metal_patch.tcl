@@ -1,5 +1,5 @@
-# Wires of a metal-only patch: a routed wire as shapes, the branches that
-# only served pins a net has lost, and the check that a net is in one piece
+# Wires of a metal-only patch as shapes, for the checks that a patched net is
+# in one piece and touches no other net's pin
 
 # The wire's steps cut into paths, each a list of steps from its opening
 # path, junction, short or vwire step.
@@ -118,226 +118,6 @@ proc iterm_shapes {iterm} {
     }
   }
   return $shapes
-}
-
-# Paths of a net's steps that served only the given pins. Starting at the
-# shapes on those pins, a path goes when it lies on the given layers,
-# touches no kept pin, and the paths that stay still form one piece with
-# the kept pins. Wire above those layers stays, joined to the rest of the
-# net, so that its masks hold. What remains must touch none of the lost
-# pins.
-proc prune_paths {net steps lost_iterms layers} {
-  set paths [wire_paths $steps]
-  foreach path $paths {
-    if {[lindex $path 0 0] ne "path"} {
-      error "metal patch: [$net getName] has a [lindex $path 0 0] step, which pruning does not follow"
-    }
-  }
-  set shapes [lmap path $paths {path_shapes $path}]
-  set lost_pins [lmap iterm $lost_iterms {iterm_shapes $iterm}]
-  set count [llength $paths]
-
-  # pins that the old wire reached and that stay on the net
-  set kept_pins {}
-  foreach iterm [$net getITerms] {
-    if {$iterm in $lost_iterms} {
-      continue
-    }
-    set pin [iterm_shapes $iterm]
-    foreach shape $shapes {
-      if {[shapes_touch $shape $pin]} {
-        lappend kept_pins $pin
-        break
-      }
-    }
-  }
-  set pieces [concat $shapes $kept_pins]
-  set total [llength $pieces]
-  set neighbours [dict create]
-  for {set i 0} {$i < $total} {incr i} {
-    dict set neighbours $i {}
-  }
-  for {set i 0} {$i < $total} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < $total} {incr j} {
-      if {[shapes_touch [lindex $pieces $i] [lindex $pieces $j]]} {
-        dict lappend neighbours $i $j
-        dict lappend neighbours $j $i
-      }
-    }
-  }
-
-  set candidates {}
-  for {set i 0} {$i < $count} {incr i} {
-    foreach pin $lost_pins {
-      if {[shapes_touch [lindex $shapes $i] $pin]} {
-        lappend candidates $i
-      }
-    }
-  }
-  # A via that meets a lost pin only below keeps its upper enclosure as a
-  # patch of metal, so that the cut takes out the via and the wire above it
-  # stays as it was, spacing and area included.
-  set patched [dict create]
-  foreach i [lsort -unique $candidates] {
-    set patch [via_top_patch [lindex $paths $i]]
-    if {$patch eq ""} {
-      continue
-    }
-    set top [path_shapes $patch]
-    if {![llength [lmap pin $lost_pins {expr {[shapes_touch $top $pin] ? 1 : [continue]}}]]} {
-      dict set patched $i $patch
-    }
-  }
-  set candidates [lmap i $candidates {expr {[dict exists $patched $i] ? [continue] : $i}}]
-
-  set removed [dict create]
-  while {[llength $candidates]} {
-    set candidates [lassign $candidates i]
-    if {[dict exists $removed $i] || [dict exists $patched $i]} {
-      continue
-    }
-    if {[llength [lmap shape [lindex $shapes $i] {expr {[lindex $shape 0] in $layers ? [continue] : 1}}]]} {
-      continue
-    }
-    if {[llength [lmap j [dict get $neighbours $i] {expr {$j >= $count ? $j : [continue]}}]]} {
-      continue
-    }
-    dict set removed $i 1
-    if {![in_one_piece $neighbours $total $removed]} {
-      dict unset removed $i
-      continue
-    }
-    lappend candidates {*}[lmap j [dict get $neighbours $i] {expr {$j < $count ? $j : [continue]}}]
-  }
-
-  # A cut can leave a via's enclosure alone on its layer, under the layer's
-  # minimum area. The cut piece of wire beside it then comes back, since it
-  # was the net's own and keeps its spacing. A via never comes back, since
-  # its other enclosure would be left alone in turn.
-  set restoring 1
-  while {$restoring} {
-    set restoring 0
-    foreach i [dict keys $removed] {
-      set shape [lindex $shapes $i]
-      if {[llength [lsort -unique [lmap piece $shape {lindex $piece 0}]]] > 1} {
-        continue
-      }
-      if {[llength [lmap pin $lost_pins {expr {[shapes_touch $shape $pin] ? 1 : [continue]}}]]} {
-        continue
-      }
-      foreach piece $shape {
-        set layer [[ord::get_db_tech] findLayer [lindex $piece 0]]
-        if {[$layer getType] ne "ROUTING"} {
-          continue
-        }
-        set kept_here {}
-        for {set j 0} {$j < $count} {incr j} {
-          if {![dict exists $removed $j]} {
-            lappend kept_here {*}[lmap other [lindex $shapes $j] {expr {[lindex $other 0] eq [lindex $piece 0] ? $other : [continue]}}]
-          }
-        }
-        set area [piece_area $kept_here $piece]
-        set units [[ord::get_db_block] getDefUnits]
-        if {$area > 0 && $area < [$layer getArea] * $units * $units} {
-          dict unset removed $i
-          set restoring 1
-          break
-        }
-      }
-    }
-  }
-
-  set kept_steps {}
-  set kept_shapes {}
-  for {set i 0} {$i < $count} {incr i} {
-    if {[dict exists $patched $i]} {
-      lappend kept_steps {*}[dict get $patched $i]
-      lappend kept_shapes {*}[path_shapes [dict get $patched $i]]
-    } elseif {![dict exists $removed $i]} {
-      lappend kept_steps {*}[lindex $paths $i]
-      lappend kept_shapes {*}[lindex $shapes $i]
-    }
-  }
-  foreach pin $lost_pins iterm $lost_iterms {
-    if {[shapes_touch $kept_shapes $pin]} {
-      error "metal patch: [$net getName] still reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after pruning"
-    }
-  }
-  return [list $kept_steps [expr {[dict size $removed] + [dict size $patched]}] $count]
-}
-
-# A path that is one via at one point, as a path of its upper enclosure
-# alone; empty for any other path
-proc via_top_patch {path} {
-  if {[llength $path] != 3} {
-    return ""
-  }
-  lassign $path opening point via_step
-  if {[lindex $opening 0] ne "path" || [lindex $point 0] ni {point point_ext} || [lindex $via_step 0] ni {via tech_via}} {
-    return ""
-  }
-  lassign $point kind id x y
-  set via [lindex $via_step 2]
-  set top [$via getTopLayer]
-  foreach box [$via getBoxes] {
-    if {[[$box getTechLayer] getName] eq [$top getName]} {
-      return [list [list path $top [lindex $opening 2] ""] [list point $id $x $y] \
-        [list rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
-  }
-  return ""
-}
-
-# Area, as the bounding box, of the shapes of one layer that join the given
-# shape through each other; 0 if none touches it
-proc piece_area {shapes start} {
-  set reached {}
-  set frontier [list $start]
-  set found 0
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier current]
-    foreach shape $shapes {
-      if {$shape ni $reached && [shapes_touch [list $current] [list $shape]]} {
-        lappend reached $shape
-        lappend frontier $shape
-        set found 1
-      }
-    }
-  }
-  if {!$found} {
-    return 0
-  }
-  set x1 [tcl::mathfunc::min {*}[lmap shape $reached {lindex $shape 1}]]
-  set y1 [tcl::mathfunc::min {*}[lmap shape $reached {lindex $shape 2}]]
-  set x2 [tcl::mathfunc::max {*}[lmap shape $reached {lindex $shape 3}]]
-  set y2 [tcl::mathfunc::max {*}[lmap shape $reached {lindex $shape 4}]]
-  return [expr {($x2 - $x1) * ($y2 - $y1)}]
-}
-
-# whether the pieces that are not removed form one piece
-proc in_one_piece {neighbours total removed} {
-  set start ""
-  for {set i 0} {$i < $total} {incr i} {
-    if {![dict exists $removed $i]} {
-      set start $i
-      break
-    }
-  }
-  if {$start eq ""} {
-    return 1
-  }
-  set reached [dict create $start 1]
-  set frontier [list $start]
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier i]
-    foreach j [dict get $neighbours $i] {
-      if {![dict exists $reached $j] && ![dict exists $removed $j]} {
-        dict set reached $j 1
-        lappend frontier $j
-      }
-    }
-  }
-  return [expr {[dict size $reached] + [dict size $removed] == $total}]
 }
 
 # Shapes of a net's wire touch every one of its pins, and form one piece.

@@ -211,7 +211,7 @@ floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb $(TOP_DIR)/place.png
 
-$(TOP_DIR)/hash/1_synth: $(TOP_RTL) $(TOP_SDC) $(SLICE_DIR)/lqm_slice.lef tools/synth.tcl tools/tools.mk flow-force
+$(TOP_DIR)/hash/1_synth: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS) tools/synth.tcl tools/tools.mk flow-force
 	$(flow_hash)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/hash/1_synth
