@@ -120,6 +120,40 @@ proc spare {name} {
   return $inst
 }
 
+# The island, by its tie cell, nearest the mean place of the given pins
+# whose inverter, NAND3 and both AND2 are still free. The channel 1 ingress
+# island's NAND3 stands between a NOR2 and the tie cell, and two shorts on
+# M2 stayed at its pins after four calls of the router on any layers; the
+# egress island of that channel is nearer the entries anyway.
+proc nearest_island {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] u v
+    set x [expr {$x + $u / double([llength $iterms])}]
+    set y [expr {$y + $v / double([llength $iterms])}]
+  }
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_.*)_tie$} [$inst getName] -> island]} {
+      continue
+    }
+    if {[llength [lmap kind {inv_0 nand3_0 and2_0 and2_1} {expr {"${island}_$kind" in $::spares_used ? 1 : [continue]}}]]} {
+      continue
+    }
+    lassign [$inst getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $island
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no island with its inverter, NAND3 and AND2 spares free"
+  }
+  return $best
+}
+
 proc one_net {iterms} {
   set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
   if {[llength $nets] != 1} {
@@ -140,7 +174,8 @@ foreach channel {0 1} {
   set bit3 [one_net $bit3_pins]
   set opcode_inverted [[[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN] getNet]
 
-  set island spare_ingress$channel
+  set island [nearest_island [concat $bit0_pins $bit1_pins $bit3_pins \
+    [[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN]]]
   set inverter [spare ${island}_inv_0]
   set nand [spare ${island}_nand3_0]
   set and_bit0 [spare ${island}_and2_0]
@@ -204,8 +239,12 @@ foreach net [$block getNets] {
 }
 puts "fix: [dict size $held] nets held, [llength $rerouted] old nets and [llength $new_nets] new nets to route"
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_patch_layer \
-  -output_drc $reports_dir/fix_route_drc.rpt -verbose 1
+# A call that ends with violations left goes on from its wires when called
+# again, as the router says.
+for {set call 1} {$call <= 4 && ($call == 1 || [drt::detailed_route_num_drvs] > 0)} {incr call} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_patch_layer \
+    -output_drc $reports_dir/fix_route_drc.rpt -verbose 1
+}
 
 set route_violations [drt::detailed_route_num_drvs]
 

@@ -20,5 +20,5 @@ sdc = ["eco/lqm_top_eco.sdc"]
 [frozen]
 start = "build/lqm_top_eco/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the fix is made in metal only, on spare cells of the ECO revision: new wires on M1 to M3, and the nets whose pins changed routed again, whose old wires reached M6"
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "the fix is made in metal only, on spare cells of the ECO revision: new wires on M1 to M3, and the nets whose pins changed routed again, whose old wires reached M7"

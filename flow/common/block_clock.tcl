@@ -73,15 +73,15 @@ proc insert_clock_chain {iterm buffer_name length name x y} {
 # Each hardened block's clock pin gets a chain of buffers between it and its
 # leaf net, where the tree clocks the block's flops ahead of the top's. Of
 # the given cells and chain lengths, the chain that brings the block's flops
-# nearest the mean register latency, at the worse of the two corners, is
-# kept.
-proc balance_block_clock_pins {pin buffer_names lengths} {
+# nearest the mean register latency, raised by the given share of itself,
+# at the worse of the two corners, is kept.
+proc balance_block_clock_pins {pin buffer_names lengths {late_share 0.0}} {
   set block [ord::get_db_block]
   set corners [lrange $::flow_corners 0 1]
   estimate_parasitics -placement
   set targets {}
   foreach corner $corners {
-    dict set targets $corner [mean_register_latency $corner]
+    dict set targets $corner [expr {(1.0 + $late_share) * [mean_register_latency $corner]}]
   }
   set index 0
   foreach inst [$block getInsts] {

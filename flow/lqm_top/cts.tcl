@@ -51,9 +51,13 @@ foreach pair $lockups {
 # The builder balances each slice's clock pin on the latest of its flops, so
 # the slices' flops sit up to the slice's own skew ahead of the top's. A short
 # chain of buffers at each slice pin brings the middle of the slice's
-# insertion delay from its view onto the top's mean register latency.
+# insertion delay from its view onto the top's mean register latency, 4%
+# later than this stage's estimate of it. Routed and extracted, the top's
+# own registers come about that much later: on the 1.2 base, the slices'
+# middle sat 6 to 37 ps ahead of them at SS where this stage had them within
+# 6 ps, and the base read 93.6 ps of skew.
 balance_block_clock_pins core_clk {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-  BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {1 2 3}
+  BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {1 2 3} 0.04
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
