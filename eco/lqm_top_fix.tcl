@@ -18,8 +18,12 @@ read_spef [file rootname $start_db].spef
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# The patch's wires stay on the lowest layers that reach the spares.
+# The new nets stay on the lowest layers that reach the spares. The old nets
+# whose pins changed may use the layers that their old wires used: routed on
+# M2 and M3 alone, the reset net that feeds both channels' bit 3 reached the
+# spares with 336 ps of slew, over the cells' 320.
 set top_patch_layer M3
+set top_old_layer M7
 
 set instances [dict create]
 foreach inst [$block getInsts] {
@@ -81,7 +85,7 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -signal M2-$top_patch_layer -clock M4-M7
+set_routing_layers -signal M2-$top_old_layer -clock M4-M7
 global_route -start_incremental
 
 # the patch
@@ -240,28 +244,50 @@ foreach net [$block getNets] {
 puts "fix: [dict size $held] nets held, [llength $rerouted] old nets and [llength $new_nets] new nets to route"
 
 # A call that ends with violations left goes on from its wires when called
-# again, as the router says.
-for {set call 1} {$call <= 4 && ($call == 1 || [drt::detailed_route_num_drvs] > 0)} {incr call} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_patch_layer \
-    -output_drc $reports_dir/fix_route_drc.rpt -verbose 1
+# again, as the router says. Returns the violations left.
+proc route_until_closed {top_layer} {
+  for {set call 1} {$call <= 4 && ($call == 1 || [drt::detailed_route_num_drvs] > 0)} {incr call} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+      -output_drc $::reports_dir/fix_route_drc.rpt -verbose 1
+  }
+  return [drt::detailed_route_num_drvs]
 }
 
-set route_violations [drt::detailed_route_num_drvs]
-
-set new_wire_layers {}
-foreach name [concat $rerouted $new_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach path [wire_paths [wire_steps $wire]] {
-    lappend new_wire_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
+# The old nets first, with the new ones left out as special nets, then the
+# new ones with the old ones held.
+foreach name $new_nets {
+  [$block findNet $name] setSpecial
+}
+set route_violations [route_until_closed $top_old_layer]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    dict set held $name [hold_wire $net]
   }
 }
-set new_wire_layers [lsort -unique $new_wire_layers]
+foreach name $new_nets {
+  [$block findNet $name] clearSpecial
+}
+incr route_violations [route_until_closed $top_patch_layer]
+
+proc wire_layers {names} {
+  set layers {}
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach path [wire_paths [wire_steps $wire]] {
+      lappend layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
+    }
+  }
+  return [lsort -unique $layers]
+}
 dict for {name steps} $held {
   release_wire [$block findNet $name] $steps
 }
+set new_net_layers [wire_layers $new_nets]
+set rerouted_layers [wire_layers $rerouted]
 
 # checks: the held nets' wires as they were, every patched net in one
 # piece, and no cell added, moved or resized
@@ -367,7 +393,8 @@ foreach name $rerouted {
 puts $report "layers of the old nets' removed wires: $removed_layers"
 puts $report "nets held: [dict size $held], wires changed among them: [llength $moved_wires]"
 puts $report "cells added, moved or resized: [llength $changed_cells]"
-puts $report "layers of the new wires: $new_wire_layers"
+puts $report "layers of the new nets' wires: $new_net_layers"
+puts $report "layers of the old nets' new wires: $rerouted_layers"
 puts $report "rule check over the patch: $patched_markers markers on patched nets, [llength $markers] in all"
 puts $report ""
 puts $report [format "%-26s %10s %10s %10s %10s" "worst slack, ps" "setup SS" "hold FF" "setup SS" "hold FF"]
