@@ -268,7 +268,15 @@ foreach name $rerouted {
 foreach name $new_nets {
   [$block findNet $name] clearSpecial
 }
-incr route_violations [route_until_closed $top_patch_layer]
+# The new nets go as low as closes: M3 first, then one layer more at a time.
+foreach top_layer [list $top_patch_layer M4 M5] {
+  set new_violations [route_until_closed $top_layer]
+  if {$new_violations == 0} {
+    break
+  }
+  puts "fix: $new_violations violations left with the new nets up to $top_layer"
+}
+incr route_violations $new_violations
 
 proc wire_layers {names} {
   set layers {}

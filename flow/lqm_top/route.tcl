@@ -8,6 +8,13 @@ source $::env(FLOW_DIR)/common/stages.tcl
 load_stage 5_cts
 set ::clock_tree_built 1
 load_timing
+# The kit's delay cells are barred with the rest of its xp cells, but they
+# give hold repair several times a BUFx2's delay for their area. Without
+# them, hold repair on the routes of the 1.2 base strung 1,206 buffers
+# behind other hold buffers, on the request inputs into a late ingress
+# branch, and the top went over its cell-area goal. The clock tree's step
+# keeps the bar, so that the builder takes no delay cell.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
