@@ -126,7 +126,7 @@ timing of the routed hierarchy.
        sizes; sign-off's goals on the die areas (slice 5,698 um2, top 227,577
        um2)
      - passed; goals passed in the clean rebuild
-   * - S1
+   * - C1
      - Re-enabling while a lock is held: the core had to take its copies but
        could not while the lock was held, so it hung, or loaded them and moved
        the lock. The APB-side idle check lags the core and misses an acquire
@@ -139,7 +139,7 @@ timing of the routed hierarchy.
        the slice's ``idle`` checked in every cycle on a slice copy driven at
        its own ports (interface specification, section Slice ports)
      - passed, the config run in the sign-off bench of both levels
-   * - S2
+   * - C2
      - The third bypass rule held P3 for a cycle when a release read the record
        that the acquire ahead linked at the same edge, so a contended lock took
        about 910 requests per 1000 cycles
@@ -149,7 +149,7 @@ timing of the routed hierarchy.
      - directed run: acquire and release back to back behind one waiter,
        repeated; ``single_lock_ops_per_kcycle``; pipeline model
      - passed
-   * - S3
+   * - C3
      - The plan did not say whether the tag is part of the owner's identity, so
        a release with a new tag could be refused, or a second thread could
        release the first one's lock
@@ -157,7 +157,7 @@ timing of the routed hierarchy.
      - The endpoint alone identifies the owner; the tag is only returned
      - directed run: acquire with tag 1, release with tag 2
      - passed
-   * - S4
+   * - C4
      - Requests accepted in different cycles on the two channels could also be
        reordered, since a channel waiting for a credit lets the other overtake
      - moderate
@@ -266,4 +266,102 @@ of the clean rebuild of 5e7759e.
      - The table now gives them: the delays of the pins of their clock, in
        both modes, as the constraints already set
      - sign-off ``constrained`` and ``slack`` in both modes
+     - passed
+
+Spare cells and the metal-only fix
+----------------------------------
+
+Release 1.2 adds spare cells at every level and makes one late change in
+metal only (plan, sections Spare cells and Metal-only fix). The spare plan
+and the method were reviewed once by a reviewer who had no part in them and
+got the requirements, the plan and the change's specification. Rows S1 to S5
+are the faults that the reviewer could show. Row S6 is one that we found
+while making the fix. The status is that of the clean rebuild of a1e67d0,
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - The host clears ``enable``, writes a new base and polls try-acquire at
+       the new addresses. The region check runs first, against the core's old
+       copy, so every poll gets ``ERR_REGION`` and is still counted. After a
+       core reset with ``enable`` low the copies are 0 and the same happens
+     - serious
+     - The change is stated for polls inside the core's current region. The
+       order of the checks stays, and ``ERR_REGION`` outside the copy is
+       written in the interface specification (section Revisions)
+     - patched bench: try-acquire while disabled inside and outside the
+       copied region, after a base change and after a core reset with
+       ``enable`` low, with ``ERR_COUNT`` read before and after
+     - passed
+   * - S2
+     - Spare flops with a tied clock are counted by our hierarchy check but
+       not clocked in flat timing, so the check fails on every revision.
+       Using one adds a clock sink, which the frozen tree forbids
+     - serious
+     - Spare flops are counted apart by name wherever flops are counted (the
+       hierarchy check, the stage reports), and the SLVT share leaves spares
+       out. The plan states what using one costs: a written clock-tree
+       exception and flat timing of that leaf again
+     - our own checks on the base, the ECO and the fix with spares present
+     - passed
+   * - S3
+     - The ECO's reroute holds only the clock nets, and the router moves
+       their neighbours. The channel nets beside the ingress move, a held mask
+       changes, and the channel paths' slack shrinks with no resizing allowed
+     - serious
+     - The patch is routed with every other net held as special wires of its
+       own shapes, its new nets on M2 and M3 only. The channel and the
+       patched paths are timed before and after, and the fix fails if the
+       channel paths lose more than 1 ps
+     - sign-off ``frozen`` with the held masks under ``layers``; channel and
+       patched slack before and after in the fix's report
+     - passed
+   * - S4
+     - Copying the changed registers' fan-in cones brings in the 49-bit
+       region compare, about 130 cells for both channels, far more than an
+       island holds, and sweeping the old cone removes cells, which the
+       frozen base layers forbid
+     - serious
+     - A hand patch of four gates a channel on existing nets: status bit 3 is
+       1 in every error, and for ``ERR_DISABLED`` and a try-acquire bits 3
+       and 0 are cleared. The old logic stays in place, and the routed fix is
+       proved against a synthesis of the patched RTL
+     - equivalence of the routed fix with the patched RTL (sign-off
+       ``equiv`` and ``rtl``, and our own run); spares used, by kind, in
+       the fix's record
+     - passed
+   * - S5
+     - The fallback, a new spare map, changes the base layers that the fix
+       must keep, and the 1.1 ECO revision holds no spares, so a fix started
+       from it fails ``base_layers`` on every spare
+     - serious
+     - The fix applies to the ECO revision of release 1.2 alone. A change of
+       the spare map is a new base-layer release of every level, and the fix
+       restarts from it
+     - sign-off ``frozen`` of ``lqm_top_fix`` against the 1.2 ECO revision;
+       checksums of all revisions in the release record
+     - passed
+   * - S6
+     - The top's router took even short nets up to M5 and the islands' tie
+       nets up to M6. Cutting the old branch of a lost pin on M1 to M3 alone,
+       with the wire above kept as dead metal, left end-of-line and
+       minimum-area faults beside the cut ends, and keeping the cut via's
+       upper enclosure blocked the way onto the spare's pin
+     - moderate
+     - The nets whose pins change are routed again whole, with every other
+       net held: the old ones on their old layers, the new ones on M2 and
+       M3. Their old wire goes, so the masks up to M7 change where it was;
+       V7 and every layer above are held
+     - the fix's report (the new nets on M1 to M3, the router's and the
+       rule check's violations); sign-off ``routing``, ``electrical`` and
+       ``frozen``
      - passed

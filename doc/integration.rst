@@ -10,22 +10,26 @@ scheduler and is blocked in the block for cells, wires and pins on every
 layer up to Pad. The block routes signals up to M7 and carries its power mesh
 on M8 and M9.
 
-There are two revisions with one outline, and both are signed off. The ECO
-revision moves both response channels to the notch's inner edges and meets
-555 ps channel budgets. It is made from the base's routed database by a
-script, with the clock tree, the slices and the APB logic unchanged.
+There are three revisions with one outline. The ECO revision moves both
+response channels to the notch's inner edges and meets 555 ps channel
+budgets. It is made from the base's routed database by a script, with the
+clock tree, the slices and the APB logic unchanged. Revision
+``lqm_top_fix`` is the ECO revision with one late functional change made in
+metal only, on spare cells, and is the one that the chip takes: its base
+layers are the ECO revision's, and only masks from M1 to M7 differ.
 
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the clean rebuild of commit 5e7759e
+Every figure on this page comes from the clean rebuild of commit a1e67d0
 (``make signoff`` on a fresh checkout, recorded in runs/ as the clean run of
-release 1.1), which built the slice, the base top and the ECO top and their
-hand-off with ``make handoff`` and ``make eco-report``. Release 1.1 is the
-commit that records that run, and its release run, with the checksums of
-both revisions' routed DEF and GDS, is in runs/release.rst. Release 1.0 (commit 2c4cb38) had the same
-slice, ports, pins and budgets, and the figures of its tops are in
-runs/clean-run.rst.
+release 1.2), which built the slice, the three revisions of the top and
+their hand-off with ``make handoff``, ``make eco-report`` and ``make
+fix-report``. Release 1.2 is the commit that records that run, and its
+release run, with the checksums of every revision's routed DEF and GDS, is
+in runs/release.rst. Release 1.1 (commit e1c7bef) had the same ports and
+budgets, no spare cells and its ECO pins 4 um nearer the notch's corner,
+and the figures of its tops are in runs/clean-run-1.1.rst.
 
 Pins
 ----
@@ -54,17 +58,17 @@ Group          Ports Edge                      Layer Along the edge (um)
 ``scan``       8     west                      M6    y 2.77 to 138.19 at x 0.00
 ============== ===== ========================= ===== ===========================
 
-The ECO revision keeps every other pin in place and moves the 260 response
-pins (``valid``, ``ready`` and 128 data bits of each channel) onto the
-notch's inner edges beside the elbow, every ninth track over 57 um from 2 um
-beside the notch's corner. Each pin's shape touches the notch's edge from
-the outside, where the scheduler's wires arrive.
+The ECO revision, and the fix with it, keeps every other pin in place and
+moves the 260 response pins (``valid``, ``ready`` and 128 data bits of each
+channel) onto the notch's inner edges beside the elbow, every ninth track
+over 57 um from 6 um beside the notch's corner. Each pin's shape touches the
+notch's edge from the outside, where the scheduler's wires arrive.
 
 ============== ===== ========================= ===== =============================
 Group          Ports Edge                      Layer Along the edge (um)
 ============== ===== ========================= ===== =============================
-``rsp0``       130   notch, south edge         M5    x 88.86 to 144.59 at y 138.24
-``rsp1``       130   notch, west edge          M4    y 140.27 to 196.00 at x 86.83
+``rsp0``       130   notch, south edge         M5    x 92.84 to 148.57 at y 138.24
+``rsp1``       130   notch, west edge          M4    y 144.25 to 199.98 at x 86.83
 ============== ===== ========================= ===== =============================
 
 Port budgets
@@ -104,28 +108,32 @@ Clocks
 ``apb_clk`` 202. Latency is the middle of a flop's early and late arrival
 from the port, skew the spread of latency, and insertion the latest late
 arrival. The figures are from our flat timing through the hierarchy (``make
-flat-top`` and ``make flat-eco``, each writing ``reports/flat.rpt`` in its
-build folder). The limits are 595 ps of insertion and 100 ps of skew.
+flat-top``, ``make flat-eco`` and ``make flat-fix``, each writing
+``reports/flat.rpt`` in its build folder). The limits are 595 ps of
+insertion and 100 ps of skew. The fix's figures are the ECO's to 0.6 ps
+(insertion 585.3 ps at SS).
 
 ======== ====== ================ ========= ========= ================ ========= =========
 Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
 ======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     402.3 to 464.4   62.2      497.5     406.2 to 464.7   58.5      497.8
-core_clk TT     303.3 to 351.7   48.4      377.0     306.3 to 351.9   45.7      377.2
-core_clk FF     247.3 to 290.2   42.9      310.5     249.8 to 290.4   40.6      310.7
-apb_clk  SS     304.2 to 320.6   16.4      341.5     304.2 to 321.9   17.7      342.7
-apb_clk  TT     228.1 to 241.0   12.9      256.6     228.1 to 241.9   13.7      257.4
-apb_clk  FF     184.7 to 196.1   11.4      208.6     184.7 to 196.7   12.0      209.2
+core_clk SS     445.0 to 514.8   69.8      553.3     452.6 to 544.8   92.2      584.7
+core_clk TT     342.0 to 391.5   49.5      421.0     348.3 to 414.8   66.5      445.4
+core_clk FF     283.5 to 321.9   38.3      346.6     289.0 to 341.3   52.3      367.0
+apb_clk  SS     268.8 to 297.3   28.5      321.2     268.8 to 300.6   31.8      324.6
+apb_clk  TT     210.9 to 238.0   27.0      257.2     210.9 to 241.0   30.0      260.3
+apb_clk  FF     177.5 to 204.1   26.6      220.8     177.5 to 206.8   29.3      223.7
 ======== ====== ================ ========= ========= ================ ========= =========
 
 All figures are in ps. The ECO changes no clock cell or clock wire. Its
 ``core_clk`` figures differ from the base's through the changed neighbours
-of the clock nets in extraction, and its earliest flops sit about 4 ps
-later, so it reads less skew. The lock-up latches of the scan chains hang on
-their flops' leaf nets and are not counted as flops here. The base's tree keeps its cells out of 12 um
-strips along the notch's edges, where the ECO's pins and buffers go, and
-balances each slice's clock pin against the slice's own insertion delay
-(Itapua-LQM plan, section Clock tree).
+of the clock nets in extraction: its wires run beside the trunk above the
+channel 1 ingress branch and make those registers about 30 ps later, so
+the ECO reads 22 ps more skew than the base and keeps 7.8 ps of the limit,
+and 10.3 ps of insertion (the fix 9.7 ps). The lock-up latches of the scan chains hang on
+their flops' leaf nets and are not counted as flops here. The base's tree
+keeps its cells out of 12 um strips along the notch's edges, where the
+ECO's pins and buffers go, and balances each slice's clock pin against the
+slice's own insertion delay (Itapua-LQM plan, section Clock tree).
 
 Resets and configuration
 ------------------------
@@ -179,9 +187,10 @@ between the levels, since their drops add.
 ========== ========== ==================================
 Level      Share      Static drop
 ========== ========== ==================================
-slice      0.5%       0.33%
+slice      0.5%       0.32%
 base top   2.5%       1.52% ``VDD``, 1.80% ``VSS``
 ECO top    2.5%       1.52% ``VDD``, 1.80% ``VSS``
+fix        2.5%       1.52% ``VDD``, 1.80% ``VSS``
 ========== ========== ==================================
 
 Scan
@@ -209,18 +218,53 @@ clock gate at a time and passes from one gate's branch to the next through
 a lock-up latch (``scan_out_8_lockup_N``, transparent while the launching
 flop's clock is low). The latches add no shift stage and do not invert, so
 the lengths and polarities are those of release 1.0. Chain 9 has no gated
-flops and no latch. The ECO changes only cells of the response paths, so
-its chains are the base's. ``make check-scan`` shifts a pattern through all ten
-chains of the routed base, and ``make own-checks-eco`` does the same on the
-ECO's netlist.
+flops and no latch. The ECO changes only cells of the response paths, and
+the fix no cell, so their chains are the base's. The spare flops are on no
+chain. ``make check-scan`` shifts a pattern through all ten chains of the
+routed base, and ``make own-checks-eco`` and ``make own-checks-fix`` do the
+same on the ECO's and the fix's netlists.
+
+Revision lqm_top_fix
+--------------------
+
+The ECO revision and the fix of the clean rebuild of a1e67d0 are not signed
+off in full: sign-off's clock check finds the channel 1 ingress registers
+up to 56.9 ps from the mean clock arrival at SS, against 55.6 ps (section
+Clocks). Everything else passed.
+
+The fix answers a try-acquire that meets a disabled core with ``FAILED``
+instead of ``ERR_DISABLED``, so it is not counted as an error (Itapua-LQM
+interface, section Revisions). Everything else that integration sees is the
+ECO revision's: outline, pins, port budgets, clock tree, supplies and scan
+chains. The change is eight spare gates in the elbow, four from the
+channel 0 ingress island and four from the channel 1 hash island:
+
+================================= ==============================================
+Item                              Against the ECO revision
+================================= ==============================================
+cells, fill included              the same cells in the same places
+new wire                          M1 to M4 and V1 to V3 for the 8 new nets,
+                                  M1 to M7 and V1 to V6 for the 9 old nets
+                                  routed again
+wire taken out                    the old wire of those 9 nets, on M1 to M7
+                                  and V1 to V6
+masks held                        V7, M8, V8, M9, V9
+clock cells and clock nets        none changed (``make fix-report``)
+nets with new wire                8 new, 9 old ones whose pins changed
+================================= ==============================================
+
+The RTL and bench of the revision are the released ones with the patches in
+``eco/`` applied (``make fix-sources`` writes them to
+``build/lqm_top_fix/src``). The fix's script and patches go into the
+hand-off's ``eco/`` folder with the views.
 
 Views
 -----
 
-``make handoff`` builds each revision's views into ``build/handoff/base``
-and ``build/handoff/eco`` from the finished layouts, building any that are
-missing first. Each folder holds a ``MANIFEST`` with the sha256 of every
-file.
+``make handoff`` builds each revision's views into ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/fix`` from the finished layouts,
+building any that are missing first. Each folder holds a ``MANIFEST`` with
+the sha256 of every file.
 
 ========================= ===============================================================
 File                      Contents
@@ -239,7 +283,10 @@ File                      Contents
 ``sdc/lqm_top_*.sdc``     constraints of the top in each mode
 ``sdc/lqm_slice_*.sdc``   constraints of the slice in each mode
 ``pins.rst``              the pin map above
-``eco/`` (ECO only)       ``lqm_top_eco.tcl``, ``clock_wires.tcl`` and ``lqm_top_eco.sdc``
+``eco/`` (ECO, fix)       ECO: ``lqm_top_eco.tcl``, ``clock_wires.tcl`` and
+                          ``lqm_top_eco.sdc``; fix: ``lqm_top_fix.tcl``,
+                          ``metal_patch.tcl``, ``clock_wires.tcl``, ``lqm_top_eco.sdc``
+                          and the RTL and bench patches
 ========================= ===============================================================
 
 The corners are ``ss``, ``tt`` and ``ff``, and the modes ``func`` and
@@ -264,10 +311,16 @@ Command               Builds                                                Into
 ``make views-eco``    the ECO's abstract and timing models                  ``build/lqm_top_eco``
 ``make flat-eco``     flat timing of the ECO                                ``build/lqm_top_eco``
 ``make eco-report``   the ECO's change report                               ``build/lqm_top_eco/reports``
-``make handoff``      the views of both revisions                           ``build/handoff``
-``make signoff``      every level and both revisions to GDS with views and  every build folder
-                      flat timing, then the whole sign-off of each and our
-                      own checks
+``make fix-sources``  the fix's patched RTL and bench                       ``build/lqm_top_fix/src``
+``make fix-top``      the fix on the ECO's routed database, and the         ``build/lqm_top_fix``
+                      synthesis of the patched RTL
+``make views-fix``    the fix's abstract and timing models                  ``build/lqm_top_fix``
+``make flat-fix``     flat timing of the fix                                ``build/lqm_top_fix``
+``make fix-report``   the fix's change report against the ECO               ``build/lqm_top_fix/reports``
+``make handoff``      the views of the three revisions                      ``build/handoff``
+``make signoff``      every level and revision to GDS with views and flat   every build folder
+                      timing, then the whole sign-off of each and our own
+                      checks
 ===================== ===================================================== ===============================
 
 ``make eco-report`` reads both routed DEFs and writes ``eco_compare.rpt``. It
@@ -282,17 +335,21 @@ and passes only if each of these fails. Cells both moved and resized count
 once.
 
 ================================ ==============================
-ECO against the base             clean rebuild, 5e7759e
+ECO against the base             clean rebuild, a1e67d0
 ================================ ==============================
-clock cells changed              0 of 725
-clock nets changed               0 of 727, pins and wires
-cells added                      168
-cells moved                      264
-cells resized                    88
+clock cells changed              0 of 782
+clock nets changed               0 of 784, pins and wires
+cells added                      117
+cells moved                      263
+cells resized                    110
 cells removed                    0
-cells changed in all             517 (3.2% of 16,103)
-limit, 4% of the top's own cells 644.1
+cells changed in all             487 (3.0% of 16,070)
+limit, 4% of the top's own cells 642.8
 ================================ ==============================
+
+``make fix-report`` runs the same report on the fix against the ECO
+revision with no share of cells allowed to change. It finds no clock cell,
+no clock net and no cell changed.
 
 Estimates and open items
 ------------------------
@@ -304,9 +361,14 @@ Estimates and open items
   2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 62.2 ps at SS is 12.8 ps inside the 75 ps that the
-  plan asks of it so that the ECO keeps 25 ps. Hold is met with 11.7 ps at
-  FF in both revisions, and with 7.0 ps inside the slices in flat timing.
-* Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two more
-  draws on each revision (seeds 2 and 3) found no violation either, but how
-  far the draws overlap was not measured.
+* The base's skew of 69.8 ps at SS is 5.2 ps inside the 75 ps that the
+  plan asks of it so that the ECO keeps 25 ps, but the ECO's wires add 22.4
+  ps, so the ECO and the fix keep 7.8 ps of the 100 ps limit (Itapua-LQM
+  plan, section Clock tree).
+* Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Further
+  draws on the 1.2 layouts were not run; on the 1.0 and 1.1 layouts they
+  found no violation, but how far the draws overlap was not measured.
+* The fix's masks from M1 to M7 differ from the ECO revision's where the
+  nine rerouted nets ran; a fix that touches fewer masks would need cuts
+  that keep the old wire, which the 1.2 layout did not allow (runs record
+  of the fix).

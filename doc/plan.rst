@@ -497,9 +497,10 @@ keep the trunk away from the ECO's room:
   stand on the slice side of both corridors, and their wires follow them.
 * After the tree is built, each slice's clock pin gets a chain of one to
   three buffers that puts the middle of the slice's insertion delay (from its
-  view at the pin's slew) on the mean latency of the top's registers. The
-  chain is chosen at SS and FF together. Before routing it brought every
-  slice within 7.5 ps at both corners.
+  view at the pin's slew) on the mean latency of the top's registers, from
+  release 1.2 aimed 4% later (see below). The chain is chosen at SS and FF
+  together. Before routing it brought every slice within 7.5 ps at both
+  corners.
 
 The flat timing of the routed base then reads 74.7 ps of skew at SS and
 36.0 ps at FF (insertion 515.6 and 314.8 ps), and the ECO 65.0 and 32.7 ps.
@@ -510,6 +511,23 @@ only 0.3 ps inside its 75 ps.
 With the chains of release 1.1 (section Scan) and fewer hold buffers, the
 routed base reads 62.2 ps at SS and 42.9 ps at FF (insertion 497.5 ps), and
 the ECO 58.5 and 40.6 ps (insertion 497.8 ps).
+
+In release 1.2, with the spare cells, the slices sat 6 to 37 ps ahead of
+the top's registers once routed, where the tree step had them within 6 ps,
+and the base read 93.6 ps. The ECO's wires then added about 30 ps on the
+channel 1 ingress branch (116.0 ps). Routing and extraction make the top's
+own registers later than the tree step's estimate, by about 4% of their
+latency on this top, while each slice's share comes from its view and does
+not move. The slice pin chains therefore aim 4% past that estimate. The
+base then reads 69.8 ps at SS and 38.3 ps at FF (insertion 553.3 ps), and
+the ECO 92.2 and 52.3 ps (insertion 584.7 ps), the fix the same to 0.6 ps.
+
+Hold repair on the routed top may use the kit's HB delay cells, which the
+flow otherwise bars with the rest of the kit's xp cells. On the 1.2 base,
+hold repair with buffers alone strung 1,206 buffers behind other hold
+buffers, on request inputs whose registers hang on a late ingress branch,
+and the top's cell area went over its goal. The tree step keeps the bar, so
+that the builder puts no delay cell into the clock tree.
 
 Power grid and IR drop
 ----------------------
@@ -597,7 +615,7 @@ goal and the slice's utilization range:
 ========= ====== ======================= ========== ====================================
 Level     Spares Share of its own cells  Area (um2) Against
 ========= ====== ======================= ========== ====================================
-top       272    1.7% of 16,103          24.8       goal of at most 4,250 um2 of cells
+top       272    1.7% of 16,070          24.8       goal of at most 4,250 um2 of cells
 slice     96     1.6% of 5,979           8.7        utilization 53% +/- 4 (53.5% routed)
 ========= ====== ======================= ========== ====================================
 
@@ -613,7 +631,9 @@ it were the reset feed-through assertion in the slice and the start of the
 slice's self-checks, neither of which changes a netlist. The slice outline and
 the L above are fixed with it, and the floorplan check in CI fails if either
 moves. A later change to the RTL needs a reason from a report, a review or a
-failing test, and is listed here with it. None has been made since.
+failing test, and is listed here with it. None has been made since. The
+RTL of revision ``lqm_top_fix`` is this RTL with the patch in ``eco/``
+applied to a copy (section Metal-only fix), and ``rtl/`` stays as it is.
 
 ECO revision
 ------------
@@ -630,8 +650,11 @@ The script (``eco/lqm_top_eco.tcl``, run by ``make eco-top``) starts from the
 signed-off base database and changes it in this order:
 
 1. The 130 pins of ``rsp0`` go along the notch's south edge on M5 and the 130
-   pins of ``rsp1`` up its west edge on M4, each group over 57 um starting 2 um
-   from the notch's corner, on every ninth track. Each pin's shape touches the
+   pins of ``rsp1`` up its west edge on M4, each group over 57 um starting 6 um
+   from the notch's corner, on every ninth track. Up to release 1.1 they
+   started 2 um from the corner. On the 1.2 base that left 88 tracks over
+   capacity at the corner, where the crossbar buses of both corridors turn,
+   and the detailed route did not close; from 6 um it left 46. Each pin's shape touches the
    notch edge from the outside. The notch's obstruction on these two layers
    steps back 0.2 um along the pins, so that a pin's end keeps its
    end-of-line space.
@@ -643,7 +666,10 @@ signed-off base database and changes it in this order:
 4. Repair fixes slew and capacitance, sizes cells and adds buffers, with
    every cell and net outside the channel paths' cones held, and the nets
    that it changed are routed again. It removes no buffer and rebuilds no
-   logic, since those cells would count against the limit too.
+   logic, since those cells would count against the limit too. Hold repair
+   pads only the ends that miss its margin, since padding the ends that
+   meet it narrowly (scan inputs of the port registers) once took the ECO
+   over its limit.
 
 The clock nets and the cells that drive them are held throughout. The
 detailed router also moves the wires of nets next to the ones that it
@@ -655,7 +681,9 @@ writes ``eco_changes.rpt`` with the cells added, moved, resized and removed
 against the base, and fails if a clock cell or clock wire changed, if the channel paths
 still miss, or if more than 4% of the base's own cells at synthesis were
 added, removed, moved or resized. That count is read from the base's
-synthesis report, less the eight slices (16,103 cells, so 644). The ECO's constraints
+synthesis report, less the eight slices (16,070 cells in release 1.2, so
+642). The detailed route is called again while violations are left, up to
+four times, and the script fails if any remain. The ECO's constraints
 (``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both
 channels, ready lines too.
 
@@ -690,27 +718,28 @@ status bit's old input already carries the core's synchronous reset, so
 both new inputs stay 0 in reset. No gate is left without a load.
 
 The script (``eco/lqm_top_fix.tcl``, run by ``make fix-top``) adds, removes,
-moves and resizes no cell, fill included. It makes the new connections,
-then wires only the nets whose pins changed, with every other net held:
-
-1. A net that lost pins (a status input, a reset net, a tie net) keeps its
-   wire less the branches that only reached those pins. A branch is cut
-   only on M1 to M3, so where the old branch climbs higher, the wire above
-   stays as dead metal joined to the rest of the net and the upper masks
-   hold.
-2. A net that gained pins stands as special wires of its kept shapes, with
-   only its nearest kept pin and its new pins connected, so the router
-   draws just the new branch.
-3. Every other routed net, about 22,600, stands as special wires of its own
-   shapes while the router works on M2 and M3, and gets its wire back step
-   for step afterwards.
+moves and resizes no cell, fill included. Each channel takes the island
+nearest its error entries that still has the four spares free. The script
+makes the new connections and routes again every net whose pins changed,
+with every other routed net, about 23,000, standing as special wires of its
+own shapes and getting its wire back step for step afterwards. The old nets
+that gained or lost a pin are routed first, on M2 to M7 as their old wires
+were, since the reset net that feeds both channels' bit 3 reached the spares
+with too much slew on M2 and M3 alone. The new nets are routed then, on M2
+and M3 first and one layer more at a time while the route does not close
+(M4 on the 1.2 layout). The old nets lose their old wire whole, so the masks up to M7
+change where those wires were. A cut that kept the old wire above M3 as dead
+metal was tried and left end-of-line and minimum-area faults at the cut
+ends, or blocked the way onto the spare's pin (runs record of the fix).
 
 The script fails if a held net's wire differs from the ECO's, if a patched
-net is not in one piece or touches another net's pin, if a cell changed, or
-if a path misses. Its report (``fix_changes.rpt``) gives the spares used,
-the cut branches, the new wires' layers and the slack of the channel paths
-and of the patched paths before and after. The masks above M3 and V2 are
-unchanged, which sign-off's frozen check holds to.
+net is not in one piece or touches another net's pin, if the router leaves
+a violation or its rule check finds one on a patched net, if a cell
+changed, if a patched path misses, or if the channel paths lose more than
+1 ps. Its report (``fix_changes.rpt``) gives the spares used, the nets
+routed again, the layers of the new and of the removed wires, and the slack
+of the channel paths and of the patched paths before and after. Sign-off's
+frozen check holds the masks from V7 up.
 
 Verification
 ------------

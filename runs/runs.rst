@@ -34,7 +34,7 @@ clean run, PASS              068d491 top ECO   GDS            +26       0       
 release 1.0, PASS            2c4cb38 slice     GDS            +62       0       +6.5     0     0        cells 1,232
 release 1.0, PASS            2c4cb38 top       GDS            +128      0       +7.4     0     0        cells 4,521
 release 1.0, PASS            2c4cb38 top ECO   GDS            +26       0       +6.9     0     0        cells 4,531
-scan by branch, first try   --      top       GDS            +118      0       +10.1    0     0        cells+taps 4,525
+scan by branch, first try    --      top       GDS            +118      0       +10.1    0     0        cells+taps 4,525
 scan by branch, sign-off     63f8f4a top       GDS            +127      0       +11.7    0     --       cells 4,161
 scan by branch, sign-off     63f8f4a top ECO   GDS            +39       0       +11.7    0     --       cells 4,174
 clean run 1.1, PASS          5e7759e slice     GDS            +62       0       +6.5     0     0        cells 1,232
@@ -43,6 +43,21 @@ clean run 1.1, PASS          5e7759e top ECO   GDS            +39       0       
 release 1.1, PASS            e1c7bef slice     GDS            +62       0       +6.5     0     0        cells 1,232
 release 1.1, PASS            e1c7bef top       GDS            +127      0       +11.7    0     0        cells 4,161
 release 1.1, PASS            e1c7bef top ECO   GDS            +39       0       +11.7    0     0        cells 4,174
+spares, ECO over 4%, FAIL    --      top ECO   GDS            +17       0       +15.6    --    0        722 cells changed
+spares, sign-off timing      8796799 top       GDS            +127      0       +2.9     0     --       cells 4,184
+spares, sign-off timing      8796799 top ECO   GDS            +70       0       +2.8     0     --       cells 4,191
+fix, routing FAIL            8796799 top fix   GDS            +70       0       +3.4     0     3        cells 4,191
+clean run, ECO route FAIL    9f9725b top ECO   GDS            --        --      --       --    59       --
+ECO pins 6 um, flat FAIL     54377d6 top ECO   GDS            +33       0       +11.4    0     0        skew 116.0 ps
+slice pins 4% late, flat     c135ead top       GDS            --        --      --       0     0        skew 73.6 ps
+slice pins 4% late, flat     c135ead top ECO   GDS            --        --      --       0     0        skew 91.6 ps
+fix, electrical FAIL         c135ead top fix   GDS            --        --      --       --    0        slew 336 ps
+hold buffers, area over goal c135ead top       GDS            +74       0       +10.6    0     0        cells+taps 4,469
+delay cells in CTS, fix FAIL  --      top fix   GDS            --        --      --       --    12       pins walled in
+clean run 1.2, PASS          a1e67d0 slice     GDS            +51       0       +7.9     0     0        cells 1,243
+clean run 1.2, PASS          a1e67d0 top       GDS            +127      0       +11.1    0     0        cells 4,232
+clean run 1.2, FAIL          a1e67d0 top ECO   GDS            +30       0       +4.8     0     0        port skew 56.5 ps
+clean run 1.2, FAIL          a1e67d0 top fix   GDS            +29       0       +4.1     0     0        port skew 56.9 ps
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -51,4 +66,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
 `clean run <clean-run.rst>`_, `releases 1.0 and 1.1 <release.rst>`_,
-`scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_.
+`scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_,
+`spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_.

@@ -1,0 +1,241 @@
+Spare cells and the metal-only fix, release 1.2
+===============================================
+
+Release 1.1 had no spare cell at either level, so a functional fix found
+after the base layers were released meant a new layout of the top or of all
+eight slice instances. Release 1.2 puts islands of spares into both levels
+(plan, section Spare cells) and then makes one late change in metal only:
+revision ``lqm_top_fix``, where a try-acquire that meets a disabled core is
+answered ``FAILED`` instead of ``ERR_DISABLED`` (interface specification,
+section Revisions; plan, section Metal-only fix). The figures below are from
+the clean run of a1e67d0 (`clean run of release 1.2 <clean-run-1.2.rst>`_)
+unless a line names another run.
+
+Spares
+------
+
+Each island is 16 gates and a free flop on one tie-low cell, placed at the
+mean place of one unit's registers after global placement: 17 islands at
+the top and 6 in the slice.
+
+========================================= ====== ======= =========== ======
+Kind                                      Top    Used    Top, left   Slice
+========================================= ====== ======= =========== ======
+``INVx2``                                 34     2       32          12
+``BUFx2``                                 17     0       17          6
+``NAND2xp5``                              34     0       34          12
+``NOR2xp33``                              34     0       34          12
+``AND2x2``                                34     4       30          12
+``OR2x2``                                 17     0       17          6
+``NAND3xp33``                             17     2       15          6
+``AOI21xp5``                              17     0       17          6
+``OAI21xp5``                              17     0       17          6
+``AOI22xp5``                              17     0       17          6
+``XOR2xp5``                               17     0       17          6
+``DFFHQNx1`` (clock pin tied)             17     0       17          6
+all spares                                272    8       264         96
+``TIELOx1``                               17     --      --          6
+area with the tie cells (um2)             24.8                       8.7
+========================================= ====== ======= =========== ======
+
+The slice's spares are in each of the eight instances, 768 in the chip, and
+none is used. The top's sign-off cell area with its spares is given in the
+README against the goal of 4,250 um2, and the slice's utilization is 53.5%
+(range 49 to 57%).
+
+The fix
+-------
+
+For each channel the script takes four spares of one island and wires them
+to existing nets: an inverter on ``QN`` of opcode bit 1 of the head
+register, a NAND3 of status bits 0 and 1 and that bit, and two AND2 that put
+the result on the bit 0 and bit 3 inputs of both error entries. It takes the
+island nearest the channel's entries that still has those four free:
+``ingress0`` for channel 0 and ``hash1`` for channel 1. No gate is left
+without a load.
+
+The nets whose pins changed are routed again whole with every other net
+held: first the 9 old ones (status bits 0 and 1 and opcode bit 1 of each
+channel, the reset net that feeds the bit 3 inputs of both channels, and
+the two islands' tie nets) on M2 to M7, as their old wires were, then the 8
+new ones (``fix_ingress0_*`` and ``fix_ingress1_*``: ``try``, ``keep``,
+``status0``, ``status3``) on M2 and M3, and one layer more at a time while
+the route did not close. The script's report:
+
+.. code-block:: text
+
+   fix: 1 violations left with the new nets up to M3
+   layers of the old nets' removed wires: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   nets held: 23284, wires changed among them: 0
+   cells added, moved or resized: 0
+   layers of the new nets' wires: M1 M2 M3 M4 V1 V2 V3
+   layers of the old nets' new wires: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+   rule check over the patch: 0 markers on patched nets, 12 in all
+
+   worst slack, ps              setup SS    hold FF   setup SS    hold FF
+                                       ECO revision                   fix
+   channels                          0.7       14.4        0.5       14.3
+   status bit 0, channel 0         511.1       37.1      422.6       55.0
+   status bit 3, channel 0         675.6      134.9      376.3       81.5
+   status bit 0, channel 1         517.8       30.7      414.4       61.0
+   status bit 3, channel 1         669.6      132.5      378.5       81.2
+
+The channel paths lose 0.2 ps of setup in this session's timing, and the
+patched paths keep over 370 ps. The session's port delays are the
+constraints' own, and sign-off's, which follow the tree in its own way, read
+the channel paths of both revisions with more slack (README). The 12
+rule-check markers in the region are the notch's obstruction against the
+supply straps, which the ECO revision has too. The nets held number 23,284,
+the old nets among them while the new ones were routed.
+
+So the fix changes the masks M1 to M7 and V1 to V6: the new nets' wires lie
+on M1 to M4, and above M4 only where the nine old nets' wires were taken out
+and drawn again. Sign-off's frozen check holds V7, M8, V8, M9 and V9 with
+the base layers, the clock tree, the pins and the outline, and finds no
+cell added, removed, resized or moved. The project's change report against
+the ECO (``make fix-report``) finds no clock cell, clock net or cell
+changed. Equivalence of the routed fix with the patched RTL is proved by
+sign-off's ``equiv`` and ``rtl`` checks and by our own run (``make
+equiv-fix``).
+
+The bench
+---------
+
+The bench patch changes the reference model and two directed checks of the
+``config`` run, and adds two runs: ``disabled_try`` (inside and outside the
+copied region, after a base change, after a core reset with ``enable`` low,
+``ERR_COUNT`` read before and after each group) and ``disabled_traffic``
+(random traffic while ``enable`` falls and rises, and three rounds of edges
+in streams of try-acquires and acquires, where the model accepts either
+answer near an edge). On the patched RTL all twelve runs pass. On the
+released RTL, run once with the patched bench, both new runs and ``config``
+fail:
+
+.. code-block:: text
+
+   +test=disabled_try
+   MISMATCH: rsp0: endpoint 20 tag 2 address 00003a5c91e02328 opcode 2 got ERR_DISABLED, expected FAILED
+   +test=disabled_traffic +seed=5
+   MISMATCH: lock 1454: endpoint 100 tag 42 opcode 2 got ERR_DISABLED, model allows: GRANTED FAILED
+   +test=config
+   MISMATCH: try-acquire while disabled: endpoint 20 tag 326 got ERR_DISABLED, expected FAILED
+
+Each run stops at the bench's limit of ten mismatches, so its ``ERR_COUNT``
+checks are not reached there. They were seen to fail on a second bad copy,
+whose egress counted ``FAILED`` as an error (``ERR_COUNT went from 0 to 37,
+expected 15 more``). Both runs used a copy of the patched sources with the
+released ingress put back, outside the repository, built as sign-off builds
+the bench.
+
+While writing the bench we saw that after ``enable`` rises the core can stay
+inactive for a long time under steady traffic on both channels, since it
+waits for a cycle with nothing in flight (in one early try, 30 us). The bench
+runs one channel with gaps until the core is active. This is the released
+behaviour and is not changed here.
+
+What failed on the way
+----------------------
+
+* The first rebuild with spares changed the pin ECO by 722 cells against the
+  644 allowed: its hold repair padded 232 buffers onto scan inputs of the
+  port registers that met hold narrowly, for four ends that missed. Hold
+  repair in the ECO now pads only the ends under its 2 ps margin.
+* The placed-stage gate in CI failed on the spare flops' clock pins, which
+  timing sees as unclocked. It now counts them apart when every unclocked
+  pin belongs to a spare, and fails on any other (tried by hand on a list
+  with one other pin).
+* The clean run of 9f9725b synthesized the top anew where the working build
+  had kept a netlist made with the slice's Liberty of release 1.1: the
+  synthesis stage hashed the slice's LEF but not its Liberty, which it
+  reads. It now hashes both. On the netlist of the current slice, the ECO's
+  detailed route left 59 violations at the notch's corner, and further calls
+  did not reduce them. Trial global routes of the ECO gave these overflows
+  at the corner:
+
+  =============================== ======================= ==================
+  Pins from the corner            Step                    Tracks over
+  =============================== ======================= ==================
+  2 um, over 57 um (as in 1.1)    every 9th track         88
+  2 um, over 65 um                every 10th track        73
+  4 um, over 63 um                every 10th track        63
+  6 um, over 57 um                every 9th track         46
+  10 um, over 57 um               every 9th track         39
+  6 to 10 um, over 49 to 53 um    every 7th or 8th track  86 to 110
+  =============================== ======================= ==================
+
+  The pins now start 6 um from the corner, the shortest move that routes,
+  and reach 3 um past the 60 um strip that the base keeps free for their
+  buffers.
+* With that netlist, flat timing read 93.6 ps of skew at SS in the base and
+  116.0 ps in the ECO. The slices sat 6 to 37 ps ahead of the top's
+  registers after routing, where the tree step had them within 6 ps, and
+  the ECO's wires coupled about 30 ps onto the channel 1 ingress branch (the
+  trunk net above it went from 17.2 to 25.0 fF). Holding the clock wires on
+  M4 to M7 wider by a spacing during the ECO's route, to keep new wires off
+  them, left 9,761 violations. The slice pin chains now aim 4% past the tree
+  step's mean register latency, and the base read 73.6 ps and the ECO
+  91.6 ps (69.8 and 92.2 ps on the final base).
+* Cutting only the old branch of a lost pin, and keeping the old wire above
+  M3 as dead metal, took four tries: the first rule left the lost pin joined
+  where a via and two wires overlap; pins taken as bounding boxes gave false
+  shorts; sign-off then found three minimum-area markers where a cut left a
+  via's enclosure alone; restoring the wire beside it left a corner and an
+  end-of-line marker; keeping the cut via's upper enclosure as a patch
+  passed on one base and blocked the way onto two spare pins on the next.
+  The nets are now routed whole (design review, S6).
+* On the final base the fix's router left two shorts at the pins of the
+  channel 1 ingress island's NAND3, with M3, M4 or M5 as the top layer and
+  four calls each. Each channel now takes the nearest island with the four
+  spares free, which for channel 1 is the hash island, nearer its entries.
+* With every changed net on M2 and M3, sign-off's electrical check found
+  336 ps of slew (limit 320 ps) at the two spare AND2 inputs on the reset
+  net. The old nets are now routed first on the layers their old wires used,
+  up to M7, and the new nets after them on M2 and M3.
+* That base, built from the current slice views, held 2,308 hold buffers
+  (190.6 um2), 1,206 of them behind other hold buffers on the request
+  inputs into a late ingress branch, and its cell area came to about
+  4,315 um2 against the goal of 4,250. Hold repair on the routes now may
+  take the kit's HB delay cells (flow cell and tap area 4,468.5 to 4,385.1
+  um2). With them allowed in the tree step too, the builder put delay cells
+  into the clock tree (1,104 clock cells), and the fix's router found the
+  spare pins walled in, routed in one pass or in two; so the tree step keeps
+  the bar.
+* On the final base the new nets left one short on M3 with M2 and M3
+  alone. They now take one layer more at a time until the route closes,
+  which was M4.
+* The clean run of a1e67d0 signed off the slice and the base, but sign-off's
+  clock check failed the ECO revision and the fix on one item: 32 (fix 42)
+  of the 629 port registers, all of the channel 1 ingress, sit up to 56.5
+  ps (fix 56.9 ps) from the mean clock arrival at SS, against 55.6 ps. That branch is 30 ps later
+  in the ECO than in the base, through the ECO's wires beside the trunk
+  above it. It stands in signoff/pending and was left for the next layout.
+
+Clock tree cells
+----------------
+
+Release 1.1 had 40 more clock tree cells at the top than 1.0 (725 against
+685). By branch (``scripts/clock_classes.tcl`` on the routed bases), the
+growth was in the leaves of the 1,283 registers hung on the root, which the
+tree builder split into 109 clusters of about 12 (BUFx3 and BUFx4) in 1.1
+against 52 of about 25 (BUFx6f to BUFx10) in 1.0, with 17 buffers above them
+against 10. The rest of the 1.1 tree was two levels shallower and had no
+inverters, 24 cells fewer. The root registers' latency at SS stayed within
+1.3 ps. Trial builds of the tree alone on both placements ruled out the
+latches, the scan order, timing and placement as the cause, and the trigger
+in the netlist was not found.
+
+The 1.2 base has 782. Its root has 79 leaves, its landing buffers' branches
+got a level more (136 buffers above their leaves against 96), and the slice
+pin chains grew from 4 to 16 buffers with their new aim:
+
+====================== ===== ===== ===== ==========================================
+Class                  1.0   1.1   1.2   What it drives
+====================== ===== ===== ===== ==========================================
+root leaves            52    109   79    the root's registers
+root upper             10    17    11    root leaves
+gate feeders           16    16    17    clock gates
+trunk and slice feeds  42    32    44    trunk, slice pins, their buffer chains
+gates and their trees  531   522   607   the 108 gates and every buffer below them
+APB                    34    29    24    the APB registers
+total                  685   725   782
+====================== ===== ===== ===== ==========================================

@@ -18,106 +18,134 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Release 1.1 is commit e1c7bef, and both revisions are signed off. A clean
-checkout of it ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt the
-slice, the base top and the ECO top to GDS and hand-off views and ended in
-SIGNOFF PASS with the release bars at every level (`lqm_slice`, `lqm_top`,
-`lqm_top_eco`), with our own checks on both revisions passing in the same
-run ([runs/release.rst](runs/release.rst), with the sha256 of both
-revisions' routed DEF and GDS). Its layouts are byte for byte those of the
-clean run of commit 5e7759e, whose `--record` run wrote
-[runs/signoff.csv](runs/signoff.csv) and gave the figures in the table below
-([runs/clean-run-1.1.rst](runs/clean-run-1.1.rst)).
-[signoff/pending](signoff/pending) lists nothing. The RTL is frozen at
-commit 72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst),
-section RTL freeze), and the slice is the one of release 1.0, byte for byte.
+Release 1.1 (commit e1c7bef) is the current release, and both of its
+revisions are signed off ([runs/release.rst](runs/release.rst)). Release
+1.2, with spare cells at both levels and the metal-only fix `lqm_top_fix`,
+is built but not signed off in full. A clean checkout of commit a1e67d0 ran
+`make signoff SIGNOFF_FLAGS=--record`, which rebuilt the slice, the base
+top, the ECO revision and the fix to GDS and hand-off views
+([runs/clean-run-1.2.rst](runs/clean-run-1.2.rst)). `lqm_slice` and
+`lqm_top` ended in SIGNOFF PASS. `lqm_top_eco` and `lqm_top_fix` passed
+every check but one item of the clock check: the port registers of the
+channel 1 ingress sit 56.5 ps from the mean clock arrival at SS, against
+55.6 ps, because the ECO's rerouted channel wires run beside the clock
+trunk above their branch. That item stands in
+[signoff/pending](signoff/pending). Our own checks (scan shift through every chain, the four-state reset, flat timing of the hierarchy, SLVT share and utilization) passed on every revision in the same run. The release run of 1.2 has not
+run. The RTL is frozen at commit 72f639c, with both outlines fixed
+([doc/plan.rst](doc/plan.rst), section RTL freeze). Release 1.0 is commit
+2c4cb38.
 
-Release 1.1 takes area and hold buffers out of the top. Its scan chains run
-through the flops one clock gate at a time, with a lock-up latch where a
-chain passes from one clock branch to another, so most scan hops no longer need
-hold buffers, and hold repair keeps its margin only on the extracted routed
-top ([doc/plan.rst](doc/plan.rst), section Scan;
-[runs/scan-recovery.rst](runs/scan-recovery.rst)). The previous release,
-1.0, is commit 2c4cb38 ([runs/clean-run.rst](runs/clean-run.rst)).
+Release 1.2 puts spare cells into both levels: 272 at the top in 17 islands
+beside the elbow's units and the corridors' landing buffers, and 96 in each
+slice in 6 islands beside its queues and pipeline, each island 16 tied
+gates and a free flop ([doc/plan.rst](doc/plan.rst), section Spare cells).
+It then makes one late functional change in metal only, revision
+`lqm_top_fix`: a try-acquire that meets a disabled core is answered
+`FAILED` instead of `ERR_DISABLED`, and is not counted as an error
+([doc/interface.rst](doc/interface.rst), section Revisions). The RTL and
+bench changes are patches in [eco/](eco/) that make applies to copies. The
+fix wires eight spares of two islands to existing nets of the ECO
+revision's routed database, routes only the nets whose pins changed with
+every other net held, and changes no cell. Sign-off holds the base layers,
+the clock tree, the pins, the outline and the masks from V7 up against the
+ECO revision ([doc/plan.rst](doc/plan.rst), section Metal-only fix;
+[runs/metal-fix.rst](runs/metal-fix.rst)).
 
 The ECO revision (555 ps channel budgets, the 260 response pins on the
-notch's inner edges) is a script on the base's routed database (`make
-eco-top`, [eco/](eco/)), proved equivalent to the unchanged RTL. Chip
-integration's notes for both revisions, with the pin maps, budgets, clock
-figures, supplies, scan and the hand-off views, are in
-[doc/integration.rst](doc/integration.rst).
+notch's inner edges, from release 1.2 starting 6 um from the corner) is a
+script on the base's routed database (`make eco-top`), proved equivalent to
+the unchanged RTL, and the fix is a script on the ECO's (`make fix-top`),
+proved equivalent to the patched RTL. Chip integration's notes for every
+revision, with the pin maps, budgets, clock figures, supplies, scan and the
+hand-off views, are in [doc/integration.rst](doc/integration.rst).
 
-| Target | Limit | Base | ECO |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +62.4 ps, top +126.9 ps | +38.9 ps |
-| hold at FF | at least 0 | slice +6.5 ps, top +11.7 ps, flat hierarchy +7.0 ps | +11.7 ps, flat +7.0 ps |
-| request and response delay outside | 445 ps (base), 555 ps (ECO) | met in sign-off | met in sign-off, channel paths +15.7 ps setup in the ECO's own timing |
-| insertion delay through the hierarchy | at most 595 ps | 497.5 ps at SS | 497.8 ps at SS |
-| skew through the hierarchy | at most 100 ps | 62.2 ps at SS, 42.9 ps at FF | 58.5 ps at SS, 40.6 ps at FF |
-| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | 2000 |
-| requests per 1000 cycles, one lock | at least 1000 | 1000 | 1000 |
-| uncontended acquire to grant | at most 12 edges | 8 | 8 |
-| release to the waiter's hand-off | at most 16 edges | 8 | 8 |
-| top's own cell area (goal) | at most 4,250 um2 | 4,160.8 um2 | 4,173.9 um2 |
-| slice utilization | 53% | 53.3% | unchanged |
-| SLVT share | at most 35% | slice 0.8%, top 2.0% | top 2.2% |
-| routing layers | slice M6, top M7 | met | met |
-| channels between slices | at most 12 um | 11.88 um | unchanged |
-| outlines fixed at RTL freeze | slice 5,698 um2, top box 227,577 um2 | 5,697.6 and 227,577 um2 | 227,577 um2 |
-| slice static IR drop (its share of 3%) | at most 0.5% | 0.33% | unchanged |
-| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS, with the bump map and each slice's own power | 1.52% VDD, 1.80% VSS |
-| cells in a slice (estimate) | about 24,000 | 5,982 at QUEUE_DEPTH 12 | unchanged |
-| top's own cells (estimate) | about 16,000 | 16,103 at QUEUE_DEPTH 12 | unchanged |
-| ECO cells added, moved or resized | at most 4% of the top's own (644) | | 517 (168 added, 264 moved, 88 resized) |
-| ECO clock cells and clock nets | identical to the base | | 0 of 725 cells and 0 of 727 nets differ (`make eco-report`) |
-| equivalence with the RTL | proved | top (routed); the placed slice in CI | top (routed) |
+| Target | Limit | Base | ECO | Fix |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +51.1 ps, top +127.3 ps | +29.9 ps | +29.4 ps |
+| hold at FF | at least 0 | slice +7.9 ps, top +11.1 ps, flat hierarchy +7.8 ps | +4.8 ps, flat +7.8 ps | +4.1 ps, flat +7.8 ps |
+| request and response delay outside | 445 ps (base), 555 ps (ECO, fix) | met in sign-off | met in sign-off | met in sign-off |
+| insertion delay through the hierarchy | at most 595 ps | 553.3 ps at SS | 584.7 ps at SS | 585.3 ps at SS |
+| skew through the hierarchy | at most 100 ps | 69.8 ps at SS, 38.3 ps at FF | 92.2 ps at SS, 52.3 ps at FF | 92.2 ps at SS, 52.3 ps at FF |
+| requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | 2000 | 2000 |
+| requests per 1000 cycles, one lock | at least 1000 | 1000 | 1000 | 1000 |
+| uncontended acquire to grant | at most 12 edges | 8 | 8 | 8 |
+| release to the waiter's hand-off | at most 16 edges | 8 | 8 | 8 |
+| port registers' clock near the mean arrival (sign-off) | at most 55.6 ps at SS | met | 56.5 ps, not met | 56.9 ps, not met |
+| top's own cell area (goal), spares included | at most 4,250 um2 | 4,231.6 um2 | 4,241.1 um2 | 4,241.1 um2 |
+| slice utilization | 53% | 53.5% | unchanged | unchanged |
+| SLVT share | at most 35% | slice 0.2%, top 2.4% | top 2.9% | top 2.9% |
+| routing layers | slice M6, top M7 | met | met | met |
+| channels between slices | at most 12 um | 11.88 um | unchanged | unchanged |
+| outlines fixed at RTL freeze | slice 5,698 um2, top box 227,577 um2 | 5,697.6 and 227,577 um2 | 227,577 um2 | 227,577 um2 |
+| slice static IR drop (its share of 3%) | at most 0.5% | 0.32% | unchanged | unchanged |
+| top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS | 1.52% VDD, 1.80% VSS | 1.52% VDD, 1.80% VSS |
+| cells in a slice (estimate), spares apart | about 24,000 | 5,982 at QUEUE_DEPTH 12 | unchanged | unchanged |
+| top's own cells (estimate), spares apart | about 16,000 | 16,070 at QUEUE_DEPTH 12 | unchanged | 16,146 from the patched RTL |
+| ECO cells added, moved or resized | at most 4% of the top's own (642) | | 487 (117 added, 263 moved, 110 resized) | |
+| ECO clock cells and clock nets | identical to the base | | 0 of 782 cells and 0 of 784 nets differ (`make eco-report`) | |
+| fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V7 to M9 held |
+| equivalence | proved | top (routed) against the RTL; the placed slice in CI | against the RTL | against the patched RTL |
 
-All figures are from the clean run of commit 5e7759e, which the release run
-of e1c7bef matched byte for byte, with the sign-off command's figures for
-slack, cell area and IR drop and our own flat timing (`make flat-top`, `make
-flat-eco`) for insertion and skew. The slice comes out four times below its
-cell estimate even at the largest accepted queue depth, because its storage
-is in SRAM. The design is not padded to reach the estimate
+All figures are from the clean run of a1e67d0, with the
+sign-off command's figures for slack, cell area and IR drop and our own flat
+timing (`make flat-top`, `make flat-eco`, `make flat-fix`) for insertion and
+skew. The slice comes out four times below its cell estimate even at the
+largest accepted queue depth, because its storage is in SRAM. The design is
+not padded to reach the estimate
 ([runs/first-synthesis.rst](runs/first-synthesis.rst)). All runs are listed
 in [runs/runs.rst](runs/runs.rst).
 
-The recovery against release 1.0, on the same slice, RTL and outlines
-(figures of 1.0 from its release run of 2c4cb38, of 1.1 from the clean run
-of 5e7759e):
+Against release 1.1 (figures of 1.1 from the clean run of 5e7759e), the spares' area
+stands beside the cells' and the other figures moved with them:
 
-| Figure | Base 1.0 | Base 1.1 | ECO 1.0 | ECO 1.1 |
+| Figure | Base 1.1 | Base 1.2 | ECO 1.1 | ECO 1.2 |
 |---|---|---|---|---|
-| hold buffers (on `SI` pins) | 5,813 (4,293) | 1,080 (230) | 5,846 (4,296) | 1,196 (230) |
-| lock-up latches | 0 | 108 | 0 | 108 |
-| top's own cell area (um2) | 4,520.8 | 4,160.8 | 4,531.5 | 4,173.9 |
-| top's own power at TT on the workload (mW) | 4.659 | 4.633 | 4.727 | 4.692 |
-| wire length (um) | 421,557 | 428,841 | 440,672 | 445,353 |
-| clock tree cells | 685 | 725 | 685 | 725 |
-| setup slack at SS / hold slack at FF (ps) | +127.8 / +7.4 | +126.9 / +11.7 | +26.1 / +6.9 | +38.9 / +11.7 |
-| flat skew at SS / FF (ps) | 74.7 / 36.0 | 62.2 / 42.9 | 65.0 / 32.7 | 58.5 / 40.6 |
-| flat insertion at SS (ps) | 515.6 | 497.5 | 515.6 | 497.8 |
+| top's own cell area, spares included (um2) | 4,160.8 | 4,231.6 | 4,173.9 | 4,241.1 |
+| of which spares (um2) | 0 | 24.8 | 0 | 24.8 |
+| hold buffers (on `SI` pins) | 1,080 (230) | 1,490 (244) | 1,196 (230) | 1,490 (244) |
+| clock tree cells | 725 | 782 | 725 | 782 |
+| setup slack at SS / hold slack at FF (ps) | +126.9 / +11.7 | +127.3 / +11.1 | +38.9 / +11.7 | +29.9 / +4.8 |
+| flat skew at SS / FF (ps) | 62.2 / 42.9 | 69.8 / 38.3 | 58.5 / 40.6 | 92.2 / 52.3 |
+| flat insertion at SS (ps) | 497.5 | 553.3 | 497.8 | 584.7 |
+| top's own power at TT on the workload (mW) | 4.633 | 4.737 | 4.692 | 4.801 |
+| ECO cells changed | | | 517 | 487 |
 
 ## Open items
 
-- The top's own power fell by only 0.5%, and the router's estimate at the
-  notch corner is as full as in release 1.0 (115% of what detailed routing
-  can fill in its tightest cell, against 114%), since the corner's load is
-  the crossbar buses and not the hold buffers
-  ([runs/scan-recovery.rst](runs/scan-recovery.rst)). Inside a clock gate's
-  group, 1,561 scan hops still cross leaves of the tree, and 240 of them
-  keep a hold buffer.
-- The base's setup slack at TT and FF is 12.7 and 8.9 ps below release
-  1.0's (the flow repairs setup at SS, and the ECO gained 13.5 and 12.8 ps
-  at the same corners). In the `shift` mode setup slack fell by 250 to
-  560 ps, because each latch gives its hop half of the 10 ns period by
-  design, and is still over 4.7 ns.
-- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. On release
-  1.0's layouts two further draws on each revision found no violation, but
-  their overlap was not measured ([runs/drc-seeds.rst](runs/drc-seeds.rst)).
-  On release 1.1's, one further draw on each revision judged no violation,
-  and their stock-class markers include a rule that the earlier draws did
-  not meet (`GATE.S.1`, 11 markers where cells of two Vt flavours abut,
-  [runs/release.rst](runs/release.rst)).
+- The ECO's rerouted channel wires run beside the clock trunk above the
+  channel 1 ingress branch and make those registers about 30 ps later. In
+  the ECO and the fix this puts 32 of the 629 port registers, all of the
+  channel 1 ingress, past sign-off's bar on port skew (56.5 ps against
+  55.6 ps, signoff/pending), and leaves 7.8 ps of the 100 ps skew limit and
+  about 10 ps of the 595 ps insertion limit. The ECO changes no clock cell,
+  wire or sink. The next step is a base whose ingress branches sit nearer
+  the mean, or an ECO route kept off that trunk. The slice clock pins aim 4% past the tree
+  step's register latency to make up for routing's effect on the top's own
+  registers; holding the clock wires wider during the ECO's route did not
+  route ([runs/metal-fix.rst](runs/metal-fix.rst)).
+- The base holds 1,490 hold buffers, HB delay cells among them,
+  against 1,080 in release 1.1, mostly on request inputs into a late
+  ingress branch of the new tree. The cell-area goal holds with 18.4 um2 to
+  spare in the base and 8.9 um2 in the ECO and the fix.
+- The fix routes the nine old nets whose pins changed again whole, so the
+  masks M1 to M7 change where their wires were, and only V7 to M9 are held.
+  A cut that kept the old wire above M3 as dead metal left end-of-line and
+  minimum-area faults, or blocked the spares' pins, and was dropped. The
+  fix's new nets needed M4. The fix's own timing of the channel paths reads
+  the constraints' port delays and only guards against a loss of more than
+  1 ps; the budgets are sign-off's to judge.
+- Under revision `lqm_top_fix`, `FAILED` no longer tells that a lock is held
+  while the core is not active (interface specification, section
+  Revisions). The bench also found that after `enable` rises the core can
+  stay inactive for long under steady traffic on both channels, as
+  released; the bench runs one channel with gaps until the core is active.
+- The 40 clock tree cells that release 1.1 added over 1.0 are traced to the
+  leaves of the root's registers, but what in the netlist made the tree
+  builder split them was not found; the 1.2 base has 782.
+- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Further
+  draws on the 1.2 layouts were not run. On release 1.1's, one further draw
+  on each revision judged no violation, with 11 `GATE.S.1` markers of the
+  stock class ([runs/release.rst](runs/release.rst)).
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
@@ -136,29 +164,35 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on both levels, the slice's flow through placement with its constraint, macro,
+on both levels, the design and bench checks of the fix's patched RTL, the
+slice's flow through placement with its constraint, macro,
 supply, floorplan and scan gates, the equivalence check of the placed slice
 against the RTL, the top's placement and the early sign-off of both levels,
 and ends with a line of passed and failed steps.
 
 `make signoff` runs outside CI. From a clean checkout it rebuilds the slice
 and the base top to GDS with their views (`make flow-all`), the ECO revision
-on the base's routed database (`make eco-top`, `make views-eco`), and then
-runs the whole sign-off of `lqm_slice`, `lqm_top` and `lqm_top_eco`, flat
-timing of both revisions (`make flat-top`, `make flat-eco`), the equivalence
-of both routed tops with the RTL (`make equiv-top`, `make equiv-eco`), the
-ECO's change report against the base (`make eco-report`), the hand-off views
-of both revisions (`make handoff`, into `build/handoff/base` and
-`build/handoff/eco`), our own checks on both revisions (`make own-checks`,
-`make own-checks-eco`: scan shift through every chain, the four-state reset
-simulation, the hierarchy's clock and timing limits, SLVT share and
-utilization), the RTL proofs (`make formal`) and the hold buffer, clock
-cell, lock-up latch and congestion figures of both tops (`make
-cell-figures`). It goes on past a failing
+on the base's routed database (`make eco-top`, `make views-eco`), the fix's
+patched RTL and bench (`make fix-sources`) and the fix on the ECO's routed
+database (`make fix-top`, `make views-fix`), and then runs the whole
+sign-off of `lqm_slice`, `lqm_top`, `lqm_top_eco` and `lqm_top_fix`, flat
+timing of the three revisions (`make flat-top`, `make flat-eco`, `make
+flat-fix`), the equivalence of the routed tops with the RTL and of the fix
+with the patched RTL (`make equiv-top`, `make equiv-eco`, `make
+equiv-fix`), the ECO's change report against the base and the fix's
+against the ECO (`make eco-report`, `make fix-report`), the hand-off views
+of the three revisions (`make handoff`, into `build/handoff/base`,
+`build/handoff/eco` and `build/handoff/fix`), our own checks on every
+revision (`make own-checks`, `make own-checks-eco`, `make own-checks-fix`:
+scan shift through every chain, the four-state reset simulation, the
+hierarchy's clock and timing limits, SLVT share and utilization), the RTL
+proofs (`make formal`) and the hold buffer, clock cell, lock-up latch and
+congestion figures of the tops (`make cell-figures`). It goes on past a failing
 step and fails at the end. To rebuild one revision alone, `make flow-all`
 builds the slice and the base top with their views and flat timing, `make
 eco-top views-eco flat-eco` builds the ECO revision on the base's routed
-database, and `make handoff` writes the views of both. `SIGNOFF_FLAGS=--record` writes the figures to
+database, `make fix-top views-fix flat-fix` builds the fix on the ECO's,
+and `make handoff` writes the views of all three. `SIGNOFF_FLAGS=--record` writes the figures to
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 Each check of our own fails once on its bad input with `make
 own-checks-cases`, `make equiv-cases`, `make eco-report-cases` and `make
