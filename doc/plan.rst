@@ -522,6 +522,22 @@ not move. The slice pin chains therefore aim 4% past that estimate. The
 base then reads 69.8 ps at SS and 38.3 ps at FF (insertion 553.3 ps), and
 the ECO 92.2 and 52.3 ps (insertion 584.7 ps), the fix the same to 0.6 ps.
 
+Clock gates are left out of repair, so nothing sized them for the wire
+that the tree builder gives them: the builder puts a gated branch's first
+buffer in the middle of its registers, and legalizing after the tree moves
+some gates, which stand beside their enable logic. On the 1.2 base the
+channel 1 skid register's gate, an ``ICGx1``, drove 36 um of wire to the
+buffer of its 101 registers with 80 ps of slew at SS, and those registers
+were the port registers furthest from the mean clock arrival (38 ps of
+sign-off's 55.6 ps window). The ECO's wires beside their trunk then added
+about 30 ps and took them over the window. From release 1.2 the tree step
+legalizes the cells once the tree stands and steps up each gate whose
+rising output slew at SS passes 40 ps, the most that the tree's own trunk
+buffers drive, to the next size until it meets that (``ICGx1`` to
+``ICGx5``), ahead of repair. On the 1.2 base that took two gates, the
+channel 1 skid gate to ``ICGx3`` (31.6 ps) and one landing entry's gate to
+``ICGx2``.
+
 Hold repair on the routed top may use the kit's HB delay cells, which the
 flow otherwise bars with the rest of the kit's xp cells. On the 1.2 base,
 hold repair with buffers alone strung 1,206 buffers behind other hold
@@ -701,8 +717,8 @@ reference for equivalence.
 In the ingress, the status of a failed request is written into one of two
 error entries. ``ERR_DISABLED`` (11) is the only error with both bits 0 and
 1 set, and only an acquire or a try-acquire can get it, so opcode bit 1
-tells the two apart. For each channel the fix takes four spares of that
-channel's ingress island and wires them to existing nets:
+tells the two apart. For each channel the fix takes four spares of one
+island and wires them to existing nets:
 
 =========== ======================================= ===============================
 Spare       Inputs                                  Output
@@ -719,7 +735,11 @@ both new inputs stay 0 in reset. No gate is left without a load.
 
 The script (``eco/lqm_top_fix.tcl``, run by ``make fix-top``) adds, removes,
 moves and resizes no cell, fill included. Each channel takes the island
-nearest its error entries that still has the four spares free. The script
+nearest its error entries that still has the four spares free. Where the
+router leaves a violation at a channel's patch, the script names that
+channel's island and fails, and make runs it again with that island passed
+over, three runs at most, each with its own log; the report names the
+islands passed over. The script
 makes the new connections and routes again every net whose pins changed,
 with every other routed net, about 23,000, standing as special wires of its
 own shapes and getting its wire back step for step afterwards. The old nets

@@ -56,9 +56,22 @@ $(FIX_DIR)/hash/fix: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef eco/lqm_top_
   eco/clock_wires.tcl $(ECO_SDC) $(FLOW_DIR)/common/stages.tcl $(FLOW_DIR)/common/report.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 
+# Where the router leaves a violation at an island's patch, the script
+# names that island and the next run takes the next nearest one; three runs
+# at most, each with its own log.
 $(FIX_DIR)/6_final.odb: $(FIX_DIR)/hash/fix
-	$(call flow_router,eco/lqm_top_fix.tcl,$(FIX_DIR),$(FIX_ENV),fix)
-	@cat $(FIX_DIR)/reports/fix_changes.rpt
+	@mkdir -p $(FIX_DIR)/logs
+	@skip=""; for run in 1 2 3; do \
+	  rm -f $(FIX_DIR)/fix_blocked_islands; \
+	  echo "fix run $$run, islands passed over: $${skip:-none}"; \
+	  if $(FIX_ENV) FIX_SKIP_ISLANDS="$$skip" $(ROUTER) eco/lqm_top_fix.tcl > $(FIX_DIR)/logs/fix_$$run.log 2>&1; then \
+	    cp $(FIX_DIR)/logs/fix_$$run.log $(FIX_DIR)/logs/fix.log; cat $(FIX_DIR)/reports/fix_changes.rpt; exit 0; \
+	  fi; \
+	  blocked=$$(cat $(FIX_DIR)/fix_blocked_islands 2>/dev/null); \
+	  if [ -z "$$blocked" ]; then tail -n 30 $(FIX_DIR)/logs/fix_$$run.log; exit 1; fi; \
+	  skip="$$skip $$blocked"; \
+	done; \
+	tail -n 30 $(FIX_DIR)/logs/fix_3.log; exit 1
 
 $(FIX_DIR)/6_final.def $(FIX_DIR)/6_final.spef $(FIX_DIR)/6_final.v: $(FIX_DIR)/6_final.odb
 

@@ -129,6 +129,12 @@ proc spare {name} {
 # island's NAND3 stands between a NOR2 and the tie cell, and two shorts on
 # M2 stayed at its pins after four calls of the router on any layers; the
 # egress island of that channel is nearer the entries anyway.
+# Islands named in FIX_SKIP_ISLANDS are passed over: the make rule names
+# there each island at whose patch an earlier run of this script left a
+# routing violation, and runs it again.
+set skipped_islands [expr {[info exists ::env(FIX_SKIP_ISLANDS)] ? $::env(FIX_SKIP_ISLANDS) : {}}]
+set channel_islands [dict create]
+
 proc nearest_island {iterms} {
   set x 0.0
   set y 0.0
@@ -140,6 +146,9 @@ proc nearest_island {iterms} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(spare_.*)_tie$} [$inst getName] -> island]} {
+      continue
+    }
+    if {$island in $::skipped_islands} {
       continue
     }
     if {[llength [lmap kind {inv_0 nand3_0 and2_0 and2_1} {expr {"${island}_$kind" in $::spares_used ? 1 : [continue]}}]]} {
@@ -180,6 +189,7 @@ foreach channel {0 1} {
 
   set island [nearest_island [concat $bit0_pins $bit1_pins $bit3_pins \
     [[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN]]]
+  dict set channel_islands $channel $island
   set inverter [spare ${island}_inv_0]
   set nand [spare ${island}_nand3_0]
   set and_bit0 [spare ${island}_and2_0]
@@ -277,6 +287,25 @@ foreach top_layer [list $top_patch_layer M4 M5] {
   puts "fix: $new_violations violations left with the new nets up to $top_layer"
 }
 incr route_violations $new_violations
+
+# Where violations are left, the islands of the channels whose new nets the
+# router names in them are written down for the make rule, which tries the
+# next nearest islands in their place.
+if {$route_violations > 0} {
+  set channel [open $reports_dir/fix_route_drc.rpt r]
+  set text [read $channel]
+  close $channel
+  set blocked {}
+  dict for {channel island} $channel_islands {
+    if {[regexp "net:fix_ingress${channel}_" $text]} {
+      lappend blocked $island
+    }
+  }
+  set channel [open $results_dir/fix_blocked_islands w]
+  puts $channel $blocked
+  close $channel
+  error "fix: $route_violations routing violations left at the patch of islands [join $blocked {, }]"
+}
 
 proc wire_layers {names} {
   set layers {}
@@ -388,6 +417,7 @@ set after [fix_paths]
 
 set report [open $reports_dir/fix_changes.rpt w]
 puts $report "Metal-only fix against $start_db"
+puts $report "islands passed over, the router having left violations at their patch: [expr {[llength $skipped_islands] ? [join $skipped_islands {, }] : {none}}]"
 puts $report "spares used: [llength $spares_used]"
 foreach name $spares_used {
   set inst [$block findInst $name]

@@ -208,7 +208,14 @@ What failed on the way
   of the 629 port registers, all of the channel 1 ingress, sit up to 56.5
   ps (fix 56.9 ps) from the mean clock arrival at SS, against 55.6 ps. That branch is 30 ps later
   in the ECO than in the base, through the ECO's wires beside the trunk
-  above it. It stands in signoff/pending and was left for the next layout.
+  above it. The cause was a clock gate that legalizing had moved away from
+  its branch and that nothing sized; the tree step now sizes the gates once
+  the cells stand legal, and the ECO read 23.6 ps
+  (`port skew of the ECO revision <port-skew.rst>`_).
+* On the layout with sized gates, the fix's router left violations at the
+  patch of channel 1 with the two ingress islands, beside a column of clock
+  gates; the script now passes over an island where that happens, and
+  channel 1 took its egress island.
 
 Clock tree cells
 ----------------

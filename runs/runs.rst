@@ -58,6 +58,8 @@ clean run 1.2, PASS          a1e67d0 slice     GDS            +51       0       
 clean run 1.2, PASS          a1e67d0 top       GDS            +127      0       +11.1    0     0        cells 4,232
 clean run 1.2, FAIL          a1e67d0 top ECO   GDS            +30       0       +4.8     0     0        port skew 56.5 ps
 clean run 1.2, FAIL          a1e67d0 top fix   GDS            +29       0       +4.1     0     0        port skew 56.9 ps
+sized gates, sign-off part   --      top       GDS            +26       0       +8.1     --    --       cells 4,236
+sized gates, sign-off part   --      top ECO   GDS            +25       0       +6.6     --    --       port skew 23.6 ps
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -67,4 +69,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
 `clean run <clean-run.rst>`_, `releases 1.0 and 1.1 <release.rst>`_,
 `scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_,
-`spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_.
+`spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_,
+`port skew of the ECO revision <port-skew.rst>`_.

@@ -192,3 +192,45 @@ proc report_clock_tree {stage} {
   puts -nonewline [read $summary]
   close $summary
 }
+
+# Clock gates stay out of repair, so a gate that the placer put beside its
+# enable logic drives the wire to the buffer that the tree builder puts in
+# the middle of its registers at its smallest size. Each gate whose rising
+# output slew at the first corner passes the limit takes the next size up
+# until it meets the limit or the sizes end. Returns the gates resized.
+proc size_clock_gates {sizes limit} {
+  set corner [lindex $::flow_corners 0]
+  estimate_parasitics -placement
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index < 0} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/GCLK]
+    set before [clock_gate_slew $pin $corner]
+    set slew $before
+    while {$slew > $limit && $index < [llength $sizes] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+      set slew [clock_gate_slew $pin $corner]
+    }
+    if {$slew != $before} {
+      puts [format "clock: %s to %s, output slew %.1f -> %.1f ps at %s" [$inst getName] \
+        [lindex $sizes $index] $before $slew $corner]
+      lappend resized [$inst getName]
+    }
+  }
+  puts "clock: [llength $resized] clock gates resized for an output slew of at most $limit ps"
+  return $resized
+}
+
+# rising slew at a clock gate's output in ps; a gate whose output the timer
+# does not reach stops the flow
+proc clock_gate_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+  if {![regexp {\^ \S+:(\S+) v} $text -> rise]} {
+    error "clock: no rising slew at [get_full_name $pin]"
+  }
+  return $rise
+}

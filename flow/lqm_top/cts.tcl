@@ -62,6 +62,21 @@ balance_block_clock_pins core_clk {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_AS
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# The builder's trunk buffers drive up to about 40 ps of slew at SS, and the
+# clock gates are held to the same once the cells stand legal, ahead of
+# repair. Legalizing after the tree moves some gates away from their
+# buffers: on the 1.2 base the channel 1 skid register's gate came to stand
+# 18 um from where the tree was built and 36 um from the buffer in the
+# middle of its 101 registers, and drove that wire with 80 ps of slew at
+# SS. Those registers were then the port registers furthest from the mean
+# (38 ps), hold repair padded the request inputs into them, and the ECO's
+# wires beside their trunk took them over the 5% port window.
+legalize
+if {[llength [size_clock_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx5_ASAP7_75t_L} 40]]} {
+  legalize
+}
+
 # The constraints carry 8 ps of hold uncertainty, and the routed top is
 # repaired again on its extracted wires. The router's repair also pads
 # endpoints that meet hold narrowly unless the margin is below zero, which
