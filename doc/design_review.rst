@@ -275,9 +275,9 @@ Release 1.2 adds spare cells at every level and makes one late change in
 metal only (plan, sections Spare cells and Metal-only fix). The spare plan
 and the method were reviewed once by a reviewer who had no part in them and
 got the requirements, the plan and the change's specification. Rows S1 to S5
-are the faults that the reviewer could show. Row S6 is one that we found
-while making the fix. The status is that of the clean rebuild of a1e67d0,
-release 1.2.
+are the faults that the reviewer could show. Rows S6 and S7 are ones that
+we found while making the fix. The status is that of the clean rebuild of
+7738444, release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -364,4 +364,18 @@ release 1.2.
      - the fix's report (the new nets on M1 to M3, the router's and the
        rule check's violations); sign-off ``routing``, ``electrical`` and
        ``frozen``
+     - passed
+   * - S7
+     - The island nearest a channel's error entries can stand where the held
+       wires leave its pins no way in: on the 1.2 layout with sized clock
+       gates, both ingress islands stand beside a column of clock gates, and
+       the router left 26 and 4 violations at channel 1's patch there, with
+       the new nets up to M3, M4 or M5
+     - moderate
+     - The fix script names the island at whose patch the router leaves a
+       violation and fails; make runs it again with that island passed over
+       and takes the next nearest with the four spares free, three runs at
+       most. The report names the islands passed over
+     - the fix's report and the logs of each run (``make fix-top``); the
+       metal-fix record
      - passed

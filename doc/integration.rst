@@ -21,15 +21,16 @@ layers are the ECO revision's, and only masks from M1 to M7 differ.
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the clean rebuild of commit a1e67d0
+Every figure on this page comes from the clean rebuild of commit 7738444
 (``make signoff`` on a fresh checkout, recorded in runs/ as the clean run of
 release 1.2), which built the slice, the three revisions of the top and
 their hand-off with ``make handoff``, ``make eco-report`` and ``make
 fix-report``. Release 1.2 is the commit that records that run, and its
 release run, with the checksums of every revision's routed DEF and GDS, is
 in runs/release.rst. Release 1.1 (commit e1c7bef) had the same ports and
-budgets, no spare cells and its ECO pins 4 um nearer the notch's corner,
-and the figures of its tops are in runs/clean-run-1.1.rst.
+budgets, no spare cells, clock gates not sized for their wires and its ECO
+pins 4 um nearer the notch's corner, and the figures of its tops are in
+runs/clean-run-1.1.rst.
 
 Pins
 ----
@@ -42,20 +43,20 @@ The supply pins are listed under Supplies.
 ============== ===== ========================= ===== ===========================
 Group          Ports Edge                      Layer Along the edge (um)
 ============== ===== ========================= ===== ===========================
-``apb``        50    north end of the west leg M5    x 2.75 to 69.95 at y 639.90
-``apb``        33    north end of the west leg M7    x 2.77 to 69.84 at y 639.90
-``core_rst_n`` 1     west                      M4    y 136.57 at x 0.00
+``apb``        48    north end of the west leg M5    x 2.75 to 68.03 at y 639.90
+``apb``        35    north end of the west leg M7    x 2.77 to 68.05 at y 639.90
+``core_rst_n`` 1     west                      M4    y 136.67 at x 0.00
 ``core_clk``   1     west                      M6    y 137.81 at x 0.00
-``req0``       74    west                      M4    y 4.38 to 136.86 at x 0.00
-``req0``       56    west                      M6    y 4.43 to 136.91 at x 0.00
-``req1``       80    west                      M4    y 2.84 to 114.88 at x 0.00
-``req1``       50    west                      M6    y 2.90 to 114.64 at x 0.00
-``rsp0``       74    south                     M5    x 86.84 to 105.28 at y 0.00
-``rsp0``       56    south                     M7    x 86.86 to 105.42 at y 0.00
-``rsp1``       55    south                     M7    x 92.62 to 105.55 at y 0.00
-``rsp1``       75    south                     M5    x 92.70 to 105.47 at y 0.00
-``scan``       13    west                      M4    y 2.75 to 138.20 at x 0.00
-``scan``       8     west                      M6    y 2.77 to 138.19 at x 0.00
+``req0``       72    west                      M4    y 4.38 to 136.86 at x 0.00
+``req0``       58    west                      M6    y 4.43 to 136.91 at x 0.00
+``req1``       80    west                      M4    y 2.84 to 107.10 at x 0.00
+``req1``       50    west                      M6    y 2.90 to 107.09 at x 0.00
+``rsp0``       70    south                     M5    x 86.84 to 105.37 at y 0.00
+``rsp0``       60    south                     M7    x 86.86 to 105.42 at y 0.00
+``rsp1``       54    south                     M7    x 92.62 to 105.55 at y 0.00
+``rsp1``       76    south                     M5    x 92.70 to 105.47 at y 0.00
+``scan``       12    west                      M4    y 2.75 to 138.20 at x 0.00
+``scan``       9     west                      M6    y 2.77 to 138.19 at x 0.00
 ============== ===== ========================= ===== ===========================
 
 The ECO revision, and the fix with it, keeps every other pin in place and
@@ -110,30 +111,33 @@ from the port, skew the spread of latency, and insertion the latest late
 arrival. The figures are from our flat timing through the hierarchy (``make
 flat-top``, ``make flat-eco`` and ``make flat-fix``, each writing
 ``reports/flat.rpt`` in its build folder). The limits are 595 ps of
-insertion and 100 ps of skew. The fix's figures are the ECO's to 0.6 ps
-(insertion 585.3 ps at SS).
+insertion and 100 ps of skew. The fix's figures are the ECO's to 1.1 ps
+(skew 63.4 ps and insertion 553.9 ps at SS).
 
 ======== ====== ================ ========= ========= ================ ========= =========
 Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
 ======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     445.0 to 514.8   69.8      553.3     452.6 to 544.8   92.2      584.7
-core_clk TT     342.0 to 391.5   49.5      421.0     348.3 to 414.8   66.5      445.4
-core_clk FF     283.5 to 321.9   38.3      346.6     289.0 to 341.3   52.3      367.0
-apb_clk  SS     268.8 to 297.3   28.5      321.2     268.8 to 300.6   31.8      324.6
-apb_clk  TT     210.9 to 238.0   27.0      257.2     210.9 to 241.0   30.0      260.3
-apb_clk  FF     177.5 to 204.1   26.6      220.8     177.5 to 206.8   29.3      223.7
+core_clk SS     443.2 to 503.7   60.5      541.6     452.8 to 515.9   63.1      553.7
+core_clk TT     340.1 to 384.1   44.0      413.4     347.9 to 397.5   49.6      427.1
+core_clk FF     281.6 to 317.3   35.7      341.4     287.7 to 332.7   45.0      357.6
+apb_clk  SS     272.7 to 298.9   26.2      322.2     272.7 to 301.1   28.4      324.5
+apb_clk  TT     214.3 to 239.0   24.8      257.8     214.3 to 241.0   26.7      259.8
+apb_clk  FF     180.3 to 204.7   24.4      221.0     180.3 to 206.5   26.2      222.9
 ======== ====== ================ ========= ========= ================ ========= =========
 
 All figures are in ps. The ECO changes no clock cell or clock wire. Its
 ``core_clk`` figures differ from the base's through the changed neighbours
-of the clock nets in extraction: its wires run beside the trunk above the
-channel 1 ingress branch and make those registers about 30 ps later, so
-the ECO reads 22 ps more skew than the base and keeps 7.8 ps of the limit,
-and 10.3 ps of insertion (the fix 9.7 ps). The lock-up latches of the scan chains hang on
-their flops' leaf nets and are not counted as flops here. The base's tree
-keeps its cells out of 12 um strips along the notch's edges, where the
-ECO's pins and buffers go, and balances each slice's clock pin against the
-slice's own insertion delay (Itapua-LQM plan, section Clock tree).
+of the clock nets in extraction: its wires run beside the trunk in the
+elbow, and the earliest and latest latency at SS come 9.6 and 12.2 ps
+later, so the ECO reads 2.6 ps more skew than the base and keeps 36.9 ps of
+the limit, and 41.3 ps of insertion (the fix 41.1 ps). The lock-up latches of
+the scan chains hang on their flops' leaf nets and are not counted as flops
+here. The base's tree keeps its cells out of 12 um strips along the notch's
+edges, where the ECO's pins and buffers go, balances each slice's clock pin
+against the slice's own insertion delay, and sizes each clock gate for the
+wire that it drives (Itapua-LQM plan, section Clock tree). Sign-off's clock
+check puts every port register within 14.5 ps (base) and 23.6 ps (ECO) of
+the mean clock arrival at SS, against 55.6 ps.
 
 Resets and configuration
 ------------------------
@@ -227,23 +231,20 @@ same on the ECO's and the fix's netlists.
 Revision lqm_top_fix
 --------------------
 
-The ECO revision and the fix of the clean rebuild of a1e67d0 are not signed
-off in full: sign-off's clock check finds the channel 1 ingress registers
-up to 56.9 ps from the mean clock arrival at SS, against 55.6 ps (section
-Clocks). Everything else passed.
-
 The fix answers a try-acquire that meets a disabled core with ``FAILED``
 instead of ``ERR_DISABLED``, so it is not counted as an error (Itapua-LQM
 interface, section Revisions). Everything else that integration sees is the
 ECO revision's: outline, pins, port budgets, clock tree, supplies and scan
-chains. The change is eight spare gates in the elbow, four from the
-channel 0 ingress island and four from the channel 1 hash island:
+chains. The change is eight spare gates in the elbow: channel 0's four
+from the channel 1 hash island and channel 1's four from the channel 1
+egress island, the two ingress islands nearer its entries having left
+routing violations (Itapua-LQM plan, section Metal-only fix):
 
 ================================= ==============================================
 Item                              Against the ECO revision
 ================================= ==============================================
 cells, fill included              the same cells in the same places
-new wire                          M1 to M4 and V1 to V3 for the 8 new nets,
+new wire                          M1 to M3 and V1 to V2 for the 8 new nets,
                                   M1 to M7 and V1 to V6 for the 9 old nets
                                   routed again
 wire taken out                    the old wire of those 9 nets, on M1 to M7
@@ -335,15 +336,15 @@ and passes only if each of these fails. Cells both moved and resized count
 once.
 
 ================================ ==============================
-ECO against the base             clean rebuild, a1e67d0
+ECO against the base             clean rebuild, 7738444
 ================================ ==============================
 clock cells changed              0 of 782
 clock nets changed               0 of 784, pins and wires
-cells added                      117
-cells moved                      263
-cells resized                    110
+cells added                      109
+cells moved                      261
+cells resized                    128
 cells removed                    0
-cells changed in all             487 (3.0% of 16,070)
+cells changed in all             496 (3.1% of 16,070)
 limit, 4% of the top's own cells 642.8
 ================================ ==============================
 
@@ -361,10 +362,10 @@ Estimates and open items
   2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 69.8 ps at SS is 5.2 ps inside the 75 ps that the
-  plan asks of it so that the ECO keeps 25 ps, but the ECO's wires add 22.4
-  ps, so the ECO and the fix keep 7.8 ps of the 100 ps limit (Itapua-LQM
-  plan, section Clock tree).
+* The base's skew of 60.5 ps at SS is 14.5 ps inside the 75 ps that the
+  plan asks of it so that the ECO keeps 25 ps; the ECO's wires add 2.6 ps,
+  and the ECO and the fix keep 36.9 and 36.6 ps of the 100 ps limit
+  (Itapua-LQM plan, section Clock tree).
 * Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Further
   draws on the 1.2 layouts were not run; on the 1.0 and 1.1 layouts they
   found no violation, but how far the draws overlap was not measured.

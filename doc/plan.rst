@@ -519,8 +519,9 @@ channel 1 ingress branch (116.0 ps). Routing and extraction make the top's
 own registers later than the tree step's estimate, by about 4% of their
 latency on this top, while each slice's share comes from its view and does
 not move. The slice pin chains therefore aim 4% past that estimate. The
-base then reads 69.8 ps at SS and 38.3 ps at FF (insertion 553.3 ps), and
-the ECO 92.2 and 52.3 ps (insertion 584.7 ps), the fix the same to 0.6 ps.
+base then read 69.8 ps at SS and 38.3 ps at FF (insertion 553.3 ps), and
+the ECO 92.2 and 52.3 ps (insertion 584.7 ps), with the clock gates not yet
+sized (below).
 
 Clock gates are left out of repair, so nothing sized them for the wire
 that the tree builder gives them: the builder puts a gated branch's first
@@ -536,7 +537,10 @@ rising output slew at SS passes 40 ps, the most that the tree's own trunk
 buffers drive, to the next size until it meets that (``ICGx1`` to
 ``ICGx5``), ahead of repair. On the 1.2 base that took two gates, the
 channel 1 skid gate to ``ICGx3`` (31.6 ps) and one landing entry's gate to
-``ICGx2``.
+``ICGx2``. The base then reads 60.5 ps of skew at SS and 35.7 ps at FF
+(insertion 541.6 ps), and the ECO 63.1 and 45.0 ps (insertion 553.7 ps),
+the fix the same to 1.1 ps; sign-off puts the port registers within
+14.5 ps (base) and 23.6 ps (ECO) of their mean at SS.
 
 Hold repair on the routed top may use the kit's HB delay cells, which the
 flow otherwise bars with the rest of the kit's xp cells. On the 1.2 base,

@@ -32,6 +32,7 @@ SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
 SCAN_REPORTS = $(SLICE_DIR)/reports/scan_scan_out.txt $(TOP_DIR)/reports/scan_scan_out_8.txt \
   $(TOP_DIR)/reports/scan_scan_out_9.txt
 SCAN_MODELS = $(OWN_DIR)/models/cells.v tests/models/asap7_physical_cells.v tb/models/ICGx1_ASAP7_75t_L.sv \
+  tests/models/asap7_clock_gates.v \
   tb/models/fakeregfile_128x64.sv
 
 check-scan: $(OWN_DIR)/models/cells.v

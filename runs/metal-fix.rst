@@ -8,7 +8,7 @@ eight slice instances. Release 1.2 puts islands of spares into both levels
 revision ``lqm_top_fix``, where a try-acquire that meets a disabled core is
 answered ``FAILED`` instead of ``ERR_DISABLED`` (interface specification,
 section Revisions; plan, section Metal-only fix). The figures below are from
-the clean run of a1e67d0 (`clean run of release 1.2 <clean-run-1.2.rst>`_)
+the clean run of 7738444 (`clean run of release 1.2 <clean-run-1.2.rst>`_)
 unless a line names another run.
 
 Spares
@@ -50,9 +50,12 @@ For each channel the script takes four spares of one island and wires them
 to existing nets: an inverter on ``QN`` of opcode bit 1 of the head
 register, a NAND3 of status bits 0 and 1 and that bit, and two AND2 that put
 the result on the bit 0 and bit 3 inputs of both error entries. It takes the
-island nearest the channel's entries that still has those four free:
-``ingress0`` for channel 0 and ``hash1`` for channel 1. No gate is left
-without a load.
+island nearest the channel's entries that still has those four free and
+that the router reaches: ``hash1`` for channel 0, and ``egress1`` for
+channel 1, after the router left violations at its patch with ``ingress0``
+(26 with the new nets up to M3, and still with M4 and M5) and with
+``ingress1`` (4), the make rule's first two runs. No gate is left without a
+load.
 
 The nets whose pins changed are routed again whole with every other net
 held: first the 9 old ones (status bits 0 and 1 and opcode bit 1 of each
@@ -64,32 +67,32 @@ the route did not close. The script's report:
 
 .. code-block:: text
 
-   fix: 1 violations left with the new nets up to M3
+   islands passed over, the router having left violations at their patch: spare_ingress0, spare_ingress1
    layers of the old nets' removed wires: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-   nets held: 23284, wires changed among them: 0
+   nets held: 23193, wires changed among them: 0
    cells added, moved or resized: 0
-   layers of the new nets' wires: M1 M2 M3 M4 V1 V2 V3
+   layers of the new nets' wires: M1 M2 M3 V1 V2
    layers of the old nets' new wires: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
    rule check over the patch: 0 markers on patched nets, 12 in all
 
    worst slack, ps              setup SS    hold FF   setup SS    hold FF
                                        ECO revision                   fix
-   channels                          0.7       14.4        0.5       14.3
-   status bit 0, channel 0         511.1       37.1      422.6       55.0
-   status bit 3, channel 0         675.6      134.9      376.3       81.5
-   status bit 0, channel 1         517.8       30.7      414.4       61.0
-   status bit 3, channel 1         669.6      132.5      378.5       81.2
+   channels                         -0.6       30.7       -0.6       30.7
+   status bit 0, channel 0         511.3       44.4      424.2       56.5
+   status bit 3, channel 0         716.4      100.7      380.9       80.5
+   status bit 0, channel 1         501.1       32.9      425.6       41.6
+   status bit 3, channel 1         713.0       98.8      385.2       63.5
 
-The channel paths lose 0.2 ps of setup in this session's timing, and the
-patched paths keep over 370 ps. The session's port delays are the
+The channel paths lose nothing in this session's timing, and the patched
+paths keep over 380 ps of setup. The session's port delays are the
 constraints' own, and sign-off's, which follow the tree in its own way, read
 the channel paths of both revisions with more slack (README). The 12
 rule-check markers in the region are the notch's obstruction against the
-supply straps, which the ECO revision has too. The nets held number 23,284,
+supply straps, which the ECO revision has too. The nets held number 23,193,
 the old nets among them while the new ones were routed.
 
 So the fix changes the masks M1 to M7 and V1 to V6: the new nets' wires lie
-on M1 to M4, and above M4 only where the nine old nets' wires were taken out
+on M1 to M3, and above M3 only where the nine old nets' wires were taken out
 and drawn again. Sign-off's frozen check holds V7, M8, V8, M9 and V9 with
 the base layers, the clock tree, the pins and the outline, and finds no
 cell added, removed, resized or moved. The project's change report against

@@ -60,6 +60,10 @@ clean run 1.2, FAIL          a1e67d0 top ECO   GDS            +30       0       
 clean run 1.2, FAIL          a1e67d0 top fix   GDS            +29       0       +4.1     0     0        port skew 56.9 ps
 sized gates, sign-off part   --      top       GDS            +26       0       +8.1     --    --       cells 4,236
 sized gates, sign-off part   --      top ECO   GDS            +25       0       +6.6     --    --       port skew 23.6 ps
+clean run 1.2, PASS          7738444 slice     GDS            +51       0       +7.9     0     0        cells 1,243
+clean run 1.2, PASS          7738444 top       GDS            +26       0       +8.1     0     0        cells 4,236
+clean run 1.2, PASS          7738444 top ECO   GDS            +25       0       +6.6     --    0        cells 4,245
+clean run 1.2, PASS          7738444 top fix   GDS            +25       0       +6.6     --    0        cells 4,245
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,

@@ -20,50 +20,50 @@ lqm_top,bench_acquire_grant_cycles,8
 lqm_top,bench_handoff_grant_cycles,8
 lqm_top,bench_single_lock_ops_per_kcycle,1000
 lqm_top,bench_spread_ops_per_kcycle,2000
-lqm_top,cell_area_um2,4231.6
+lqm_top,cell_area_um2,4236.16
 lqm_top,core_area_um2,222230
 lqm_top,die_area_um2,227577
 lqm_top,excepted_endpoints,456
 lqm_top,exceptions,12
-lqm_top,hold_slack_ns,0.011102
+lqm_top,hold_slack_ns,0.008056
 lqm_top,max_delays_ns,33.333
 lqm_top,period_ns,1.111
-lqm_top,power_mw,372.416
-lqm_top,setup_slack_ns,0.127328
+lqm_top,power_mw,372.456
+lqm_top,setup_slack_ns,0.026425
 lqm_top,synth_cells,16070
 lqm_top,timed_endpoints,30568
-lqm_top,wire_length_um,436877
+lqm_top,wire_length_um,443777
 lqm_top_eco,bench_acquire_grant_cycles,8
 lqm_top_eco,bench_handoff_grant_cycles,8
 lqm_top_eco,bench_single_lock_ops_per_kcycle,1000
 lqm_top_eco,bench_spread_ops_per_kcycle,2000
-lqm_top_eco,cell_area_um2,4241.09
+lqm_top_eco,cell_area_um2,4244.69
 lqm_top_eco,core_area_um2,222230
 lqm_top_eco,die_area_um2,227577
 lqm_top_eco,excepted_endpoints,456
 lqm_top_eco,exceptions,12
-lqm_top_eco,hold_slack_ns,0.004756
+lqm_top_eco,hold_slack_ns,0.006552
 lqm_top_eco,max_delays_ns,33.333
 lqm_top_eco,period_ns,1.111
-lqm_top_eco,power_mw,372.48
-lqm_top_eco,setup_slack_ns,0.029865
+lqm_top_eco,power_mw,372.517
+lqm_top_eco,setup_slack_ns,0.024636
 lqm_top_eco,synth_cells,16070
 lqm_top_eco,timed_endpoints,30568
-lqm_top_eco,wire_length_um,454636
+lqm_top_eco,wire_length_um,461003
 lqm_top_fix,bench_acquire_grant_cycles,8
 lqm_top_fix,bench_handoff_grant_cycles,8
 lqm_top_fix,bench_single_lock_ops_per_kcycle,1000
 lqm_top_fix,bench_spread_ops_per_kcycle,2000
-lqm_top_fix,cell_area_um2,4241.09
+lqm_top_fix,cell_area_um2,4244.69
 lqm_top_fix,core_area_um2,222230
 lqm_top_fix,die_area_um2,227577
 lqm_top_fix,excepted_endpoints,456
 lqm_top_fix,exceptions,12
-lqm_top_fix,hold_slack_ns,0.004059
+lqm_top_fix,hold_slack_ns,0.006553
 lqm_top_fix,max_delays_ns,33.333
 lqm_top_fix,period_ns,1.111
-lqm_top_fix,power_mw,372.481
-lqm_top_fix,setup_slack_ns,0.029438
+lqm_top_fix,power_mw,372.518
+lqm_top_fix,setup_slack_ns,0.024754
 lqm_top_fix,synth_cells,16146
 lqm_top_fix,timed_endpoints,30568
-lqm_top_fix,wire_length_um,455008
+lqm_top_fix,wire_length_um,461324

@@ -21,19 +21,18 @@ registers, resets). The review of the plan and its fixes are in
 Release 1.1 (commit e1c7bef) is the current release, and both of its
 revisions are signed off ([runs/release.rst](runs/release.rst)). Release
 1.2, with spare cells at both levels and the metal-only fix `lqm_top_fix`,
-is built but not signed off in full. A clean checkout of commit a1e67d0 ran
-`make signoff SIGNOFF_FLAGS=--record`, which rebuilt the slice, the base
-top, the ECO revision and the fix to GDS and hand-off views
-([runs/clean-run-1.2.rst](runs/clean-run-1.2.rst)). `lqm_slice` and
-`lqm_top` ended in SIGNOFF PASS. `lqm_top_eco` and `lqm_top_fix` passed
-every check but one item of the clock check: the port registers of the
-channel 1 ingress sit 56.5 ps from the mean clock arrival at SS, against
-55.6 ps, because the ECO's rerouted channel wires run beside the clock
-trunk above their branch. That item stands in
-[signoff/pending](signoff/pending). Our own checks (scan shift through every chain, the four-state reset, flat timing of the hierarchy, SLVT share and utilization) passed on every revision in the same run. The release run of 1.2 has not
-run. The RTL is frozen at commit 72f639c, with both outlines fixed
-([doc/plan.rst](doc/plan.rst), section RTL freeze). Release 1.0 is commit
-2c4cb38.
+is signed off by a clean run: a fresh checkout of commit 7738444 ran `make
+signoff SIGNOFF_FLAGS=--record`, which rebuilt the slice, the base top, the
+ECO revision and the fix to GDS and hand-off views, and all four levels
+ended in SIGNOFF PASS ([runs/clean-run-1.2.rst](runs/clean-run-1.2.rst)).
+In that run our own scan check failed on every revision before it
+simulated, for want of a model of the larger clock gates that the tree step
+now uses; with the model added in the commit that records the run, it shifted all ten chains
+on the same layouts. Our other checks (the four-state reset, flat timing of
+the hierarchy, SLVT share and utilization) passed. The release run of 1.2,
+with `--release` from a fresh checkout, has not run yet. The RTL is frozen at
+commit 72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst),
+section RTL freeze). Release 1.0 is commit 2c4cb38.
 
 Release 1.2 puts spare cells into both levels: 272 at the top in 17 islands
 beside the elbow's units and the corridors' landing buffers, and 96 in each
@@ -49,7 +48,11 @@ revision's routed database, routes only the nets whose pins changed with
 every other net held, and changes no cell. Sign-off holds the base layers,
 the clock tree, the pins, the outline and the masks from V7 up against the
 ECO revision ([doc/plan.rst](doc/plan.rst), section Metal-only fix;
-[runs/metal-fix.rst](runs/metal-fix.rst)).
+[runs/metal-fix.rst](runs/metal-fix.rst)). The top's clock tree step now
+sizes the clock gates for the wire that they drive: the first clean run of
+1.2 (a1e67d0) had failed the ECO and the fix on sign-off's port skew
+(56.5 ps against 55.6 ps) through one small gate far from its branch
+([runs/port-skew.rst](runs/port-skew.rst)).
 
 The ECO revision (555 ps channel budgets, the 260 response pins on the
 notch's inner edges, from release 1.2 starting 6 um from the corner) is a
@@ -61,19 +64,19 @@ hand-off views, are in [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Base | ECO | Fix |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +51.1 ps, top +127.3 ps | +29.9 ps | +29.4 ps |
-| hold at FF | at least 0 | slice +7.9 ps, top +11.1 ps, flat hierarchy +7.8 ps | +4.8 ps, flat +7.8 ps | +4.1 ps, flat +7.8 ps |
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.111 ns | slice setup slack +51.1 ps, top +26.4 ps | +24.6 ps | +24.8 ps |
+| hold at FF | at least 0 | slice +7.9 ps, top +8.1 ps, flat hierarchy +7.8 ps | +6.6 ps, flat +7.8 ps | +6.6 ps, flat +7.8 ps |
 | request and response delay outside | 445 ps (base), 555 ps (ECO, fix) | met in sign-off | met in sign-off | met in sign-off |
-| insertion delay through the hierarchy | at most 595 ps | 553.3 ps at SS | 584.7 ps at SS | 585.3 ps at SS |
-| skew through the hierarchy | at most 100 ps | 69.8 ps at SS, 38.3 ps at FF | 92.2 ps at SS, 52.3 ps at FF | 92.2 ps at SS, 52.3 ps at FF |
+| insertion delay through the hierarchy | at most 595 ps | 541.6 ps at SS | 553.7 ps at SS | 553.9 ps at SS |
+| skew through the hierarchy | at most 100 ps | 60.5 ps at SS, 35.7 ps at FF | 63.1 ps at SS, 45.0 ps at FF | 63.4 ps at SS, 46.0 ps at FF |
 | requests per 1000 cycles, two channels, different slices | at least 2000 | 2000 | 2000 | 2000 |
 | requests per 1000 cycles, one lock | at least 1000 | 1000 | 1000 | 1000 |
 | uncontended acquire to grant | at most 12 edges | 8 | 8 | 8 |
 | release to the waiter's hand-off | at most 16 edges | 8 | 8 | 8 |
-| port registers' clock near the mean arrival (sign-off) | at most 55.6 ps at SS | met | 56.5 ps, not met | 56.9 ps, not met |
-| top's own cell area (goal), spares included | at most 4,250 um2 | 4,231.6 um2 | 4,241.1 um2 | 4,241.1 um2 |
+| port registers' clock near the mean arrival (sign-off) | at most 55.6 ps at SS | 14.5 ps | 23.6 ps | 23.6 ps |
+| top's own cell area (goal), spares included | at most 4,250 um2 | 4,236.2 um2 | 4,244.7 um2 | 4,244.7 um2 |
 | slice utilization | 53% | 53.5% | unchanged | unchanged |
-| SLVT share | at most 35% | slice 0.2%, top 2.4% | top 2.9% | top 2.9% |
+| SLVT share | at most 35% | slice 0.2%, top 1.7% | top 2.3% | top 2.3% |
 | routing layers | slice M6, top M7 | met | met | met |
 | channels between slices | at most 12 um | 11.88 um | unchanged | unchanged |
 | outlines fixed at RTL freeze | slice 5,698 um2, top box 227,577 um2 | 5,697.6 and 227,577 um2 | 227,577 um2 | 227,577 um2 |
@@ -81,17 +84,17 @@ hand-off views, are in [doc/integration.rst](doc/integration.rst).
 | top static IR drop (its share of 3%) | at most 2.5% | 1.52% VDD, 1.80% VSS | 1.52% VDD, 1.80% VSS | 1.52% VDD, 1.80% VSS |
 | cells in a slice (estimate), spares apart | about 24,000 | 5,982 at QUEUE_DEPTH 12 | unchanged | unchanged |
 | top's own cells (estimate), spares apart | about 16,000 | 16,070 at QUEUE_DEPTH 12 | unchanged | 16,146 from the patched RTL |
-| ECO cells added, moved or resized | at most 4% of the top's own (642) | | 487 (117 added, 263 moved, 110 resized) | |
+| ECO cells added, moved or resized | at most 4% of the top's own (642) | | 496 (109 added, 261 moved, 128 resized) | |
 | ECO clock cells and clock nets | identical to the base | | 0 of 782 cells and 0 of 784 nets differ (`make eco-report`) | |
 | fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V7 to M9 held |
 | equivalence | proved | top (routed) against the RTL; the placed slice in CI | against the RTL | against the patched RTL |
 
-All figures are from the clean run of a1e67d0, with the
-sign-off command's figures for slack, cell area and IR drop and our own flat
-timing (`make flat-top`, `make flat-eco`, `make flat-fix`) for insertion and
-skew. The slice comes out four times below its cell estimate even at the
-largest accepted queue depth, because its storage is in SRAM. The design is
-not padded to reach the estimate
+All figures are from the clean run of 7738444, with the
+sign-off command's figures for slack, cell area, port skew and IR drop and
+our own flat timing (`make flat-top`, `make flat-eco`, `make flat-fix`) for
+insertion and skew. The slice comes out four times below its cell estimate
+even at the largest accepted queue depth, because its storage is in SRAM.
+The design is not padded to reach the estimate
 ([runs/first-synthesis.rst](runs/first-synthesis.rst)). All runs are listed
 in [runs/runs.rst](runs/runs.rst).
 
@@ -100,39 +103,41 @@ stands beside the cells' and the other figures moved with them:
 
 | Figure | Base 1.1 | Base 1.2 | ECO 1.1 | ECO 1.2 |
 |---|---|---|---|---|
-| top's own cell area, spares included (um2) | 4,160.8 | 4,231.6 | 4,173.9 | 4,241.1 |
+| top's own cell area, spares included (um2) | 4,160.8 | 4,236.2 | 4,173.9 | 4,244.7 |
 | of which spares (um2) | 0 | 24.8 | 0 | 24.8 |
-| hold buffers (on `SI` pins) | 1,080 (230) | 1,490 (244) | 1,196 (230) | 1,490 (244) |
+| hold buffers (on `SI` pins) | 1,080 (230) | 1,389 (65) | 1,196 (230) | 1,389 (65) |
 | clock tree cells | 725 | 782 | 725 | 782 |
-| setup slack at SS / hold slack at FF (ps) | +126.9 / +11.7 | +127.3 / +11.1 | +38.9 / +11.7 | +29.9 / +4.8 |
-| flat skew at SS / FF (ps) | 62.2 / 42.9 | 69.8 / 38.3 | 58.5 / 40.6 | 92.2 / 52.3 |
-| flat insertion at SS (ps) | 497.5 | 553.3 | 497.8 | 584.7 |
-| top's own power at TT on the workload (mW) | 4.633 | 4.737 | 4.692 | 4.801 |
-| ECO cells changed | | | 517 | 487 |
+| setup slack at SS / hold slack at FF (ps) | +126.9 / +11.7 | +26.4 / +8.1 | +38.9 / +11.7 | +24.6 / +6.6 |
+| flat skew at SS / FF (ps) | 62.2 / 42.9 | 60.5 / 35.7 | 58.5 / 40.6 | 63.1 / 45.0 |
+| flat insertion at SS (ps) | 497.5 | 541.6 | 497.8 | 553.7 |
+| top's own power at TT on the workload (mW) | 4.633 | 4.777 | 4.692 | 4.838 |
+| ECO cells changed | | | 517 | 496 |
 
 ## Open items
 
-- The ECO's rerouted channel wires run beside the clock trunk above the
-  channel 1 ingress branch and make those registers about 30 ps later. In
-  the ECO and the fix this puts 32 of the 629 port registers, all of the
-  channel 1 ingress, past sign-off's bar on port skew (56.5 ps against
-  55.6 ps, signoff/pending), and leaves 7.8 ps of the 100 ps skew limit and
-  about 10 ps of the 595 ps insertion limit. The ECO changes no clock cell,
-  wire or sink. The next step is a base whose ingress branches sit nearer
-  the mean, or an ECO route kept off that trunk. The slice clock pins aim 4% past the tree
-  step's register latency to make up for routing's effect on the top's own
-  registers; holding the clock wires wider during the ECO's route did not
-  route ([runs/metal-fix.rst](runs/metal-fix.rst)).
-- The base holds 1,490 hold buffers, HB delay cells among them,
-  against 1,080 in release 1.1, mostly on request inputs into a late
-  ingress branch of the new tree. The cell-area goal holds with 18.4 um2 to
-  spare in the base and 8.9 um2 in the ECO and the fix.
+- The base's setup slack fell from +127 ps (first 1.2 run) to +26.4 ps: its
+  worst path runs from the channel 1 ingress's read slot register, behind
+  two hold cells on its output, through about 1 ns of logic to a channel 1
+  egress output register whose clock branch is 84 ps earlier (the flow's
+  timing). It is met, and was not worked on.
+- The base holds 1,389 hold buffers, HB delay cells among them, against
+  1,080 in release 1.1: 353 at register data pins, 540 behind other hold
+  buffers, 65 on `SI` pins and 387 elsewhere (`make cell-figures`). The
+  cell-area goal holds with 13.8 um2 to spare in the
+  base and 5.3 um2 in the ECO and the fix. Until this release the routed
+  repair padded hold to 8 ps where the plan gives the top 2 ps; it now
+  takes 2 ps.
+- Legalizing after the tree step's repair moved some cells by up to 398 um
+  (the moved cells were not traced); legalizing before repair moved them
+  by 24 um at most.
 - The fix routes the nine old nets whose pins changed again whole, so the
   masks M1 to M7 change where their wires were, and only V7 to M9 are held.
   A cut that kept the old wire above M3 as dead metal left end-of-line and
   minimum-area faults, or blocked the spares' pins, and was dropped. The
-  fix's new nets needed M4. The fix's own timing of the channel paths reads
-  the constraints' port delays and only guards against a loss of more than
+  fix's new nets are on M1 to M3. Channel 1's nearest islands, beside a
+  column of clock gates in the elbow, did not route, and it takes its
+  egress island. The fix's own timing of the channel paths reads the
+  constraints' port delays and only guards against a loss of more than
   1 ps; the budgets are sign-off's to judge.
 - Under revision `lqm_top_fix`, `FAILED` no longer tells that a lock is held
   while the core is not active (interface specification, section
