@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8f894df, which records the clean run of 7738444
+(`clean run of release 1.2 <clean-run-1.2.rst>`_) and adds the models of the
+larger clock gates that our scan check needs. A fresh checkout of it, with
+an empty build folder, ran every level with the release bars, under which
+nothing may be open and every figure must lie within 2% of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   git clone <main> release && cd release
+   make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+It rebuilt the slice, the base top, the ECO revision and the metal-only fix
+to GDS with their views and pictures, and signed off ``lqm_slice``,
+``lqm_top`` and ``lqm_top_eco`` under the release bars. During the fix's
+sign-off, 76 min in, the disk filled (the working build beside it had grown
+to 62 GB, 40 GB of it old sign-off folders): sign-off's DRC could not write its
+window GDS (errno 28), and the steps after it failed on their first write.
+The run's own time and memory figures were lost with it. Once old folders
+were deleted, the remaining steps ran in the same checkout and build folder:
+the fix's whole sign-off with ``--release``,
+then flat timing of the three revisions, the three equivalence proofs, the
+ECO's and the fix's change reports, the hand-off of the three revisions, our
+own checks on every revision, the two RTL proofs and the cell figures, as
+``make signoff`` runs them:
+
+.. code-block:: text
+
+   signoff run signoff/lqm_top_fix.toml -j 12 --release
+   make NUM_CORES=12 TARGET      (each of flat-top flat-eco flat-fix equiv-top equiv-eco
+                                  equiv-fix eco-report fix-report handoff own-checks
+                                  own-checks-eco own-checks-fix formal cell-figures)
+
+That part took 44 min of wall time and its
+largest process peaked at 14.0 GB of resident memory (by ``/usr/bin/time
+-v``); a CI run of a clean clone ran beside the first part for its first 13
+minutes. The layouts of the release run are byte for byte those of the
+clean run (sha256 below), so every figure of that run holds for the
+release.
+
+.. code-block:: text
+
+   SIGNOFF PASS lqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lqm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lqm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lqm_top_fix: 31 passed; not applicable: antenna, rebuilt, faults
+   build/lqm_top/6_final.v: equivalent, 7 s
+   build/lqm_top_eco/6_final.v: equivalent, 7 s
+   build/lqm_top_fix/6_final.v: equivalent, 7 s
+   verdict: PASS, no clock cell or clock net changed, 496 cells changed against 642.8 allowed (4% of 16070)
+   verdict: PASS, no clock cell or clock net changed, 0 cells changed against 0.0 allowed (0% of 16070)
+   PASS check-scan: scan: all 10 chains shift
+   PASS check-reset-x: reset x: control outputs known in all 3604 samples
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)
+   PASS slvt share lqm_slice: slvt share: 19 of 7928 cells, 0.2% (limit 35.0%); LVT 7909, RVT 0
+   PASS slvt share lqm_top: slvt share: 388 of 22358 cells, 1.7% (limit 35.0%); LVT 21970, RVT 0
+   PASS slice utilization: utilization 53.5% of 5526.6 um2 (cells and taps 1263.0, spares 8.7, macros 1685.4)
+   PASS check-scan: scan: all 10 chains shift   (ECO)
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)   (ECO)
+   PASS slvt share lqm_top_eco: slvt share: 506 of 22467 cells, 2.3% (limit 35.0%); LVT 21961, RVT 0
+   PASS check-scan: scan: all 10 chains shift   (fix)
+   PASS check-reset-x: reset x: control outputs known in all 3604 samples   (fix)
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)   (fix)
+   PASS slvt share lqm_top_fix: slvt share: 506 of 22467 cells, 2.3% (limit 35.0%); LVT 21961, RVT 0
+   PASS cdc_held_count_reset: Elapsed clock time [H:MM:SS (secs)]: 0:00:56 (56)
+   PASS rsp_queue_second_write: Elapsed clock time [H:MM:SS (secs)]: 0:01:38 (98)
+
+Checksums (sha256) of the release's routed DEF and merged GDS, the same in
+the clean run and the release run. A later rebuild can be compared with
+them byte for byte.
+
+.. code-block:: text
+
+   f1262a69cbcef30c218d396e8bf729312b44ee4a0ac543365bbf2a26df83f276  lqm_slice/6_final.def
+   a989aefcc23c207e21fdc147ec37a98e2456c3fef50d47c60efb565bfbf370e3  lqm_slice/6_final.gds
+   9a368e4145b730078db9f879182361115df45e33df89813743cfbbcb37b35bd7  lqm_top/6_final.def
+   9d9f42e92fc483899cf2fa7cad39abbffda73b280b77dec41e560e408e577c9a  lqm_top/6_final.gds
+   c5c26581a5058b50322f22e08aeb09b49dff10b33e174e4d478bafdafa42a341  lqm_top_eco/6_final.def
+   3b8b1a995b2924ebd575300b6883ce585c6b5163011a16760d604aea278b200f  lqm_top_eco/6_final.gds
+   6fb47307b1ed3a0a6acd53d6d05960ed87a813cc06720bd66c5dfd49e93a1d5e  lqm_top_fix/6_final.def
+   5ed5254dc0b7218c7baf917aaae1c41a5fa2ed2fb00a1b1baf304f66d86c977e  lqm_top_fix/6_final.gds
+
+The paths are below ``build/``. The fix applies to this ECO revision alone:
+its base layers, and the spares in them, are the ECO's above, and sign-off's
+frozen check holds them against it.
+
 Release 1.1
 -----------
 

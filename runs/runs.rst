@@ -64,6 +64,10 @@ clean run 1.2, PASS          7738444 slice     GDS            +51       0       
 clean run 1.2, PASS          7738444 top       GDS            +26       0       +8.1     0     0        cells 4,236
 clean run 1.2, PASS          7738444 top ECO   GDS            +25       0       +6.6     --    0        cells 4,245
 clean run 1.2, PASS          7738444 top fix   GDS            +25       0       +6.6     --    0        cells 4,245
+release 1.2, PASS            8f894df slice     GDS            +51       0       +7.9     0     0        cells 1,243
+release 1.2, PASS            8f894df top       GDS            +26       0       +8.1     0     0        cells 4,236
+release 1.2, PASS            8f894df top ECO   GDS            +25       0       +6.6     --    0        cells 4,245
+release 1.2, PASS            8f894df top fix   GDS            +25       0       +6.6     --    0        cells 4,245
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,

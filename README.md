@@ -18,21 +18,23 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Release 1.1 (commit e1c7bef) is the current release, and both of its
-revisions are signed off ([runs/release.rst](runs/release.rst)). Release
-1.2, with spare cells at both levels and the metal-only fix `lqm_top_fix`,
-is signed off by a clean run: a fresh checkout of commit 7738444 ran `make
-signoff SIGNOFF_FLAGS=--record`, which rebuilt the slice, the base top, the
-ECO revision and the fix to GDS and hand-off views, and all four levels
-ended in SIGNOFF PASS ([runs/clean-run-1.2.rst](runs/clean-run-1.2.rst)).
-In that run our own scan check failed on every revision before it
-simulated, for want of a model of the larger clock gates that the tree step
-now uses; with the model added in the commit that records the run, it shifted all ten chains
-on the same layouts. Our other checks (the four-state reset, flat timing of
-the hierarchy, SLVT share and utilization) passed. The release run of 1.2,
-with `--release` from a fresh checkout, has not run yet. The RTL is frozen at
-commit 72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst),
-section RTL freeze). Release 1.0 is commit 2c4cb38.
+Release 1.2 (commit 8f894df) is the current release, and the slice and all
+three revisions of the top, the base, the ECO revision and the metal-only
+fix `lqm_top_fix`, are signed off. A fresh checkout of it ran `make signoff
+SIGNOFF_FLAGS=--release`; the disk filled during the fix's sign-off, and
+after old folders were deleted the remaining steps ran in the same checkout
+and build folder. Every level ended in SIGNOFF PASS, with our own checks,
+proofs and change reports passing too ([runs/release.rst](runs/release.rst),
+with the checksums of every routed DEF and merged GDS). Its figures are those of the clean run of 7738444
+([runs/clean-run-1.2.rst](runs/clean-run-1.2.rst)), whose layouts it
+rebuilt byte for byte. In that clean run our own scan check failed on every
+revision before it simulated, for want of a model of the larger clock
+gates that the tree step now uses; release 1.2 adds the model, and the
+check shifted all ten chains in the release run. Release 1.1 (commit
+e1c7bef) is the previous release, and release 1.0 is commit 2c4cb38. The
+RTL is frozen at commit 72f639c, with both outlines fixed
+([doc/plan.rst](doc/plan.rst), section RTL freeze); revision `lqm_top_fix`
+takes the patches in [eco/](eco/).
 
 Release 1.2 puts spare cells into both levels: 272 at the top in 17 islands
 beside the elbow's units and the corridors' landing buffers, and 96 in each
@@ -89,7 +91,7 @@ hand-off views, are in [doc/integration.rst](doc/integration.rst).
 | fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V7 to M9 held |
 | equivalence | proved | top (routed) against the RTL; the placed slice in CI | against the RTL | against the patched RTL |
 
-All figures are from the clean run of 7738444, with the
+All figures are from the clean run of 7738444 (release 1.2), with the
 sign-off command's figures for slack, cell area, port skew and IR drop and
 our own flat timing (`make flat-top`, `make flat-eco`, `make flat-fix`) for
 insertion and skew. The slice comes out four times below its cell estimate
