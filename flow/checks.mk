@@ -182,11 +182,12 @@ own-checks-fix:
 
 # Each check run once on a bad input from tests/cases, where it must fail:
 # a cut scan chain, a missing reset, a lowered insertion limit, a negative
-# slack and a report line of unknown form.
+# slack, a report line of unknown form and a cell that legalization must
+# carry further than its limit.
 CASES_DIR := $(OWN_DIR)/cases
 HIERARCHY_LOW_LIMIT = 500
 
-own-checks-cases: $(OWN_DIR)/models/cells.v
+own-checks-cases: $(OWN_DIR)/models/cells.v $(TOP_DIR)/4_place.odb
 	@mkdir -p $(CASES_DIR)
 	@sed -f tests/cases/top_scan_cut.sed $(TOP_DIR)/6_final.v > $(CASES_DIR)/top_scan_cut.v
 	@rm -rf $(CASES_DIR)/rtl && cp -r rtl $(CASES_DIR)/rtl
@@ -208,6 +209,13 @@ own-checks-cases: $(OWN_DIR)/models/cells.v
 	    echo "FAIL $$case: failed without a finding, see $$log"; failed=1; \
 	  fi; \
 	done; \
+	if $(TOP_ENV) REPORTS_DIR=$(CASES_DIR) $(ROUTER) tests/cases/legalize_far.tcl > $(CASES_DIR)/legalize_far.log 2>&1; then \
+	  echo "FAIL legalize_far: passed a bad input"; failed=1; \
+	elif reason=$$(grep -m1 -o 'legalize legalize_case: a cell moved.*' $(CASES_DIR)/legalize_far.log); then \
+	  echo "PASS legalize_far: $$reason"; \
+	else \
+	  echo "FAIL legalize_far: failed without a finding, see $(CASES_DIR)/legalize_far.log"; failed=1; \
+	fi; \
 	exit $$failed
 
 # Hold buffers by what they drive, buffers, clock tree cells, lock-up

@@ -152,7 +152,7 @@ route-slice: $(SLICE_DIR)/6_final.odb
 gds-slice: $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/final.png
 views-slice: $(SLICE_DIR)/lqm_slice.lef
 
-$(SLICE_DIR)/hash/5_cts: $(SLICE_DIR)/4_place.odb $(FLOW_DIR)/lqm_slice/cts.tcl $(FLOW_DIR)/common/clock.tcl \
+$(SLICE_DIR)/hash/5_cts: $(SLICE_DIR)/4_place.odb $(FLOW_DIR)/lqm_slice/cts.tcl $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/scan.tcl \
   $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(SLICE_COMMON) flow-force
 	$(flow_hash)
 

@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_out_lockup_*"]
+reason = "lock-up latches where the chain passes from one clock branch to another, transparent while the launching clock is low, inserted with the scan stitching"

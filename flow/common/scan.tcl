@@ -315,3 +315,22 @@ proc lockup_latches {} {
   }
   return $pairs
 }
+
+# A lock-up latch takes the clock of the flop that launches into it. As a
+# sink of its own, the tree builder gave each latch a buffer of its own, so
+# the latches leave the clock net while the tree is built and join their
+# flops' leaf nets once it stands.
+proc detach_lockup_clocks {} {
+  set pairs [lockup_latches]
+  foreach pair $pairs {
+    [[lindex $pair 0] findITerm CLK] disconnect
+  }
+  return $pairs
+}
+
+proc attach_lockup_clocks {pairs} {
+  foreach pair $pairs {
+    lassign $pair latch launch
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  }
+}

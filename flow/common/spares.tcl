@@ -20,12 +20,14 @@ set spare_kit {
   dff   DFFHQNx1_ASAP7_75t_L  1
 }
 
-# Mean place of the registers whose names, without escapes, match any of
-# the patterns
+# Place of the register nearest the mean place of the registers whose
+# names, without escapes, match any of the patterns. A unit that spans both
+# corridors has its mean place in the notch, and an island there was carried
+# 26 um out of it by legalization.
 proc register_centre {patterns} {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
+  set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
@@ -36,15 +38,21 @@ proc register_centre {patterns} {
         lassign [$inst getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        incr count
+        lappend places [list $x $y]
         break
       }
     }
   }
+  set count [llength $places]
   if {$count == 0} {
     error "spares: no register matches $patterns"
   }
-  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $count]
+  set mean_x [expr {$sum_x / $count}]
+  set mean_y [expr {$sum_y / $count}]
+  set nearest [lindex [lsort -real -index 0 [lmap place $places {
+    list [expr {abs([lindex $place 0] - $mean_x) + abs([lindex $place 1] - $mean_y)}] {*}$place
+  }]] 0]
+  return [list [lindex $nearest 1] [lindex $nearest 2] $count]
 }
 
 # The island goes down as two rows of cells from the registers' mean place;

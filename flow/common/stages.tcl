@@ -1,12 +1,61 @@
 # Steps that the slice and the top run alike, from placement to the routed
 # database
 
+# Places of the movable cells, to measure what legalization does
+proc placement_snapshot {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set places $inst [$inst getLocation]
+    }
+  }
+  return $places
+}
+
+# Reports how far legalization moved cells since a snapshot, with every
+# move over 5 um (and at least the ten largest) in a report of its own, and stops the flow where
+# one went further than the limit (um). A cell pushed that far sat in a
+# full row or a blocked spot, and its timing was judged at the wrong place.
+proc check_moves {label places {limit 20.0}} {
+  set units [[ord::get_db_block] getDefUnits]
+  set moves {}
+  dict for {inst place} $places {
+    lassign $place x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($units)}]
+    if {$distance > 0} {
+      lappend moves [list $distance $inst $x $y $new_x $new_y]
+    }
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set largest [expr {[llength $moves] ? [lindex $moves 0 0] : 0.0}]
+  set far [llength [lmap move $moves {expr {[lindex $move 0] > 5.0 ? 1 : [continue]}}]]
+  set summary [format "legalize %s: %d cells moved, largest %.2f um, %d over 5 um" $label [llength $moves] \
+    $largest $far]
+  puts $summary
+  set report [open $::reports_dir/legalize_[string map {" " _} $label].rpt w]
+  puts $report $summary
+  foreach move [lrange $moves 0 [expr {max(9, $far - 1)}]] {
+    lassign $move distance inst x y new_x new_y
+    puts $report [format "  %7.2f um %s (%s) from %.2f %.2f to %.2f %.2f" $distance [$inst getName] \
+      [[$inst getMaster] getName] [expr {$x / double($units)}] [expr {$y / double($units)}] \
+      [expr {$new_x / double($units)}] [expr {$new_y / double($units)}]]
+  }
+  close $report
+  if {$largest > $limit} {
+    error "legalize $label: a cell moved $largest um, over the limit of $limit um"
+  }
+  return $largest
+}
+
 # legalize and check
-proc legalize {} {
+proc legalize {label} {
+  set places [placement_snapshot]
   detailed_placement
   optimize_mirroring
   global_connect
   check_placement -verbose
+  check_moves $label $places
 }
 
 # Flat timing reads hold inside a block a few ps worse than the block alone,
@@ -33,7 +82,9 @@ proc repair_on_global_routes {{hold_margin 8}} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_all $hold_margin
+  set places [placement_snapshot]
   detailed_placement
+  check_moves "6_route global" $places
   global_route -end_incremental
 }
 

@@ -2,6 +2,7 @@
 set flow_corners {slow fast}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
@@ -14,21 +15,26 @@ set_wire_rc -clock -layer M5
 # clocked well before the flops, so their clock pins leave the net until
 # the register tree stands.
 set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {rclk wclk}]
+set lockups [detach_lockup_clocks]
 
 # The slice keeps 40 ps of the 100 ps that the hierarchy may spend on skew.
 set clock_skew_limit 40
 estimate_parasitics -placement
 run_step clock_tree clock_tree_synthesis
 hang_on_register_tree $sram_clock_pins {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+attach_lockup_clocks $lockups
 
 # Port budgets count from the mean register arrival once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# The kit's delay cells serve hold repair once the tree stands, as at the
+# top.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 estimate_parasitics -placement
 repair_all
 
-legalize
+legalize 5_cts
 
 estimate_parasitics -placement
 report_stage 5_cts

@@ -13,8 +13,11 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # a density of 0.6 keeps it compact without crowding the pin side.
 global_placement -timing_driven -density 0.6
 
-# Columns of 10 um give a chain that stays within a few rows of itself.
-stitch_scan_chain scan_in scan_out 10.0 [scan_flops]
+# The chain takes the flops of one clock gate after another, in columns of
+# 10 um within each, with a lock-up latch between gates. Taken across the
+# slice by place alone, three of four hops joined two branches of the tree,
+# and hold repair put 779 buffers on scan inputs.
+stitch_scan_chain_by_branch scan_in scan_out 10.0 [scan_flops]
 
 # spare islands beside the queues and the pipeline stages, after the chain
 # so that no spare joins it
@@ -31,7 +34,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-legalize
+legalize 4_place
 
 estimate_parasitics -placement
 report_stage 4_place

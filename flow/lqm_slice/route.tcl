@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/stages.tcl
 load_stage 5_cts
 set ::clock_tree_built 1
 load_timing
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 

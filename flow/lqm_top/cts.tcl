@@ -27,13 +27,7 @@ set clear_strips [list \
   [create_blockage -region [list $notch_x [expr {$notch_y - $clear_depth}] \
     [expr {$notch_x + $clear_length}] $notch_y]]]
 
-# A lock-up latch takes the clock of the flop that launches into it. As a
-# sink of its own, the builder gave each latch a buffer of its own, so the
-# latches join their flops' leaf nets once the tree stands.
-set lockups [lockup_latches]
-foreach pair $lockups {
-  [[lindex $pair 0] findITerm CLK] disconnect
-}
+set lockups [detach_lockup_clocks]
 
 # The cells can stand only in the elbow, the corridors and the APB corner, so
 # the trunk runs from the elbow up and along the corridors.
@@ -43,10 +37,7 @@ run_step clock_tree clock_tree_synthesis
 foreach blockage $clear_strips {
   odb::dbBlockage_destroy $blockage
 }
-foreach pair $lockups {
-  lassign $pair latch launch
-  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-}
+attach_lockup_clocks $lockups
 
 # The builder balances each slice's clock pin on the latest of its flops, so
 # the slices' flops sit up to the slice's own skew ahead of the top's. A short
@@ -71,20 +62,26 @@ read_sdc $sdc_file
 # SS. Those registers were then the port registers furthest from the mean
 # (38 ps), hold repair padded the request inputs into them, and the ECO's
 # wires beside their trunk took them over the 5% port window.
-legalize
+legalize "5_cts tree"
 if {[llength [size_clock_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
   ICGx5_ASAP7_75t_L} 40]]} {
-  legalize
+  legalize "5_cts gates"
 }
 
 # The constraints carry 8 ps of hold uncertainty, and the routed top is
 # repaired again on its extracted wires. The router's repair also pads
 # endpoints that meet hold narrowly unless the margin is below zero, which
 # only the routed repair keeps, so here the margin is just under zero.
+# The kit's delay cells stay barred while the tree is built, so that the
+# builder takes none, and serve hold repair from here on. With buffers
+# alone this step strung 644 hold buffers in chains of three to five on the
+# request inputs, whose registers sit under clock gates after the mean
+# arrival that the port delays count from.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 estimate_parasitics -placement
 repair_all -0.01
 
-legalize
+legalize "5_cts repair"
 
 estimate_parasitics -placement
 report_stage 5_cts

@@ -106,11 +106,55 @@ foreach inst [lrange $slices 4 7] index {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# Rows stop half a channel and a little more from each slice, so channels
-# keep no rows and carry only routing and power.
+# Rows stop half a channel and a little more from each side of a slice
+# that faces a channel, so channels keep no rows and carry only routing and
+# power. Beside a corridor or the die's edge they stop 1.08 um away. A
+# vertical slice's pins lie on its north edge 8 to 18 um from its east side,
+# and cells that global placement drew to them were carried 20 um at
+# legalization to corridor rows that began 6.48 um from the slice.
 set halo [expr {max($channel_x, $channel_y) / 2 + 0.54}]
+set corridor_halo 1.08
+
+proc cut_rows_around {inst halo_x halo_y} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - round($halo_x * $units)}]
+  set right [expr {[$box xMax] + round($halo_x * $units)}]
+  set bottom [expr {[$box yMin] - round($halo_y * $units)}]
+  set top [expr {[$box yMax] + round($halo_y * $units)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($left - $x) / $spacing}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left_sites $spacing
+    }
+    set skip [expr {($right - $x + $spacing - 1) / $spacing}]
+    if {$skip < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $skip * $spacing}] $y $orient HORIZONTAL \
+        [expr {$sites - $skip}] $spacing
+    }
+  }
+}
+
+foreach inst [lrange $slices 0 3] {
+  cut_rows_around $inst $corridor_halo $halo
+}
+foreach inst [lrange $slices 4 7] {
+  cut_rows_around $inst $halo $corridor_halo
+}
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -distance 25 -halo_width_x $halo -halo_width_y $halo
+  -distance 25 -halo_width_x 0 -halo_width_y 0
 
 # The ECO moves the response ports to the notch edges beside the elbow, so
 # a strip along each of them stays free of cells for its buffers. The
@@ -148,9 +192,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 # The stage reads no constraints, so the swap leaves none without its objects.
 swap_scan_flops scan_en
 
-# Registers of some modules kept to a box of the floorplan. Only registers
-# keep their module's name in the flat netlist, and their logic follows
-# them. Groups are filled after the swap, which makes new instances.
+# Registers of some modules kept to a box of the floorplan through global
+# placement. Only registers keep their module's name in the flat netlist,
+# and their logic follows them. Groups are filled after the swap, which
+# makes new instances.
 proc keep_registers_in {name box patterns} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -175,10 +220,14 @@ proc keep_registers_in {name box patterns} {
 }
 
 # APB registers at the north end of the vertical leg, beside their pins,
-# above the last slice's keep-out; the clock crossings and the core control
-# in the elbow
+# above the last slice's keep-out. The core control gathers flags from all
+# eight slices, and global placement drew those registers into the notch
+# between the legs, 20 um from any row, so they start in a box at the
+# elbow's north-east corner. The boxes hold only through global placement.
 set apb_bottom [expr {$elbow_top + 4 * $slice_step_y + $halo}]
 keep_registers_in apb_regs [list $margin $apb_bottom $elbow_right $core_top] u_apb_regs.*
-keep_registers_in elbow [list $margin $margin $elbow_right $elbow_top] {u_cdc.* u_core_control.*}
+set control_box 20.0
+keep_registers_in core_control [list [expr {$elbow_right - $control_box}] [expr {$elbow_top - $control_box}] \
+  $elbow_right $elbow_top] u_core_control.*
 
 save_stage 2_floorplan

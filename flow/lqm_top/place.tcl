@@ -10,8 +10,18 @@ load_timing
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The top's own logic sits in the elbow, the corridors and the APB corner,
-# a few percent of the core, so the density follows the slice's.
-global_placement -timing_driven -density 0.6
+# a few percent of the core, so the density follows the slice's. The placer
+# buffers long nets as it goes, on straight lines over the slices, and
+# legalization then carried those buffers up to 61 um into the corridors,
+# so it leaves the netlist alone and repair buffers them after.
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+
+# The floorplan's boxes hold the APB and core control registers through
+# global placement. As regions they would also keep every other cell out of
+# them at legalization, the APB pins' own buffers too, so they go now.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Chains 8 and 9 run through the top's core_clk and apb_clk registers,
 # never mixing the clocks; chains 0 to 7 are the slices' own.
@@ -44,7 +54,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-legalize
+legalize 4_place
 
 estimate_parasitics -placement
 report_stage 4_place

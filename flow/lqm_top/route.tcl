@@ -9,11 +9,8 @@ load_stage 5_cts
 set ::clock_tree_built 1
 load_timing
 # The kit's delay cells are barred with the rest of its xp cells, but they
-# give hold repair several times a BUFx2's delay for their area. Without
-# them, hold repair on the routes of the 1.2 base strung 1,206 buffers
-# behind other hold buffers, on the request inputs into a late ingress
-# branch, and the top went over its cell-area goal. The clock tree's step
-# keeps the bar, so that the builder takes no delay cell.
+# give hold repair several times a BUFx2's delay for their area, as in the
+# clock tree step once the tree stands.
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -45,6 +42,7 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 read_sdc $::sdc_file
 set_max_transition 300 [current_design]
 set routed_hold_margin 2
+set places [placement_snapshot]
 run_step routed_repair {
   global_route -start_incremental
   repair_design -slew_margin 5
@@ -53,5 +51,6 @@ run_step routed_repair {
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 }
+check_moves "6_route routed" $places
 
 finish_routed_stage $overflow
