@@ -1,4 +1,4 @@
-# Clock tree cells of lqm_top layouts by class, side by side:
+# Clock tree cells of lqm_top layouts by role and class, side by side:
 #   LAYOUTS="1.1=DIR 1.2=DIR" LEF_FILES="..." STAGE=6_final openroad -exit -no_splash clock_classes.tcl
 set lef_files $::env(LEF_FILES)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
@@ -168,12 +168,93 @@ proc value {results label key class {missing 0}} {
   expr {[dict exists $results $label $key $class] ? [dict get $results $label $key $class] : $missing}
 }
 
+# Slice pin chain buffers between each slice's clock pin and the tree
+proc chain_lengths {block} {
+  set lengths {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [set pin [$inst findITerm core_clk]] eq "NULL"} {
+      continue
+    }
+    set length 0
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match block_clock_* [$driver getName]]} {
+        break
+      }
+      incr length
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set lengths [$inst getName] $length
+  }
+  return $lengths
+}
+
+# The unit that a gate belongs to: its name less the gate itself and any
+# entry index
+proc gate_unit {name} {
+  regsub {\.[^.]+\.u_icg$} $name {} unit
+  regsub {\.g_\w*entry\\?\[\d+\\?\]$} $unit {} unit
+  return [string map {\\ {}} $unit]
+}
+
+# Lines of counts with the change from each layout to the next
+proc count_table {title rows labels results key} {
+  set line [format "%-20s" $title]
+  foreach label $labels {
+    append line [format " %6s" $label]
+  }
+  foreach previous [lrange $labels 0 end-1] label [lrange $labels 1 end] {
+    append line [format " %9s" "$previous>$label"]
+  }
+  puts $line
+  foreach {row classes} $rows {
+    set line [format "%-20s" $row]
+    set counts {}
+    foreach label $labels {
+      set count 0
+      foreach class $classes {
+        incr count [value $results $label $key $class]
+      }
+      lappend counts $count
+      append line [format " %6d" $count]
+    }
+    foreach previous [lrange $counts 0 end-1] count [lrange $counts 1 end] {
+      append line [format " %+9d" [expr {$count - $previous}]]
+    }
+    puts $line
+  }
+}
+
 set class_order {
   "shared trunk" "trunk to gates" "gate feeders" "trunk to slices" "slice feeders" "slice pin chains"
   "root upper" "root leaves"
   "channel gates" "channel upper" "channel leaves"
   "landing gates" "landing upper" "landing leaves"
   "apb upper" "apb leaves" "not reached"
+}
+
+# The trunk ends at the branch points: the gates, the slice pins and the
+# first buffer that reaches ungated registers alone.
+set roles {
+  "trunk"                {"shared trunk" "trunk to gates" "gate feeders" "trunk to slices" "slice feeders"}
+  "branches, root"       {"root upper"}
+  "branches, channel"    {"channel upper"}
+  "branches, landing"    {"landing upper"}
+  "leaves, root"         {"root leaves"}
+  "leaves, channel"      {"channel leaves"}
+  "leaves, landing"      {"landing leaves"}
+  "slice pin chains"     {"slice pin chains"}
+  "clock gates"          {"channel gates" "landing gates"}
+  "apb trunk"            {"apb upper"}
+  "apb leaves"           {"apb leaves"}
+  "not reached"          {"not reached"}
+  "total"                {"total"}
 }
 
 set labels {}
@@ -198,7 +279,9 @@ foreach layout $::env(LAYOUTS) {
   set levels {}
   set core_levels {}
   set leaves {}
-  set leaves_per_gate {}
+  set branch_counts {}
+  set leaf_counts {}
+  set gate_sizes {}
   dict for {inst present} $cells {
     if {![dict exists $info $inst]} {
       dict incr counts "not reached"
@@ -206,19 +289,28 @@ foreach layout $::env(LAYOUTS) {
     }
     set fields [dict get $info $inst]
     set class [cell_class $inst $fields]
+    set domain [dict get $fields domain]
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} size
     dict incr counts $class
     dict lappend levels $class [dict get $fields level]
     if {[dict get $fields clock] eq "core_clk" && ![is_gate $inst]} {
       dict incr core_levels [dict get $fields level]
     }
+    if {[is_gate $inst]} {
+      dict incr gate_sizes $size
+      dict incr branch_counts $inst 0
+      dict incr leaf_counts $inst 0
+    }
     if {[string match *leaves $class]} {
       set drives [dict get $fields drives]
-      regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} size
       dict lappend leaves $class [list [llength [lsearch -all $drives register]] \
         [llength [lsearch -all $drives latch]] [net_span [output_net $inst] $units] $size]
-      if {[dict get $fields domain] ne "root"} {
-        dict incr leaves_per_gate "$class [dict get $fields domain]"
-      }
+    }
+    if {$domain ne "root" && [string match *upper $class]} {
+      dict incr branch_counts $domain
+    }
+    if {$domain ne "root" && [string match *leaves $class]} {
+      dict incr leaf_counts $domain
     }
   }
 
@@ -238,30 +330,25 @@ foreach layout $::env(LAYOUTS) {
   dict set places $label [list $sites $units]
 
   dict set results $label [dict create counts $counts core_levels $core_levels leaves $leaves \
-    leaves_per_gate $leaves_per_gate levels [dict map {class found} $levels {
+    branch_counts $branch_counts leaf_counts $leaf_counts gate_sizes $gate_sizes chains [chain_lengths $block] \
+    levels [dict map {class found} $levels {
       format %d-%d [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]}]]
 }
-set first [lindex $labels 0]
-set last [lindex $labels end]
 
-# cells and levels per class
-set line [format "%-18s" class]
+# cells by role, then by class with their levels
+count_table role $roles $labels $results counts
+puts ""
+count_table class [concat {*}[lmap class $class_order {list $class [list $class]}]] $labels $results counts
+puts ""
+set line [format "%-20s" "levels"]
 foreach label $labels {
-  append line [format " %6s" $label]
-}
-append line "  change"
-foreach label $labels {
-  append line [format "  %-6s" "levels $label"]
+  append line [format " %-12s" $label]
 }
 puts $line
-foreach class [concat $class_order total] {
-  set line [format "%-18s" $class]
+foreach class $class_order {
+  set line [format "%-20s" $class]
   foreach label $labels {
-    append line [format " %6d" [value $results $label counts $class]]
-  }
-  append line [format "  %+6d" [expr {[value $results $last counts $class] - [value $results $first counts $class]}]]
-  foreach label $labels {
-    append line [format "  %-10s" [value $results $label levels $class -]]
+    append line [format " %-12s" [value $results $label levels $class -]]
   }
   puts $line
 }
@@ -290,20 +377,45 @@ foreach class {"root leaves" "channel leaves" "landing leaves" "apb leaves"} {
   }
 }
 
-# leaves under each gate
+# branch buffers and leaves under each gate, and the units whose gates
+# drive a branch of more than one buffer
 puts ""
-foreach class {"channel leaves" "landing leaves"} {
+foreach kind {channel landing} {
   foreach label $labels {
-    set spread {}
-    dict for {key count} [dict get $results $label leaves_per_gate] {
-      if {[string match "$class *" $key]} {
-        dict incr spread $count
+    set by_branches {}
+    set by_leaves {}
+    set deep {}
+    dict for {gate upper} [dict get $results $label branch_counts] {
+      if {[gate_kind $gate] ne $kind} {
+        continue
+      }
+      dict incr by_branches $upper
+      dict incr by_leaves [dict get $results $label leaf_counts $gate]
+      if {$upper > 1} {
+        dict lappend deep [gate_unit [$gate getName]] $upper
       }
     }
-    set spread [lsort -stride 2 -integer -index 0 $spread]
-    puts [format "%-15s %-4s gates by their leaf count: %s" $class $label \
-      [join [lmap {leaf_count gates} $spread {format "%d leaves %d" $leaf_count $gates}] ", "]]
+    puts [format "%-8s gates %-4s by branch buffers: %s; by leaves: %s" $kind $label \
+      [join [lmap {count gates} [lsort -stride 2 -integer -index 0 $by_branches] {format "%d x%d" $count $gates}] ", "] \
+      [join [lmap {count gates} [lsort -stride 2 -integer -index 0 $by_leaves] {format "%d x%d" $count $gates}] ", "]]
+    dict for {unit uppers} $deep {
+      puts [format "%-8s       %-4s %s: %d gates with %d branch buffers" "" $label $unit [llength $uppers] \
+        [tcl::mathop::+ {*}$uppers]]
+    }
   }
+}
+
+# gate sizes and slice pin chains
+puts ""
+foreach label $labels {
+  set sizes [dict get $results $label gate_sizes]
+  puts [format "clock gates %-4s %s" $label [join [lmap size [lsort [dict keys $sizes]] {
+    format "%s %d" $size [dict get $sizes $size]}] ", "]]
+}
+foreach label $labels {
+  set chains [dict get $results $label chains]
+  puts [format "pin chains  %-4s %s" $label [join [lmap slice [lsort [dict keys $chains]] {
+    format "%s %d" $slice [dict get $chains $slice]}] ", "]]
 }
 
 # core_clk cells per level, gates aside
@@ -325,21 +437,30 @@ foreach label $labels {
   puts $line
 }
 
-# Registers and gates placed elsewhere in the last layout than in the first,
-# as the tree builder found them
+# Registers and gates placed elsewhere in each layout than in the one
+# before, as the tree builder found them
 puts ""
-lassign [dict get $places $first] first_sites units
-lassign [dict get $places $last] last_sites
-set moves {}
-dict for {name site} $first_sites {
-  if {[dict exists $last_sites $name] && [dict get $last_sites $name] ne $site} {
-    lassign $site x y
-    lassign [dict get $last_sites $name] other_x other_y
-    lappend moves [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($units)}]
+foreach previous [lrange $labels 0 end-1] label [lrange $labels 1 end] {
+  lassign [dict get $places $previous] previous_sites units
+  lassign [dict get $places $label] sites
+  if {![dict size $previous_sites] || ![dict size $sites]} {
+    puts "registers and gates at 4_place, $label against $previous: no placement to compare"
+    continue
   }
+  set moves {}
+  set common 0
+  dict for {name site} $previous_sites {
+    if {![dict exists $sites $name]} {
+      continue
+    }
+    incr common
+    if {[dict get $sites $name] ne $site} {
+      lassign $site x y
+      lassign [dict get $sites $name] other_x other_y
+      lappend moves [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($units)}]
+    }
+  }
+  set mean [expr {[llength $moves] ? [tcl::mathop::+ {*}$moves] / [llength $moves] : 0}]
+  puts [format "registers and gates at 4_place, %s against %s: %d of %d moved, by %.2f um on average, at most %.2f um" \
+    $label $previous [llength $moves] $common $mean [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] : 0}]]
 }
-if {![dict size $first_sites] || ![dict size $last_sites]} {
-  exit
-}
-puts [format "registers and gates at 4_place, %s against %s: %d of %d moved, at most %.2f um" $last $first \
-  [llength $moves] [dict size $first_sites] [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] : 0}]]
