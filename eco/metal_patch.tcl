@@ -164,3 +164,148 @@ proc foreign_pins {net instances} {
   }
   return $touched
 }
+
+# The paths of a wire that served only the given pins, taken away. A path
+# goes only where the rest still joins every kept pin, and only wires on M1
+# and M2 and vias up to V2 go. Metal above that served only those pins
+# stays as a dead stub joined to the net, so nothing above M3 changes and no
+# via's enclosure is left alone.
+# Returns the layers of the shapes taken away.
+proc trim_wire {net lost_iterms} {
+  set paths [wire_paths [wire_steps [$net getWire]]]
+  set count [llength $paths]
+  set lost_shapes [concat {*}[lmap iterm $lost_iterms {iterm_shapes $iterm}]]
+  set pins [lmap iterm [$net getITerms] {iterm_shapes $iterm}]
+  for {set pin 0} {$pin < [llength $pins]} {incr pin} {
+    set next(pin$pin) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set shapes($i) [path_shapes [lindex $paths $i]]
+    set live($i) 1
+    set low($i) [path_is_low [lindex $paths $i]]
+    set seeded($i) [shapes_touch $shapes($i) $lost_shapes]
+    set next($i) {}
+    for {set pin 0} {$pin < [llength $pins]} {incr pin} {
+      if {[shapes_touch $shapes($i) [lindex $pins $pin]]} {
+        lappend next($i) pin$pin
+        lappend next(pin$pin) $i
+      }
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[shapes_touch $shapes($i) $shapes($j)]} {
+        lappend next($i) $j
+        lappend next($j) $i
+      }
+    }
+  }
+
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {!$live($i) || !$low($i) || !$seeded($i)} {
+        continue
+      }
+      set live($i) 0
+      if {[llength [lsearch -all -glob [reached next live] pin*]] < [llength $pins]} {
+        set live($i) 1
+        continue
+      }
+      set changed 1
+      foreach j $next($i) {
+        set seeded($j) 1
+      }
+    }
+  }
+  set reached [reached next live]
+  for {set i 0} {$i < $count} {incr i} {
+    if {$live($i) && $i ni $reached} {
+      error "metal patch: trimming [$net getName] leaves a piece of its wire apart"
+    }
+  }
+
+  set steps {}
+  set removed {}
+  set defined {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {$live($i)} {
+      lappend steps {*}[lindex $paths $i]
+      if {[shapes_touch $shapes($i) $lost_shapes]} {
+        error "metal patch: a kept path of [$net getName] still touches a pin that it lost"
+      }
+    } else {
+      lappend removed {*}[lmap shape $shapes($i) {lindex $shape 0}]
+      foreach step [lindex $paths $i] {
+        if {[lindex $step 0] in {point point_ext via tech_via}} {
+          lappend defined [lindex $step 1]
+        }
+      }
+    }
+  }
+  foreach step $steps {
+    if {[lindex $step 0] in {junction short vwire} && [lindex $step 1] in $defined} {
+      error "metal patch: trimming [$net getName] takes away a junction that a kept path starts from"
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  draw_wire $net $steps
+  return [lsort -unique $removed]
+}
+
+# The pins and live paths joined to the first pin, over the graph of paths
+# and pins in the caller's arrays
+proc reached {next_name live_name} {
+  upvar $next_name next $live_name live
+  set seen [dict create pin0 1]
+  set frontier [list pin0]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier node]
+    foreach other $next($node) {
+      if {[dict exists $seen $other] || ([string is integer $other] && !$live($other))} {
+        continue
+      }
+      dict set seen $other 1
+      lappend frontier $other
+    }
+  }
+  return [dict keys $seen]
+}
+
+# a path whose wires lie on M1 or M2 and whose vias stop at M3
+proc path_is_low {path} {
+  set layer ""
+  set points 0
+  foreach step $path {
+    switch -- [lindex $step 0] {
+      path {
+        set layer [[lindex $step 1] getName]
+        set points 0
+      }
+      point - point_ext {
+        incr points
+        if {$points > 1 && $layer ni {M1 M2}} {
+          return 0
+        }
+      }
+      via - tech_via {
+        set via [lindex $step 2]
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+          return 0
+        }
+        set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        set points 1
+      }
+      rect {
+        if {$layer ni {M1 M2}} {
+          return 0
+        }
+      }
+      junction - short - vwire {
+        return 0
+      }
+    }
+  }
+  return 1
+}
