@@ -18,12 +18,9 @@ read_spef [file rootname $start_db].spef
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# The new nets stay on the lowest layers that reach the spares. The old nets
-# whose pins changed may use the layers that their old wires used: routed on
-# M2 and M3 alone, the reset net that feeds both channels' bit 3 reached the
-# spares with 336 ps of slew, over the cells' 320.
+# Every wire that the fix draws stays on M1 to M3, so the masks from V3 up
+# are the ECO's.
 set top_patch_layer M3
-set top_old_layer M7
 
 set instances [dict create]
 foreach inst [$block getInsts] {
@@ -85,7 +82,7 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -signal M2-$top_old_layer -clock M4-M7
+set_routing_layers -signal M2-$top_patch_layer -clock M4-M7
 global_route -start_incremental
 
 # the patch
@@ -125,15 +122,13 @@ proc spare {name} {
 }
 
 # The island, by its tie cell, nearest the mean place of the given pins
-# whose inverter, NAND3 and both AND2 are still free. The channel 1 ingress
-# island's NAND3 stands between a NOR2 and the tie cell, and two shorts on
-# M2 stayed at its pins after four calls of the router on any layers; the
-# egress island of that channel is nearer the entries anyway.
+# whose inverter, both NAND2, the OR2 and both AND2 are still free.
 # Islands named in FIX_SKIP_ISLANDS are passed over: the make rule names
 # there each island at whose patch an earlier run of this script left a
 # routing violation, and runs it again.
 set skipped_islands [expr {[info exists ::env(FIX_SKIP_ISLANDS)] ? $::env(FIX_SKIP_ISLANDS) : {}}]
 set channel_islands [dict create]
+set patch_kinds {inv_0 nand2_0 nand2_1 or2_0 and2_0 and2_1}
 
 proc nearest_island {iterms} {
   set x 0.0
@@ -151,7 +146,7 @@ proc nearest_island {iterms} {
     if {$island in $::skipped_islands} {
       continue
     }
-    if {[llength [lmap kind {inv_0 nand3_0 and2_0 and2_1} {expr {"${island}_$kind" in $::spares_used ? 1 : [continue]}}]]} {
+    if {[llength [lmap kind $::patch_kinds {expr {"${island}_$kind" in $::spares_used ? 1 : [continue]}}]]} {
       continue
     }
     lassign [$inst getLocation] u v
@@ -162,7 +157,7 @@ proc nearest_island {iterms} {
     }
   }
   if {$best eq ""} {
-    error "fix: no island with its inverter, NAND3 and AND2 spares free"
+    error "fix: no island with $::patch_kinds free"
   }
   return $best
 }
@@ -175,46 +170,159 @@ proc one_net {iterms} {
   return [[ord::get_db_block] findNet [lindex $nets 0]]
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "fix: net [$net getName] has no driver"
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# The nets of the buffer tree that carry the same signal as the given net,
+# in the same polarity
+proc same_signal {net} {
+  set inversions 0
+  set root $net
+  while {1} {
+    set inst [[driver_of $root] getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
+    set inversions [expr {$inversions ^ [string match INV* [[$inst getMaster] getName]]}]
+    set root [[$inst findITerm A] getNet]
+  }
+  set copies {}
+  set frontier [list $root 0]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier node parity]
+    if {$parity == $inversions} {
+      lappend copies [$node getName]
+    }
+    foreach iterm [$node getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      lappend frontier [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* [[$inst getMaster] getName]]}]
+    }
+  }
+  return $copies
+}
+
+proc steps_layers {steps} {
+  set layers {}
+  foreach path [wire_paths $steps] {
+    lappend layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
+  }
+  return [lsort -unique $layers]
+}
+
+# an old net's wire, as the ECO revision has it, on M1 to M3 alone
+proc low_wire {name} {
+  if {![dict exists $::start_steps $name]} {
+    return 1
+  }
+  foreach layer [steps_layers [dict get $::start_steps $name]] {
+    if {$layer ni {M1 M2 M3 V1 V2}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The copy of the core reset, with its wire on M1 to M3, whose driver is
+# nearest the island's tie cell
+proc nearest_reset {reset island} {
+  lassign [[[ord::get_db_block] findInst ${island}_tie] getLocation] x y
+  set best ""
+  foreach name [same_signal $reset] {
+    if {$name eq [$reset getName] || ![low_wire $name]} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    lassign [[[driver_of $net] getInst] getLocation] u v
+    set distance [expr {abs($u - $x) + abs($v - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "fix: no copy of [$reset getName] on M1 to M3"
+  }
+  return $best
+}
+
 # Status 11 is ERR_DISABLED, and no other error sets bits 0 and 1 both, so
 # a try-acquire (opcode bit 1) that meets them takes FAILED: bits 3 and 0
-# cleared. Each bit's input already carries the core reset.
+# cleared. Status bit 0's wire reaches M4, so bit 0 is cleared at a data
+# input of the AND gate that drives it with the core reset. Bit 3's input is
+# a copy of the core reset that reaches M7: its new AND takes the reset from
+# another copy whose wire stays on M1 to M3, and the old one is trimmed.
 foreach channel {0 1} {
   set bit0_pins [lmap inst [status_flops $channel 100] {$inst findITerm D}]
   set bit1_pins [lmap inst [status_flops $channel 101] {$inst findITerm D}]
   set bit3_pins [lmap inst [status_flops $channel 103] {$inst findITerm D}]
-  set bit0 [one_net $bit0_pins]
   set bit1 [one_net $bit1_pins]
   set bit3 [one_net $bit3_pins]
   set opcode_inverted [[[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN] getNet]
 
-  set island [nearest_island [concat $bit0_pins $bit1_pins $bit3_pins \
+  set bit0_gate [[driver_of [one_net $bit0_pins]] getInst]
+  if {![regexp {^AND[23]x} [[$bit0_gate getMaster] getName]]} {
+    error "fix: status bit 0 of channel $channel is driven by [[$bit0_gate getMaster] getName], not an AND gate"
+  }
+  set resets [same_signal $bit3]
+  set data_pins [lmap iterm [$bit0_gate getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getNet] getName] ni $resets ? $iterm : [continue]}
+  }]
+  if {[llength $data_pins] != 2} {
+    error "fix: the AND gate of status bit 0, channel $channel, has [llength $data_pins] inputs besides the reset"
+  }
+  lassign $data_pins kept_pin moved_pin
+  set kept_data [$kept_pin getNet]
+  set moved_data [$moved_pin getNet]
+
+  set island [nearest_island [concat $data_pins $bit1_pins $bit3_pins \
     [[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN]]]
   dict set channel_islands $channel $island
+  set reset [nearest_reset $bit3 $island]
   set inverter [spare ${island}_inv_0]
-  set nand [spare ${island}_nand3_0]
-  set and_bit0 [spare ${island}_and2_0]
-  set and_bit3 [spare ${island}_and2_1]
+  set try_nand [spare ${island}_nand2_0]
+  set bit0_nand [spare ${island}_nand2_1]
+  set keep_or [spare ${island}_or2_0]
+  set bit0_and [spare ${island}_and2_0]
+  set bit3_and [spare ${island}_and2_1]
 
   set try [new_net fix_ingress${channel}_try]
+  set try_clear [new_net fix_ingress${channel}_try_clear]
+  set bit0_clear [new_net fix_ingress${channel}_bit0_clear]
   set keep [new_net fix_ingress${channel}_keep]
-  set status0 [new_net fix_ingress${channel}_status0]
+  set bit0_data [new_net fix_ingress${channel}_bit0_data]
   set status3 [new_net fix_ingress${channel}_status3]
 
   move_pin [$inverter findITerm A] $opcode_inverted
   move_pin [$inverter findITerm Y] $try
-  move_pin [$nand findITerm A] $bit0
-  move_pin [$nand findITerm B] $bit1
-  move_pin [$nand findITerm C] $try
-  move_pin [$nand findITerm Y] $keep
-  move_pin [$and_bit0 findITerm A] $bit0
-  move_pin [$and_bit0 findITerm B] $keep
-  move_pin [$and_bit0 findITerm Y] $status0
-  move_pin [$and_bit3 findITerm A] $bit3
-  move_pin [$and_bit3 findITerm B] $keep
-  move_pin [$and_bit3 findITerm Y] $status3
-  foreach iterm $bit0_pins {
-    move_pin $iterm $status0
-  }
+  move_pin [$try_nand findITerm A] $bit1
+  move_pin [$try_nand findITerm B] $try
+  move_pin [$try_nand findITerm Y] $try_clear
+  move_pin [$bit0_nand findITerm A] $kept_data
+  move_pin [$bit0_nand findITerm B] $moved_data
+  move_pin [$bit0_nand findITerm Y] $bit0_clear
+  move_pin [$keep_or findITerm A] $bit0_clear
+  move_pin [$keep_or findITerm B] $try_clear
+  move_pin [$keep_or findITerm Y] $keep
+  move_pin [$bit0_and findITerm A] $moved_data
+  move_pin [$bit0_and findITerm B] $try_clear
+  move_pin [$bit0_and findITerm Y] $bit0_data
+  move_pin $moved_pin $bit0_data
+  move_pin [$bit3_and findITerm A] $reset
+  move_pin [$bit3_and findITerm B] $keep
+  move_pin [$bit3_and findITerm Y] $status3
   foreach iterm $bit3_pins {
     move_pin $iterm $status3
   }
@@ -223,22 +331,39 @@ puts "fix: [llength $spares_used] spares used: $spares_used"
 
 global_route -end_incremental
 
-# Every net whose pins changed is routed again whole, on M2 and M3. A cut
-# that kept the old wire above M3 as dead metal was tried: on this layout it
-# left end-of-line and minimum-area faults beside the cut ends, or, with the
-# cut via's upper enclosure kept, no way onto the spare's pin (runs record
-# Spare cells and the metal-only fix). The old nets' wires above M3 go with
-# them, and the report names those layers.
-set rerouted [lsort -unique [concat [dict keys $lost] [dict keys $gained]]]
+# An old net whose wire reaches M4 or above is not routed again. Where it
+# only lost pins, its old wire is drawn back, since the incremental global
+# route took it away, and trimmed at those pins (trim_wire). Every other
+# old net whose pins changed must lie on M1 to M3, and is routed again whole
+# on M2 and M3.
+set trimmed [lmap name [dict keys $lost] {
+  expr {![low_wire $name] && ![dict exists $gained $name] ? $name : [continue]}
+}]
+set rerouted [lmap name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
+  expr {$name in $trimmed ? [continue] : $name}
+}]
+foreach name $rerouted {
+  if {![low_wire $name]} {
+    error "fix: old net $name gained a pin, and its wire reaches M4 or above"
+  }
+}
 set removed_layers {}
 foreach name $rerouted {
-  foreach path [wire_paths [dict get $start_steps $name]] {
-    lappend removed_layers {*}[lmap shape [path_shapes $path] {lindex $shape 0}]
-  }
+  lappend removed_layers {*}[steps_layers [dict get $start_steps $name]]
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+set trimmed_steps [dict create]
+foreach name $trimmed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  draw_wire $net [dict get $start_steps $name]
+  lappend removed_layers {*}[trim_wire $net [dict get $lost $name]]
+  dict set trimmed_steps $name [wire_steps [$net getWire]]
 }
 set removed_layers [lsort -unique $removed_layers]
 
@@ -263,30 +388,7 @@ proc route_until_closed {top_layer} {
   return [drt::detailed_route_num_drvs]
 }
 
-# The old nets first, with the new ones left out as special nets, then the
-# new ones with the old ones held.
-foreach name $new_nets {
-  [$block findNet $name] setSpecial
-}
-set route_violations [route_until_closed $top_old_layer]
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    dict set held $name [hold_wire $net]
-  }
-}
-foreach name $new_nets {
-  [$block findNet $name] clearSpecial
-}
-# The new nets go as low as closes: M3 first, then one layer more at a time.
-foreach top_layer [list $top_patch_layer M4 M5] {
-  set new_violations [route_until_closed $top_layer]
-  if {$new_violations == 0} {
-    break
-  }
-  puts "fix: $new_violations violations left with the new nets up to $top_layer"
-}
-incr route_violations $new_violations
+set route_violations [route_until_closed $top_patch_layer]
 
 # Where violations are left, the islands of the channels whose new nets the
 # router names in them are written down for the make rule, which tries the
@@ -337,6 +439,9 @@ dict for {name steps} $start_steps {
   if {$name in $rerouted} {
     continue
   }
+  if {[dict exists $trimmed_steps $name]} {
+    set steps [dict get $trimmed_steps $name]
+  }
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL" || [wire_steps $wire] ne $steps} {
     lappend moved_wires $name
@@ -345,8 +450,14 @@ dict for {name steps} $start_steps {
 if {[llength $moved_wires]} {
   lappend faults "wires of [llength $moved_wires] held nets changed: [lrange $moved_wires 0 9]"
 }
+foreach {label layers} [list "new wires" [concat $new_net_layers $rerouted_layers] "removed wires" $removed_layers] {
+  set high [lmap layer $layers {expr {$layer in {M1 M2 M3 V1 V2} ? [continue] : $layer}}]
+  if {[llength $high]} {
+    lappend faults "$label on [lsort -unique $high]"
+  }
+}
 # Shorts are looked for among the cells near the patched wires.
-set patched [concat $rerouted $new_nets]
+set patched [concat $rerouted $trimmed $new_nets]
 set region [odb::Rect]
 set first 1
 foreach name $patched {
@@ -426,6 +537,10 @@ foreach name $spares_used {
 puts $report "new nets: [llength $new_nets]"
 puts $report "old nets routed again, their pins changed: [llength $rerouted]"
 foreach name $rerouted {
+  puts $report "  $name"
+}
+puts $report "old nets trimmed at the pins that they lost: [llength $trimmed]"
+foreach name $trimmed {
   puts $report "  $name"
 }
 puts $report "layers of the old nets' removed wires: $removed_layers"
