@@ -20,5 +20,5 @@ sdc = ["eco/lqm_top_eco.sdc"]
 [frozen]
 start = "build/lqm_top_eco/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "the fix is made in metal only, on spare cells of the ECO revision: new wires on M1 to M3, and the nets whose pins changed routed again, whose old wires reached M7"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the fix is made in metal only, on spare cells of the ECO revision: the new nets and the old nets routed again lie on M1 to M3, and the one old net above M3 is only trimmed at its lost pins on M2 and V2"
