@@ -16,7 +16,7 @@ budgets. It is made from the base's routed database by a script, with the
 clock tree, the slices and the APB logic unchanged. Revision
 ``lqm_top_fix`` is the ECO revision with one late functional change made in
 metal only, on spare cells, and is the one that the chip takes: its base
-layers are the ECO revision's, and only masks from M1 to M7 differ.
+layers are the ECO revision's, and only masks from M1 to V2 differ.
 
 Source of the figures
 ---------------------
@@ -235,8 +235,8 @@ The fix answers a try-acquire that meets a disabled core with ``FAILED``
 instead of ``ERR_DISABLED``, so it is not counted as an error (Itapua-LQM
 interface, section Revisions). Everything else that integration sees is the
 ECO revision's: outline, pins, port budgets, clock tree, supplies and scan
-chains. The change is eight spare gates in the elbow: channel 0's four
-from the channel 1 hash island and channel 1's four from the channel 1
+chains. The change is twelve spare gates in the elbow: channel 0's six
+from the channel 1 hash island and channel 1's six from the channel 1
 egress island, the two ingress islands nearer its entries having left
 routing violations (Itapua-LQM plan, section Metal-only fix):
 
@@ -244,14 +244,14 @@ routing violations (Itapua-LQM plan, section Metal-only fix):
 Item                              Against the ECO revision
 ================================= ==============================================
 cells, fill included              the same cells in the same places
-new wire                          M1 to M3 and V1 to V2 for the 8 new nets,
-                                  M1 to M7 and V1 to V6 for the 9 old nets
-                                  routed again
-wire taken out                    the old wire of those 9 nets, on M1 to M7
-                                  and V1 to V6
-masks held                        V7, M8, V8, M9, V9
+new wire                          M1 to M3 and V1 to V2 for the 12 new nets
+                                  and the 12 old nets routed again
+wire taken out                    the old wire of those 12 nets, on M1 to M3
+                                  and V1 to V2, and two M2 wires and four V2
+                                  vias of the reset net that fed bit 3
+masks held                        V3 and every layer above
 clock cells and clock nets        none changed (``make fix-report``)
-nets with new wire                8 new, 9 old ones whose pins changed
+nets with new wire                12 new, 12 old ones whose pins changed
 ================================= ==============================================
 
 The RTL and bench of the revision are the released ones with the patches in
@@ -369,7 +369,7 @@ Estimates and open items
 * Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Further
   draws on the 1.2 layouts were not run; on the 1.0 and 1.1 layouts they
   found no violation, but how far the draws overlap was not measured.
-* The fix's masks from M1 to M7 differ from the ECO revision's where the
-  nine rerouted nets ran; a fix that touches fewer masks would need cuts
-  that keep the old wire, which the 1.2 layout did not allow (runs record
-  of the fix).
+* The fix leaves dead stubs of the reset net that fed bit 3, 0.5 um on M3
+  and 0.17 um on M4 in all, above the bit 3 entries of both channels and
+  joined to that net. They stay so that the masks from V3 up are the ECO
+  revision's (runs record of the fix, section Below M4).

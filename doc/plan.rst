@@ -721,49 +721,76 @@ reference for equivalence.
 In the ingress, the status of a failed request is written into one of two
 error entries. ``ERR_DISABLED`` (11) is the only error with both bits 0 and
 1 set, and only an acquire or a try-acquire can get it, so opcode bit 1
-tells the two apart. For each channel the fix takes four spares of one
-island and wires them to existing nets:
+tells the two apart. In the ECO netlist, bit 0 of both entries is loaded
+from an AND gate of the core reset and two data terms (``a`` and ``b``
+below), bit 1 from a gate that carries the reset too, and bit 3 straight
+from a copy of the core reset.
 
-=========== ======================================= ===============================
-Spare       Inputs                                  Output
-=========== ======================================= ===============================
-``INVx2``   ``QN`` of ``head_q[97]`` (opcode bit 1)  ``try``
-``NAND3``   status bits 0 and 1 as written, ``try``  ``keep``, low for a disabled try-acquire
-``AND2``    status bit 0, ``keep``                  bit 0 input of both entries
-``AND2``    status bit 3 (the reset term), ``keep`` bit 3 input of both entries
-=========== ======================================= ===============================
+Every wire that the fix draws stays on M1 to M3, so the masks from V3 up
+are the ECO revision's. The direct patch would have to route two nets that
+reach higher: the net of status bit 0 reaches M4, and the reset copy on bit
+3's input reaches M7. So bit 0 is cleared one gate earlier, at input ``b``
+of its AND gate, and bit 3 takes its reset from another copy of the core
+reset whose wire lies on M1 to M3 (the one whose driver is nearest the
+island). For each channel the fix takes six spares of one island:
 
-The region compare and the rest of the old logic stay in place, and each
-status bit's old input already carries the core's synchronous reset, so
-both new inputs stay 0 in reset. No gate is left without a load.
+=========== ============================================== =========================================
+Spare       Inputs                                         Output
+=========== ============================================== =========================================
+``INVx2``   ``QN`` of ``head_q[97]`` (opcode bit 1)        ``try``
+``NAND2``   status bit 1 as written, ``try``               ``try_clear``, low for a try-acquire
+                                                           with bit 1 set
+``NAND2``   ``a``, ``b``                                   ``bit0_clear``, low where bit 0 is set
+``OR2``     ``bit0_clear``, ``try_clear``                  ``keep``, low for a disabled try-acquire
+``AND2``    ``b``, ``try_clear``                           ``bit0_data``, in ``b``'s place on the
+                                                           AND gate of bit 0
+``AND2``    a copy of the core reset on M1 to M3, ``keep`` bit 3 input of both entries
+=========== ============================================== =========================================
+
+Bit 0 is then reset, ``a``, ``b`` and ``try_clear`` together, which is 0
+where the old status was 11 and the opcode a try-acquire, and as before in
+every other case. Bit 3 is the reset and ``keep``. Status bit 1 carries
+the reset, so ``try_clear`` and ``keep`` are 1 in reset and both bits are
+0 there as before. The region compare and the rest of the old logic stay in
+place, and no gate is left without a load.
 
 The script (``eco/lqm_top_fix.tcl``, run by ``make fix-top``) adds, removes,
 moves and resizes no cell, fill included. Each channel takes the island
-nearest its error entries that still has the four spares free. Where the
+nearest its error entries that still has the six spares free. Where the
 router leaves a violation at a channel's patch, the script names that
 channel's island and fails, and make runs it again with that island passed
 over, three runs at most, each with its own log; the report names the
-islands passed over. The script
-makes the new connections and routes again every net whose pins changed,
-with every other routed net, about 23,000, standing as special wires of its
-own shapes and getting its wire back step for step afterwards. The old nets
-that gained or lost a pin are routed first, on M2 to M7 as their old wires
-were, since the reset net that feeds both channels' bit 3 reached the spares
-with too much slew on M2 and M3 alone. The new nets are routed then, on M2
-and M3 first and one layer more at a time while the route does not close
-(M4 on the 1.2 layout). The old nets lose their old wire whole, so the masks up to M7
-change where those wires were. A cut that kept the old wire above M3 as dead
-metal was tried and left end-of-line and minimum-area faults at the cut
-ends, or blocked the way onto the spare's pin (runs record of the fix).
+islands passed over. After the new connections, each old net whose pins
+changed is handled by the layers of its old wire:
 
-The script fails if a held net's wire differs from the ECO's, if a patched
-net is not in one piece or touches another net's pin, if the router leaves
-a violation or its rule check finds one on a patched net, if a cell
-changed, if a patched path misses, or if the channel paths lose more than
-1 ps. Its report (``fix_changes.rpt``) gives the spares used, the nets
-routed again, the layers of the new and of the removed wires, and the slack
-of the channel paths and of the patched paths before and after. Sign-off's
-frozen check holds the masks from V7 up.
+* An old net on M1 to M3 alone is routed again whole, on M2 and M3, together
+  with the new nets. The new nets get no higher layer.
+* An old net that reaches M4 or above and only lost pins keeps its wire,
+  less the wires on M1 and M2 and the vias up to V2 that served only those
+  pins. Metal on M3 and above that served only them stays as a dead stub
+  joined to the net, so nothing above M3 changes and no via's enclosure is
+  left alone; an M3 line end moves back by a via enclosure's overhang
+  (5 nm) at most. On the 1.2 layout that is the bit 3 reset copy,
+  which loses two wires on M2 and four V2 vias, and keeps a stub on M3
+  above channel 0's bit 3 entries and one on M3 and M4 above channel 1's.
+* An old net that reaches M4 or above and gained a pin stops the script.
+
+Every other routed net, about 23,000, stands as special wires of its own
+shapes while the router works and gets its wire back step for step
+afterwards. Release 1.2 routed the old nets again whole on their old
+layers, so its masks up to M7 changed (runs record of the fix, section
+Below M4).
+
+The script fails if a held net's wire differs from the ECO's (for a
+trimmed net, from its trimmed wire), if a wire that it draws or takes
+away lies on V3 or above, if a patched net is not in one piece or
+touches another net's pin, if the router leaves a violation or its rule
+check finds one on a patched net, if a cell changed, if a patched path
+misses, or if the channel paths lose more than 1 ps. Its report
+(``fix_changes.rpt``) gives the spares used, the nets routed again and
+trimmed, the layers of the new and of the removed wires, and the slack of
+the channel paths and of the patched paths before and after. Sign-off's
+frozen check holds the masks from V3 up.
 
 Verification
 ------------

@@ -45,11 +45,12 @@ It then makes one late functional change in metal only, revision
 `FAILED` instead of `ERR_DISABLED`, and is not counted as an error
 ([doc/interface.rst](doc/interface.rst), section Revisions). The RTL and
 bench changes are patches in [eco/](eco/) that make applies to copies. The
-fix wires eight spares of two islands to existing nets of the ECO
-revision's routed database, routes only the nets whose pins changed with
-every other net held, and changes no cell. Sign-off holds the base layers,
-the clock tree, the pins, the outline and the masks from V7 up against the
-ECO revision ([doc/plan.rst](doc/plan.rst), section Metal-only fix;
+fix wires twelve spares of two islands to existing nets of the ECO
+revision's routed database and changes no cell. It routes again only the
+nets whose pins changed, on M1 to M3 with every other net held, and trims
+the one old net that reaches higher at the pins that it lost. Sign-off
+holds the base layers, the clock tree, the pins, the outline and the masks
+from V3 up against the ECO revision ([doc/plan.rst](doc/plan.rst), section Metal-only fix;
 [runs/metal-fix.rst](runs/metal-fix.rst)). The top's clock tree step now
 sizes the clock gates for the wire that they drive: the first clean run of
 1.2 (a1e67d0) had failed the ECO and the fix on sign-off's port skew
@@ -88,7 +89,7 @@ hand-off views, are in [doc/integration.rst](doc/integration.rst).
 | top's own cells (estimate), spares apart | about 16,000 | 16,070 at QUEUE_DEPTH 12 | unchanged | 16,146 from the patched RTL |
 | ECO cells added, moved or resized | at most 4% of the top's own (642) | | 496 (109 added, 261 moved, 128 resized) | |
 | ECO clock cells and clock nets | identical to the base | | 0 of 782 cells and 0 of 784 nets differ (`make eco-report`) | |
-| fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V7 to M9 held |
+| fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V3 to M9 held |
 | equivalence | proved | top (routed) against the RTL; the placed slice in CI | against the RTL | against the patched RTL |
 
 All figures are from the clean run of 7738444 (release 1.2), with the
@@ -132,13 +133,14 @@ stands beside the cells' and the other figures moved with them:
 - Legalizing after the tree step's repair moved some cells by up to 398 um
   (the moved cells were not traced); legalizing before repair moved them
   by 24 um at most.
-- The fix routes the nine old nets whose pins changed again whole, so the
-  masks M1 to M7 change where their wires were, and only V7 to M9 are held.
-  A cut that kept the old wire above M3 as dead metal left end-of-line and
-  minimum-area faults, or blocked the spares' pins, and was dropped. The
-  fix's new nets are on M1 to M3. Channel 1's nearest islands, beside a
-  column of clock gates in the elbow, did not route, and it takes its
-  egress island. The fix's own timing of the channel paths reads the
+- The fix keeps every wire that it draws on M1 to M3. The reset copy that
+  fed bit 3 of both channels' error entries reaches M7, and it is trimmed
+  at the four pins that it lost rather than routed again, which leaves
+  dead stubs on M3 and M4 above the bit 3 entries. Release 1.2 routed that
+  net and eight others again whole, and changed the masks up to M7. Both
+  ingress islands, beside a column of clock gates in the elbow, left
+  routing violations, so channel 0 takes the channel 1 hash island and
+  channel 1 its egress island. The fix's own timing of the channel paths reads the
   constraints' port delays and only guards against a loss of more than
   1 ps; the budgets are sign-off's to judge.
 - Under revision `lqm_top_fix`, `FAILED` no longer tells that a lock is held
