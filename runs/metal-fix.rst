@@ -249,3 +249,116 @@ gates and their trees  531   522   607   the 108 gates and every buffer below th
 APB                    34    29    24    the APB registers
 total                  685   725   782
 ====================== ===== ===== ===== ==========================================
+
+Below M4
+--------
+
+The 1.2 fix changed the masks M1 to M7, because the nine old nets whose
+pins changed were routed again whole. Three of them reached above M3
+before, and the router took four more that had lain on M1 to M3 up to M5
+(from the ECO's and the 1.2 fix's routed DEF):
+
+======================== ============================================ ========= ==========
+Net                      Role                                         ECO       1.2 fix
+======================== ============================================ ========= ==========
+``_06450_``              ``QN`` of ``head_q[97]``, channel 0          M1 to M3  M1 to M5
+``_05752_``              ``QN`` of ``head_q[97]``, channel 1          M1 to M3  M1 to M5
+``_15520_``              status bit 0, channel 0                      M1 to M4  M1 to M5
+``_12366_``              status bit 0, channel 1                      M1 to M4  M1 to M4
+``_15521_``              status bit 1, channel 0                      M1 to M3  M1 to M5
+``_12367_``              status bit 1, channel 1                      M1 to M3  M1 to M3
+``net3831``              core reset copy on bit 3 of both channels    M1 to M7  M1 to M7
+``spare_hash1_tie_lo``   tie net of channel 0's island                M1 to M3  M1 to M3
+``spare_egress1_tie_lo`` tie net of channel 1's island                M1 to M3  M1 to M3
+======================== ============================================ ========= ==========
+
+We now join the patch only to old nets that lie on M1 to M3, and route
+every changed net on M2 and M3 alone (plan, section Metal-only fix). Bit 0
+is cleared at the data input of the AND gate that drives it, so its M4 net
+keeps its pins, and bit 3 takes its reset from a copy on M1 to M3 near the
+island (``net3871`` for channel 0, ``net3866`` for channel 1). That costs
+two more spares a channel: an inverter, two NAND2, the OR2 and both AND2 of
+the hash 1 and egress 1 islands, twelve in all, and no NAND3. The figures
+in the Spares table above are release 1.2's.
+
+``net3831`` still loses the four bit 3 inputs. It is not routed again but
+trimmed: its two M2 wires and four V2 vias onto those pins go, and the rest
+stays, with a dead stub on M3 above channel 0's bit 3 entries and one of
+M3 and 0.17 um of M4 above channel 1's. The earlier cut failed where it
+left a via's enclosure alone or cut a wire above M3. This one does
+neither: an M3 line end moves back only by the removed via's overhang of
+5 nm. The old nets' wires before and after:
+
+======================== ============================================ ========= ==========
+Net                      Role                                         ECO       fix
+======================== ============================================ ========= ==========
+``_06450_``              ``QN`` of ``head_q[97]``, channel 0          M1 to M3  M1 to M3
+``_05752_``              ``QN`` of ``head_q[97]``, channel 1          M1 to M3  M1 to M3
+``_08361_``              ``a`` of bit 0, channel 0                    M1 to M3  M1 to M3
+``_15519_``              ``b`` of bit 0, channel 0                    M1 to M3  M1 to M3
+``_08577_``              ``a`` of bit 0, channel 1                    M1 to M3  M1 to M3
+``_12365_``              ``b`` of bit 0, channel 1                    M1 to M2  M1 to M3
+``_15521_``              status bit 1, channel 0                      M1 to M3  M1 to M3
+``_12367_``              status bit 1, channel 1                      M1 to M3  M1 to M3
+``net3871``              core reset copy, channel 0's bit 3 AND2      M1 to M3  M1 to M3
+``net3866``              core reset copy, channel 1's bit 3 AND2      M1 to M3  M1 to M3
+``spare_hash1_tie_lo``   tie net of channel 0's island                M1 to M3  M1 to M3
+``spare_egress1_tie_lo`` tie net of channel 1's island                M1 to M3  M1 to M3
+``net3831``              core reset copy on bit 3, trimmed            M1 to M7  M1 to M7,
+                                                                                less two
+                                                                                M2 wires
+                                                                                and four
+                                                                                V2 vias
+``_15520_``, ``_12366_`` status bit 0, held                           M1 to M4  unchanged
+======================== ============================================ ========= ==========
+
+The script's report, after the two ingress islands left 3 and 10 routing
+violations at their patch in the make rule's first two runs:
+
+.. code-block:: text
+
+   old nets trimmed at the pins that they lost: 1
+     net3831
+   layers of the old nets' removed wires: M1 M2 M3 V1 V2
+   nets held: 23181, wires changed among them: 0
+   cells added, moved or resized: 0
+   layers of the new nets' wires: M1 M2 M3 V1 V2
+   layers of the old nets' new wires: M1 M2 M3 V1 V2
+   rule check over the patch: 0 markers on patched nets, 12 in all
+
+   worst slack, ps              setup SS    hold FF   setup SS    hold FF
+                                       ECO revision                   fix
+   channels                         -0.6       30.7       -0.6       30.7
+   status bit 0, channel 0         511.3       44.4      443.3       48.8
+   status bit 3, channel 0         716.4      100.7      401.3       85.1
+   status bit 0, channel 1         501.1       32.9      437.6       41.0
+   status bit 3, channel 1         713.0       98.8      391.4       73.0
+
+M3 appears among the removed layers through the upper enclosures of the V2
+vias. The router left no violation. ``make equiv-fix`` proves the routed
+fix equivalent to the patched RTL, and ``make fix-report`` finds no cell,
+clock cell or clock net changed. Sign-off's frozen check now holds V3 and
+every layer above, and passes with 0 changes on each; its routing check
+passes, and antenna has no rules in the kit:
+
+.. code-block:: text
+
+   PASS  frozen       17 of 17 items passed, 118 s
+           pass layer/V3: 0 changes
+           pass layer/M4: 0 changes
+   PASS  routing      5 of 5 items passed
+   N/A   antenna      the kit has no antenna rules
+
+With M3 added to the held layers, the same check fails on the fix's new
+vias (``fail layer/M3: 24 changes``), as it should.
+
+The script's new checks were each seen to fail once, on copies outside the
+repository: with the bit 3 reset taken from ``net3875`` (on M1 to M7) it
+stopped before routing, since that net gained a pin; with M4 allowed to the
+router it drew new wires on M4 and V3 and failed on them; and the trim,
+called on ``net3831`` before its bit 3 inputs were moved, refused a kept
+path that still touched them.
+
+Not checked here: the fix stage ran the router on 4 threads, where the
+flow pins 8 for the top, and was not rebuilt on 8. Sign-off's electrical,
+timing and DRC groups and the bench were not run on this layout.
