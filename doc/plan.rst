@@ -299,9 +299,9 @@ Scan
 Scan uses the kit's SDFH flops, swapped in after the floorplan and stitched
 after the first placement. Each slice has one chain, brought to its own scan
 pins, and the top has one chain per clock, so no chain mixes the two clocks.
-The slice's chain runs through its flops in 10 um columns, as released.
 
-The top's chains follow the clock tree. A scan hop is a hold path from one
+Every chain follows the clock tree, the top's from release 1.1 and the
+slice's from release 1.3. A scan hop is a hold path from one
 flop's ``QN`` to the next flop's ``SI``, and at FF it has about 30 ps of
 clock-to-output against the ``SI`` hold time (15 to 18 ps) and our 8 ps of
 hold uncertainty. That leaves a few ps for skew, which two flops on one
@@ -325,6 +325,14 @@ or the root with many flops drives several leaf buffers: in the routed base
 1,561 of the 6,910 hops inside a group join two leaves, and 240 of them keep
 a hold buffer (design review, L1). Chain 9 holds the 190 APB flops, none of
 them gated, so it has no crossing.
+
+The slice's chain, taken through its flops in 10 um columns up to release
+1.2, crossed from one gate's branch to another at most of its hops, and
+hold repair put 779 buffers on its ``SI`` pins. From release 1.3 it is
+stitched the same way as the top's, in 10 um columns within each group:
+1744 flops under 29 branches (376 on the root, and 43 to 100 under each of
+28 gates), with 28 lock-up latches. Its hold buffers fell from 1,076 to
+403, 36 of them on ``SI`` pins.
 
 Each crossing gets a lock-up latch (``DLLx1``, transparent while its clock
 is low) between the last flop of one group (A) and the first of the next
@@ -467,6 +475,34 @@ elbow and four slices with their channels. The die is 355.64 x 639.90 um, and
 the notch starts at (86.83, 138.24) um. The far slice's pins are then about
 470 um beyond the elbow on the vertical leg and 250 um on the horizontal one.
 
+Placement
+~~~~~~~~~
+
+Rows stop 6.48 um (half a channel and two sites) from each side of a slice
+that faces a channel, so channels keep no rows. Beside a corridor or the
+die's edge they stop 1.08 um away. A vertical slice's pins lie on its north
+edge, 8 to 18 um from its east side, and the cells that global placement
+draws to them must reach a corridor row.
+
+Global placement spreads the top's own cells over the elbow, the corridors
+and the APB room, and leaves the netlist alone: repair buffers the long
+nets after it. Two boxes hold registers of one unit while it runs: the APB
+registers beside their pins at the north end, and the core control's
+registers, which gather flags from all eight slices, in a 20 um square at
+the elbow's north-east corner, since otherwise their pull puts them into
+the notch between the legs. Both boxes are taken away before legalization.
+As regions they would also keep every other cell out of them, which is what
+happened up to release 1.2: the elbow was such a box for the clock crossings
+and the core control, so the ingress, hash, crossbars and egress stood in
+the corridors, and legalization carried port and repair buffers up to
+84 um.
+
+Every legalization reports its largest move and the moves over 5 um, and
+stops the flow where a cell moves more than 20 um, since such a cell was
+timed at a place it never reaches. In release 1.3 the largest move is
+18.8 um in placement, from the response ports under the first horizontal
+slice to the rows beside it, 1.9 um after the tree and none in routing.
+
 Clock tree
 ----------
 
@@ -542,12 +578,28 @@ channel 1 skid gate to ``ICGx3`` (31.6 ps) and one landing entry's gate to
 the fix the same to 1.1 ps; sign-off puts the port registers within
 14.5 ps (base) and 23.6 ps (ECO) of their mean at SS.
 
-Hold repair on the routed top may use the kit's HB delay cells, which the
-flow otherwise bars with the rest of the kit's xp cells. On the 1.2 base,
-hold repair with buffers alone strung 1,206 buffers behind other hold
-buffers, on request inputs whose registers hang on a late ingress branch,
-and the top's cell area went over its goal. The tree step keeps the bar, so
-that the builder puts no delay cell into the clock tree.
+Hold repair may use the kit's HB delay cells, which the flow otherwise bars
+with the rest of the kit's xp cells, once the tree stands, in both levels.
+The bar holds while the tree is built, so that the builder puts no delay
+cell into the clock tree. On the 1.2 base, hold repair with buffers alone
+strung 1,206 buffers behind other hold buffers on the routes, and on the
+first 1.3 placement the tree step alone strung 644, in chains of three to
+five on the request inputs. Those inputs carry the most hold: their port
+delays count from the register nearest the mean arrival, early by 5%, while
+their registers sit under clock gates and are late by 5%, so a request bit
+needs about 45 ps of wire and cells at FF before its register.
+
+Hold is judged on extracted wires, and the router's extraction and timing
+differ from OpenROAD's, which sign-off uses, by a few ps. On the 1.3 base
+the router read the request inputs 3 to 6 ps better, so after its routed
+repair to 2 ps four of them missed hold at FF by up to 2.2 ps on sign-off's
+reading, and the global router's estimate of the clock trunks had read the
+ingress branch up to 60 ps late on the 1.2 base and padded paths there that
+sign-off found 75 ps clear. The routed top therefore ends with a stage of
+its own: OpenROAD extracts the wires, OpenSTA times them at FF with that
+corner alone loaded, and each register input under the routed margin of
+2 ps gets one delay cell sized by the shortfall (13 on the 1.3 base, one
+on its ECO revision). The base then reads +2.0 ps of hold at FF.
 
 Power grid and IR drop
 ----------------------

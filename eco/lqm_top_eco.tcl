@@ -49,27 +49,6 @@ proc inventory {} {
   return $places
 }
 
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set members [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-    }]
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        set box [$bpin getBBox]
-        lappend members [list [$bterm getName] [$box xMin] [$box yMin]]
-      }
-    }
-    dict set pins [$net getName] [lsort $members]
-  }
-  return $pins
-}
-
 set base_places [inventory]
 set base_pins [net_pins]
 
@@ -273,17 +252,7 @@ if {[catch {global_route_overflow $incremental_log} overflow]} {
 # are taken out, and the detailed router draws them again.
 proc reroute_changes {snapshot} {
   set block [ord::get_db_block]
-  set count 0
-  dict for {name members} [net_pins] {
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $members} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr count
-  }
+  set count [destroy_changed_wires $snapshot]
   puts "eco: $count nets to route again"
   set held [dict create]
   foreach net [$block getNets] {
@@ -366,12 +335,14 @@ foreach name $moved_buffers {
 }
 repair_design
 # Setup repair only sizes and adds buffers, since every removed or
-# rebuilt cell would count against the 4% too. It keeps 15 ps in hand,
-# since sign-off extracts the wires again. Hold keeps the base's 2 ps
-# beyond the constraints' uncertainty.
+# rebuilt cell would count against the 4% too. It keeps 25 ps in hand: on
+# the 1.3 base it kept 15 and sign-off read +29.9 ps, under the 30 ps that
+# the ECO revision aims at. Hold keeps the base's 2 ps beyond the
+# constraints' uncertainty.
 set routed_hold_margin 2
+set eco_setup_margin 25
 run_step eco_repair {
-  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::routed_hold_margin
 }
 legalize_changes $base_places
@@ -444,7 +415,9 @@ if {$changed > $change_limit} {
   lappend faults "$changed cells added, removed, moved or resized, over the $change_limit allowed"
 }
 
-finish_routed_stage $overflow
+# The last hold repair and the fill follow on OpenROAD's extraction of these
+# wires (flow/common/hold.tcl), as in the base.
+save_stage 6_routed
 foreach fault $faults {
   puts "FAULT: $fault"
 }

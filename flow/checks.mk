@@ -3,7 +3,7 @@
 
 include tools/sim.mk
 
-.PHONY: check-scan check-reset-x check-hierarchy own-checks own-checks-eco own-checks-fix own-checks-cases
+.PHONY: check-scan check-reset-x check-reset-x-netlist check-hierarchy own-checks own-checks-eco own-checks-fix own-checks-cases
 
 OWN_DIR := build/own
 # The ECO's runs of check-scan and check-hierarchy go to a folder of their own.
@@ -58,6 +58,21 @@ check-reset-x:
 	  || { echo "check-reset-x: no verdict in the log"; exit 1; }
 	@grep '^reset x' $(OWN_RESULTS_DIR)/reset_x/reset_x.log
 
+# The same on the routed netlists of a revision, the slice's and the top's,
+# with the cells' models
+RESET_X_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+
+check-reset-x-netlist: $(OWN_DIR)/models/cells.v
+	@mkdir -p $(OWN_RESULTS_DIR)/reset_x
+	@for netlist in $(SCAN_SLICE_NETLIST) $(RESET_X_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "check-reset-x-netlist: no netlist $$netlist"; exit 1; }; \
+	done
+	$(call SIM,reset_x_tb) $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) $(RESET_X_TOP_NETLIST) tests/reset_x_tb.sv \
+	  > $(OWN_RESULTS_DIR)/reset_x/netlist.log 2>&1 || { tail -n 10 $(OWN_RESULTS_DIR)/reset_x/netlist.log; exit 1; }
+	@grep -q '^reset x: control outputs known' $(OWN_RESULTS_DIR)/reset_x/netlist.log \
+	  || { echo "check-reset-x-netlist: no verdict in the log"; exit 1; }
+	@grep '^reset x' $(OWN_RESULTS_DIR)/reset_x/netlist.log
+
 # Flat timing of the whole hierarchy against the insertion, skew and slack
 # limits. The flow's own report (scan_en free) is read as it is, and the
 # func and shift modes are timed again here whenever it is newer. Each run
@@ -102,7 +117,7 @@ SLICE_UTILIZATION_RANGE = 49 57
 own-checks:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; \
-	for target in check-scan check-reset-x check-hierarchy; do \
+	for target in check-scan check-reset-x check-reset-x-netlist check-hierarchy; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; then \
 	    echo "PASS $$target: $$(tail -n 1 $(OWN_DIR)/$$target.log)"; \
 	  else \
@@ -128,15 +143,17 @@ own-checks:
 
 # The same on the ECO layout. The ECO leaves the scan chains, the RTL and
 # the slice as they were, so the chain lengths come from the base's scan
-# reports and the reset and utilization checks are not run again.
+# reports, the reset simulation runs on the ECO's routed netlist alone, and
+# utilization is not checked again.
 ECO_FLAT_REPORT ?= $(ECO_DIR)/reports/flat.rpt
 OWN_ECO_SETTINGS = OWN_RESULTS_DIR=$(OWN_DIR)/eco SCAN_TOP_NETLIST=$(ECO_DIR)/6_final.v HIERARCHY_LAYOUT=$(ECO_DIR) \
-  HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(ECO_FLAT_REPORT) HIERARCHY_FLAT_TARGET=flat-eco
+  RESET_X_TOP_NETLIST=$(ECO_DIR)/6_final.v HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(ECO_FLAT_REPORT) \
+  HIERARCHY_FLAT_TARGET=flat-eco
 
 own-checks-eco:
 	@mkdir -p $(OWN_DIR)/eco
 	@failed=0; \
-	for target in check-scan check-hierarchy; do \
+	for target in check-scan check-reset-x-netlist check-hierarchy; do \
 	  log=$(OWN_DIR)/eco/$$target.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(OWN_ECO_SETTINGS) > $$log 2>&1; then \
 	    echo "PASS $$target: $$(tail -n 1 $$log)"; \
@@ -158,13 +175,13 @@ own-checks-eco:
 FIX_FLAT_REPORT ?= $(FIX_DIR)/reports/flat.rpt
 OWN_FIX_SETTINGS = OWN_RESULTS_DIR=$(OWN_DIR)/fix SCAN_TOP_NETLIST=$(FIX_DIR)/6_final.v HIERARCHY_LAYOUT=$(FIX_DIR) \
   HIERARCHY_SDC=$(ECO_SDC) HIERARCHY_FLAT_REPORT=$(FIX_FLAT_REPORT) HIERARCHY_FLAT_TARGET=flat-fix \
-  RESET_X_RTL=$(FIX_SRC)/rtl
+  RESET_X_RTL=$(FIX_SRC)/rtl RESET_X_TOP_NETLIST=$(FIX_DIR)/6_final.v
 
 own-checks-fix:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory fix-sources > /dev/null
 	@mkdir -p $(OWN_DIR)/fix
 	@failed=0; \
-	for target in check-scan check-reset-x check-hierarchy; do \
+	for target in check-scan check-reset-x check-reset-x-netlist check-hierarchy; do \
 	  log=$(OWN_DIR)/fix/$$target.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(OWN_FIX_SETTINGS) > $$log 2>&1; then \
 	    echo "PASS $$target: $$(tail -n 1 $$log)"; \
@@ -181,15 +198,18 @@ own-checks-fix:
 	exit $$failed
 
 # Each check run once on a bad input from tests/cases, where it must fail:
-# a cut scan chain, a missing reset, a lowered insertion limit, a negative
-# slack, a report line of unknown form and a cell that legalization must
-# carry further than its limit.
+# a cut scan chain, a missing reset, an undriven control output, a lowered
+# insertion limit or cell-area limit, a negative slack, a report line of
+# unknown form and a cell that legalization must carry further than its
+# limit.
 CASES_DIR := $(OWN_DIR)/cases
 HIERARCHY_LOW_LIMIT = 500
+CELL_AREA_LOW_LIMIT = 4000
 
 own-checks-cases: $(OWN_DIR)/models/cells.v $(TOP_DIR)/4_place.odb
 	@mkdir -p $(CASES_DIR)
 	@sed -f tests/cases/top_scan_cut.sed $(TOP_DIR)/6_final.v > $(CASES_DIR)/top_scan_cut.v
+	@sed -f tests/cases/rsp_valid_undriven.sed $(TOP_DIR)/6_final.v > $(CASES_DIR)/rsp_valid_undriven.v
 	@rm -rf $(CASES_DIR)/rtl && cp -r rtl $(CASES_DIR)/rtl
 	@sed -i -f tests/cases/egress_valid_no_reset.sed $(CASES_DIR)/rtl/lqm_egress.sv
 	@sed -f tests/cases/flat_slack_negative.sed $(TOP_DIR)/reports/flat.rpt > $(CASES_DIR)/flat_slack_negative.rpt
@@ -197,6 +217,8 @@ own-checks-cases: $(OWN_DIR)/models/cells.v $(TOP_DIR)/4_place.odb
 	@failed=0; \
 	for case in "check-scan SCAN_TOP_NETLIST=$(CASES_DIR)/top_scan_cut.v" \
 	  "check-reset-x RESET_X_RTL=$(CASES_DIR)/rtl" \
+	  "check-reset-x-netlist RESET_X_TOP_NETLIST=$(CASES_DIR)/rsp_valid_undriven.v" \
+	  "cell-figures TOP_CELL_AREA_LIMIT=$(CELL_AREA_LOW_LIMIT)" \
 	  "check-hierarchy HIERARCHY_INSERTION_LIMIT=$(HIERARCHY_LOW_LIMIT)" \
 	  "check-hierarchy HIERARCHY_REPORTS=flow=$(CASES_DIR)/flat_slack_negative.rpt" \
 	  "check-hierarchy HIERARCHY_REPORTS=flow=$(CASES_DIR)/flat_line_unknown.rpt"; do \
@@ -218,17 +240,26 @@ own-checks-cases: $(OWN_DIR)/models/cells.v $(TOP_DIR)/4_place.odb
 	fi; \
 	exit $$failed
 
-# Hold buffers by what they drive, buffers, clock tree cells, lock-up
-# latches and chain 8 hop by hop, and the global router's congestion, for
-# both routed revisions
+# Hold buffers by what they drive and their chains, buffers, clock tree
+# cells, lock-up latches, chain 8 hop by hop and the cell area of the slice
+# and every top revision, and the global router's congestion at the tops
 .PHONY: cell-figures
 FIGURE_LEFS = $(abspath $(ASAP7_LEFS)) $(abspath $(SLICE_DIR)/lqm_slice.lef)
 
+# Every top revision keeps 40 um2 of the locked cell-area goal (4,250 um2)
+# in hand for the next late change.
+TOP_CELL_AREA_LIMIT = 4210
+
 cell-figures:
+	@DEF_FILE=$(SLICE_DIR)/6_final.def LEF_FILES="$(FIGURE_LEFS)" $(OPENROAD) scripts/top_cell_figures.tcl \
+	  > $(SLICE_DIR)/logs/cell_figures.log 2>&1 || { tail -n 5 $(SLICE_DIR)/logs/cell_figures.log; exit 1; }
+	@grep -E '^(hold|buffers and|cell area)' $(SLICE_DIR)/logs/cell_figures.log > $(SLICE_DIR)/reports/cell_figures.txt
+	@echo "== $(SLICE_DIR)"; cat $(SLICE_DIR)/reports/cell_figures.txt
 	@for level in $(TOP_DIR) $(ECO_DIR) $(FIX_DIR); do \
-	  DEF_FILE=$$level/6_final.def LEF_FILES="$(FIGURE_LEFS)" $(OPENROAD) scripts/top_cell_figures.tcl \
-	    > $$level/logs/cell_figures.log 2>&1 || { tail -n 5 $$level/logs/cell_figures.log; exit 1; }; \
-	  grep -E '^(hold buffers|buffers and|chain 8)' $$level/logs/cell_figures.log > $$level/reports/cell_figures.txt; \
+	  DEF_FILE=$$level/6_final.def LEF_FILES="$(FIGURE_LEFS)" AREA_LIMIT=$(TOP_CELL_AREA_LIMIT) $(OPENROAD) \
+	    scripts/top_cell_figures.tcl > $$level/logs/cell_figures.log 2>&1 \
+	    || { grep FAULT $$level/logs/cell_figures.log || tail -n 5 $$level/logs/cell_figures.log; exit 1; }; \
+	  grep -E '^(hold|buffers and|chain 8|cell area)' $$level/logs/cell_figures.log > $$level/reports/cell_figures.txt; \
 	  DB_FILE=$$level/6_final.odb $(ROUTER) scripts/corner_congestion.tcl > $$level/logs/corner_congestion.log 2>&1 \
 	    || { tail -n 5 $$level/logs/corner_congestion.log; exit 1; }; \
 	  echo "== $$level"; cat $$level/reports/cell_figures.txt; \

@@ -1,6 +1,8 @@
-# Hold buffers by what they drive, buffers, clock tree cells and lock-up
-# latches of a routed top, spares counted apart, from its DEF:
-#   DEF_FILE=... LEF_FILES="..." openroad -exit scripts/top_cell_figures.tcl
+# Hold buffers by what they drive and their chains, buffers, clock tree
+# cells, lock-up latches and the cell area of a routed level, spares counted
+# apart, from its DEF. With AREA_LIMIT (um2) it fails where the cell area,
+# spares included, is over it:
+#   DEF_FILE=... LEF_FILES="..." [AREA_LIMIT=...] openroad -exit scripts/top_cell_figures.tcl
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -87,6 +89,78 @@ puts [format "hold buffers %d (%.1f um2): SI %d, D %d, another hold buffer %d, l
   [dict get $counts hold_mixed]]
 puts [format "buffers and inverters %d, clock tree cells %d, lock-up latches %d, spare cells apart %d" \
   [dict get $counts buffers] [dict get $counts clock_cells] [dict get $counts lockups] $spares]
+
+# Chains of hold buffers: each chain counted once, from the buffer whose
+# output drives no other hold buffer back to the first, with what starts it
+# and what it ends at. Those of more than two are listed.
+proc single_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc hold_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        return [$driver getInst]
+      }
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      return [$bterm getName]
+    }
+  }
+  return ""
+}
+
+set lengths {}
+set long_chains {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [load_kind $inst] eq "buffer"} {
+    continue
+  }
+  set length 1
+  set first $inst
+  while {[set driver [hold_driver $first]] ne "" && [info commands $driver] ne "" \
+    && [string match hold* [$driver getName]]} {
+    set first $driver
+    incr length
+  }
+  dict incr lengths $length
+  if {$length > 2} {
+    set loads [lmap iterm [[single_output_net $inst] getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    set start [expr {$driver eq "" ? "nothing" : ([info commands $driver] eq "" ? "port $driver" : [$driver getName])}]
+    lappend long_chains [format "  %d from %s to %s" $length $start [lindex $loads 0]]
+  }
+}
+puts "hold chains by length: [join [lmap {length count} [lsort -integer -stride 2 -index 0 $lengths] {format "%d:%d" $length $count}] {, }]"
+foreach line $long_chains {
+  puts "hold chain$line"
+}
+
+# cell area as sign-off counts it, standard cells without taps and fill,
+# spares included
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+}
+puts [format "cell area %.1f um2, spares included" $cell_area]
+if {[info exists ::env(AREA_LIMIT)] && $cell_area > $::env(AREA_LIMIT)} {
+  puts [format "FAULT: cell area %.1f um2 is over the limit of %s um2" $cell_area $::env(AREA_LIMIT)]
+  exit 1
+}
 
 # Chain 8 hop by hop: whether the two flops share a leaf net of the tree,
 # whether a lock-up latch stands between them, and whether a buffer does

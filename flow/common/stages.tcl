@@ -108,7 +108,49 @@ proc finish_routed_stage {overflow} {
 
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::results_dir/6_final.spef
+  read_spef $::results_dir/6_final.spef
   report_stage 6_final
   report_clock_tree 6_final
   report_routing 6_final $overflow $::reports_dir/6_route_drc.rpt
+}
+
+# Pins of every net, with the cells' names, places and masters
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+    }]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend members [list [$bterm getName] [$box xMin] [$box yMin]]
+      }
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+# Takes out the wires of every net whose pins, cells or places changed
+# since a snapshot, so that the detailed router draws them again, and
+# returns how many
+proc destroy_changed_wires {snapshot} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name members} [net_pins] {
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $members} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
 }

@@ -25,7 +25,7 @@ set_max_transition 300 [current_design]
 # whole of their tracks, and any reserve overflows them. The top is 8% full
 # elsewhere and the detailed router closes the corner, so no reserve is kept.
 set_global_routing_layer_adjustment M2-M7 0.0
-set overflow [route_globally]
+route_globally
 # The hold margin just under zero takes only real misses, as after the tree.
 repair_on_global_routes -0.01
 
@@ -39,6 +39,9 @@ route_in_detail M7
 # uncertainty, since sign-off once read that APB input 1.4 ps short of the
 # router's figure.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+# The timer takes extracted wires only from a SPEF file.
+write_spef $::results_dir/6_route.spef
+read_spef $::results_dir/6_route.spef
 read_sdc $::sdc_file
 set_max_transition 300 [current_design]
 set routed_hold_margin 2
@@ -53,4 +56,6 @@ run_step routed_repair {
 }
 check_moves "6_route routed" $places
 
-finish_routed_stage $overflow
+# The last hold repair and the fill follow on OpenROAD's extraction of these
+# wires (flow/common/hold.tcl).
+save_stage 6_routed
