@@ -478,7 +478,7 @@ the notch starts at (86.83, 138.24) um. The far slice's pins are then about
 Placement
 ~~~~~~~~~
 
-Rows stop 6.48 um (half a channel and two sites) from each side of a slice
+Rows stop 6.48 um (half a channel and 0.54 um) from each side of a slice
 that faces a channel, so channels keep no rows. Beside a corridor or the
 die's edge they stop 1.08 um away. A vertical slice's pins lie on its north
 edge, 8 to 18 um from its east side, and the cells that global placement
@@ -516,7 +516,9 @@ flat timing script, because the chip's I/O budgets assume them.
 Skew through the hierarchy has three parts. The top's own tree spreads its
 registers by 20 to 40 ps. Each slice spreads its own flops by the distance
 between the min and max clock tree paths of its view, 139 to 183 ps at SS
-(44 ps) and 82 to 109 ps at FF (27 ps). The third part is where each slice's
+(44 ps) and 82 to 109 ps at FF (27 ps) in release 1.0, and from release
+1.3, with the chain's lock-up latches and the delay cells, 155 to 203 ps
+(49 ps) and 88 to 117 ps (29 ps) at the sharpest input edge. The third part is where each slice's
 clock pin sits. The tree builder lines up the latest of a slice's flops with
 the top's registers, so a slice's flops sat up to 44 ps ahead of them, and
 the pins of the eight slices spread by another 46 ps after routing. The base
@@ -666,9 +668,10 @@ and flat timing again for that leaf's skew. Our own checks that count flops
 and the SLVT share leaves spares out.
 
 The islands are placed by query from the data flow. After global placement
-and the scan stitching, each island's cells go in at the mean place of the
-registers of one unit, found by their names, and legalization then finds
-free sites nearby:
+and the scan stitching, each island's cells go in at the register nearest
+the mean place of the registers of one unit, found by their names (from
+release 1.3; the mean place itself can lie in the notch), and legalization
+then finds free sites nearby:
 
 ========= ======= ===================================================================
 Level     Islands Units

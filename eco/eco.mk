@@ -28,19 +28,25 @@ $(ECO_DIR)/6_routed.odb: $(ECO_DIR)/hash/eco
 $(ECO_DIR)/6_routed.def: $(ECO_DIR)/6_routed.odb
 
 # the last hold repair, as in the base
-$(ECO_DIR)/6_routed.spef: $(ECO_DIR)/6_routed.def $(FLOW_DIR)/common/extract.tcl
+$(ECO_DIR)/hash/6_extract: $(ECO_DIR)/6_routed.def $(FLOW_DIR)/common/extract.tcl flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/6_routed.spef: $(ECO_DIR)/hash/6_extract
 	LEF_FILES="$(abspath $(ASAP7_LEFS) $(SLICE_DIR)/lqm_slice.lef)" DEF_FILE=$(ECO_DIR)/6_routed.def SPEF_FILE=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(FLOW_DIR)/common/extract.tcl > $(ECO_DIR)/logs/6_extract.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/logs/6_extract.log; rm -f $@; exit 1; }
 
-$(ECO_DIR)/6_hold_ends.txt: $(ECO_DIR)/6_routed.spef $(FLOW_DIR)/common/hold_ends.tcl $(ECO_SDC) $(SLICE_DIR)/lqm_slice_ff.lib
+$(ECO_DIR)/hash/6_hold_ends: $(ECO_DIR)/6_routed.spef $(FLOW_DIR)/common/hold_ends.tcl $(ECO_SDC) $(SLICE_DIR)/lqm_slice_ff.lib flow-force
+	$(flow_hash)
+
+$(ECO_DIR)/6_hold_ends.txt: $(ECO_DIR)/hash/6_hold_ends
 	LEF_FILES="$(abspath $(ASAP7_LEFS) $(SLICE_DIR)/lqm_slice.lef)" LIB_FILES="$(FAST_LIBS) $(SLICE_DIR)/lqm_slice_ff.lib" \
 	  DEF_FILE=$(ECO_DIR)/6_routed.def SPEF_FILE=$(ECO_DIR)/6_routed.spef SDC_FILE=$(ECO_SDC) \
 	  MARGIN=$(ROUTED_HOLD_MARGIN) ENDS_FILE=$@ $(OPENROAD) $(FLOW_DIR)/common/hold_ends.tcl \
 	  > $(ECO_DIR)/logs/6_hold_ends.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/6_hold_ends.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/6_hold_ends.log
 
-$(ECO_DIR)/hash/6_hold: $(ECO_DIR)/6_routed.odb $(ECO_DIR)/6_routed.spef $(ECO_DIR)/6_hold_ends.txt $(FLOW_DIR)/common/hold.tcl \
+$(ECO_DIR)/hash/6_hold: $(ECO_DIR)/6_routed.odb $(ECO_DIR)/6_routed.spef $(ECO_DIR)/6_hold_ends.txt $(FLOW_DIR)/common/hold.tcl eco/clock_wires.tcl \
   $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 

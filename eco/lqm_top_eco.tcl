@@ -248,35 +248,6 @@ if {[catch {global_route_overflow $incremental_log} overflow]} {
   set overflow "not reported by the incremental route"
 }
 
-# Wires of every net whose pins, cells or places changed since a snapshot
-# are taken out, and the detailed router draws them again.
-proc reroute_changes {snapshot} {
-  set block [ord::get_db_block]
-  set count [destroy_changed_wires $snapshot]
-  puts "eco: $count nets to route again"
-  set held [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      dict set held [$net getName] [hold_wire $net]
-    }
-  }
-  route_in_detail M7
-  # Where a call ends with violations left, the router says that a further
-  # call goes on from its wires and may close the route. At the notch's
-  # corner one call left 59 on a base with other placement.
-  for {set call 2} {$call <= 4 && [drt::detailed_route_num_drvs] > 0} {incr call} {
-    puts "eco: [drt::detailed_route_num_drvs] violations left, detailed route call $call"
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::reports_dir/6_route_drc.rpt -verbose 1
-  }
-  if {[drt::detailed_route_num_drvs] > 0} {
-    error "eco: [drt::detailed_route_num_drvs] routing violations left after four calls"
-  }
-  dict for {name steps} $held {
-    release_wire [$block findNet $name] $steps
-  }
-  return $count
-}
-
 # Worst slack of the paths through the channel ports, in ps, on the routed
 # wires: setup at SS and hold at FF
 proc channel_slack {} {
@@ -295,7 +266,7 @@ proc channel_slack {} {
   return $slacks
 }
 
-set rerouted [reroute_changes $base_pins]
+set rerouted [reroute_changes $base_pins M7]
 lassign [channel_slack] setup_slack hold_slack
 write_db $results_dir/eco_moved.odb
 puts "eco: channel paths after the move: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
@@ -347,7 +318,7 @@ run_step eco_repair {
 }
 legalize_changes $base_places
 global_route -end_incremental
-incr rerouted [reroute_changes $snapshot]
+incr rerouted [reroute_changes $snapshot M7]
 lassign [channel_slack] setup_slack hold_slack
 puts "eco: channel paths after repair: setup $setup_slack ps at SS, hold $hold_slack ps at FF"
 
@@ -415,12 +386,14 @@ if {$changed > $change_limit} {
   lappend faults "$changed cells added, removed, moved or resized, over the $change_limit allowed"
 }
 
-# The last hold repair and the fill follow on OpenROAD's extraction of these
-# wires (flow/common/hold.tcl), as in the base.
-save_stage 6_routed
 foreach fault $faults {
   puts "FAULT: $fault"
 }
 if {[llength $faults]} {
   error "eco: [llength $faults] faults"
 }
+
+# The last hold repair and the fill follow on OpenROAD's extraction of these
+# wires (flow/common/hold.tcl), as in the base. A faulty database is never
+# saved, so that no later stage builds on it.
+save_stage 6_routed

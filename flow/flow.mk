@@ -286,7 +286,10 @@ $(TOP_DIR)/6_routed.odb: $(TOP_DIR)/hash/6_route
 $(TOP_DIR)/6_routed.def: $(TOP_DIR)/6_routed.odb
 
 # OpenROAD's extraction of the routed top, for its last hold repair
-$(TOP_DIR)/6_routed.spef: $(TOP_DIR)/6_routed.def $(FLOW_DIR)/common/extract.tcl
+$(TOP_DIR)/hash/6_extract: $(TOP_DIR)/6_routed.def $(FLOW_DIR)/common/extract.tcl flow-force
+	$(flow_hash)
+
+$(TOP_DIR)/6_routed.spef: $(TOP_DIR)/hash/6_extract
 	LEF_FILES="$(abspath $(ASAP7_LEFS) $(SLICE_DIR)/lqm_slice.lef)" DEF_FILE=$(TOP_DIR)/6_routed.def SPEF_FILE=$@ \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) $(FLOW_DIR)/common/extract.tcl > $(TOP_DIR)/logs/6_extract.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/6_extract.log; rm -f $@; exit 1; }
@@ -302,14 +305,17 @@ FAST_LIBS = $(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-$(TOP_DIR)/6_hold_ends.txt: $(TOP_DIR)/6_routed.spef $(FLOW_DIR)/common/hold_ends.tcl $(TOP_SDC) $(SLICE_DIR)/lqm_slice_ff.lib
+$(TOP_DIR)/hash/6_hold_ends: $(TOP_DIR)/6_routed.spef $(FLOW_DIR)/common/hold_ends.tcl $(TOP_SDC) $(SLICE_DIR)/lqm_slice_ff.lib flow-force
+	$(flow_hash)
+
+$(TOP_DIR)/6_hold_ends.txt: $(TOP_DIR)/hash/6_hold_ends
 	LEF_FILES="$(abspath $(ASAP7_LEFS) $(SLICE_DIR)/lqm_slice.lef)" LIB_FILES="$(FAST_LIBS) $(SLICE_DIR)/lqm_slice_ff.lib" \
 	  DEF_FILE=$(TOP_DIR)/6_routed.def SPEF_FILE=$(TOP_DIR)/6_routed.spef SDC_FILE=$(TOP_SDC) \
 	  MARGIN=$(ROUTED_HOLD_MARGIN) ENDS_FILE=$@ $(OPENROAD) $(FLOW_DIR)/common/hold_ends.tcl \
 	  > $(TOP_DIR)/logs/6_hold_ends.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/6_hold_ends.log; rm -f $@; exit 1; }
 	@tail -n 1 $(TOP_DIR)/logs/6_hold_ends.log
 
-$(TOP_DIR)/hash/6_hold: $(TOP_DIR)/6_routed.odb $(TOP_DIR)/6_routed.spef $(TOP_DIR)/6_hold_ends.txt $(FLOW_DIR)/common/hold.tcl \
+$(TOP_DIR)/hash/6_hold: $(TOP_DIR)/6_routed.odb $(TOP_DIR)/6_routed.spef $(TOP_DIR)/6_hold_ends.txt $(FLOW_DIR)/common/hold.tcl eco/clock_wires.tcl \
   $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 

@@ -195,8 +195,9 @@ proc next_scan_flop {net} {
 
 set hops [dict create]
 set launch ""
-set net [[$block findBTerm {scan_in[8]}] getNet]
-while 1 {
+set chain_port [$block findBTerm {scan_in[8]}]
+set net [expr {$chain_port eq "NULL" ? "" : [$chain_port getNet]}]
+while {$net ne ""} {
   lassign [next_scan_flop $net] capture through
   if {$capture eq ""} {
     break

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
+source eco/clock_wires.tcl
 
 load_stage 6_routed
 set ::clock_tree_built 1
@@ -35,7 +36,6 @@ set units [$block getDefUnits]
 set margin $::env(HOLD_MARGIN)
 set prefix hold_[file tail $::results_dir]
 set snapshot [net_pins]
-set places [placement_snapshot]
 global_route -start_incremental
 set channel [open $::env(HOLD_ENDS) r]
 set index 0
@@ -60,6 +60,8 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 puts "hold: $index delay cells"
+# The snapshot follows the insertion, so that the new cells' moves count.
+set places [placement_snapshot]
 detailed_placement
 check_moves "6_hold" $places
 tee -variable incremental_log {global_route -end_incremental}
@@ -67,8 +69,8 @@ if {[catch {global_route_overflow $incremental_log} overflow]} {
   set overflow "not reported by the incremental route"
 }
 
-puts "hold: [destroy_changed_wires $snapshot] nets to route again"
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $::reports_dir/6_route_drc.rpt -verbose 1
+# Clock wires are held while the router works: on the 1.3 ECO revision it
+# redrew a trunk net of the frozen tree beside a patched input otherwise.
+reroute_changes $snapshot $top_layer
 
 finish_routed_stage $overflow

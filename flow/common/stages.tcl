@@ -154,3 +154,35 @@ proc destroy_changed_wires {snapshot} {
   }
   return $count
 }
+
+# Takes out the wires of every net whose pins, cells or places changed
+# since a snapshot and routes them again, with every clock net held as
+# special wires of its own shapes meanwhile (clock_wires.tcl), since the
+# router otherwise redraws wires near the ones it routes, a clock trunk
+# too. Returns how many nets it routed.
+proc reroute_changes {snapshot top_layer} {
+  set block [ord::get_db_block]
+  set count [destroy_changed_wires $snapshot]
+  puts "route: $count nets to route again"
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] [hold_wire $net]
+    }
+  }
+  route_in_detail $top_layer
+  # Where a call ends with violations left, the router says that a further
+  # call goes on from its wires and may close the route. At the notch's
+  # corner one call left 59 on a base with other placement.
+  for {set call 2} {$call <= 4 && [drt::detailed_route_num_drvs] > 0} {incr call} {
+    puts "route: [drt::detailed_route_num_drvs] violations left, detailed route call $call"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $::reports_dir/6_route_drc.rpt -verbose 1
+  }
+  if {[drt::detailed_route_num_drvs] > 0} {
+    error "route: [drt::detailed_route_num_drvs] routing violations left after four calls"
+  }
+  dict for {name steps} $held {
+    release_wire [$block findNet $name] $steps
+  }
+  return $count
+}
