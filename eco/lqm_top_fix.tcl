@@ -36,7 +36,7 @@ proc named {prefix} {
   return [dict get $::instances [lindex $hits 0]]
 }
 
-proc status_flops {channel bit} {
+proc entry_flops {channel bit} {
   return [lmap entry {0 1} {named "g_channel\[$channel\].u_ingress.g_error_entry\[$entry\].stored_q\[$bit\]\$"}]
 }
 
@@ -54,13 +54,14 @@ proc slack_of {kind corner args} {
   return $slack
 }
 
+set channel_ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
+
 proc fix_paths {} {
   set slacks [dict create]
-  set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
-  dict set slacks channels [list [slack_of max slow -through $ports] [slack_of min fast -through $ports]]
+  dict set slacks channels [list [slack_of max slow -through $::channel_ports] [slack_of min fast -through $::channel_ports]]
   foreach channel {0 1} {
     foreach bit {100 103} {
-      set pins [lmap inst [status_flops $channel $bit] {sta_pin [$inst findITerm D]}]
+      set pins [lmap inst [entry_flops $channel $bit] {sta_pin [$inst findITerm D]}]
       dict set slacks "status bit [expr {$bit - 100}], channel $channel" \
         [list [slack_of max slow -to $pins] [slack_of min fast -to $pins]]
     }
@@ -128,7 +129,7 @@ proc spare {name} {
 # routing violation, and runs it again.
 set skipped_islands [expr {[info exists ::env(FIX_SKIP_ISLANDS)] ? $::env(FIX_SKIP_ISLANDS) : {}}]
 set channel_islands [dict create]
-set patch_kinds {inv_0 nand2_0 nand2_1 or2_0 and2_0 and2_1}
+set patch_kinds {inv_0 inv_1 nand2_0 nand2_1 or2_0 and2_0 and2_1}
 
 proc nearest_island {iterms} {
   set x 0.0
@@ -184,8 +185,8 @@ proc is_buffer {inst} {
 }
 
 # The nets of the buffer tree that carry the same signal as the given net,
-# in the same polarity
-proc same_signal {net} {
+# in the same polarity, or in the other one with inverted set
+proc same_signal {net {inverted 0}} {
   set inversions 0
   set root $net
   while {1} {
@@ -200,7 +201,7 @@ proc same_signal {net} {
   set frontier [list $root 0]
   while {[llength $frontier]} {
     set frontier [lassign $frontier node parity]
-    if {$parity == $inversions} {
+    if {$parity == ($inversions ^ $inverted)} {
       lappend copies [$node getName]
     }
     foreach iterm [$node getITerms] {
@@ -235,13 +236,12 @@ proc low_wire {name} {
   return 1
 }
 
-# The copy of the core reset, with its wire on M1 to M3, whose driver is
-# nearest the island's tie cell
-proc nearest_reset {reset island} {
-  lassign [[[ord::get_db_block] findInst ${island}_tie] getLocation] x y
+# Of the named nets, the one on M1 to M3 whose driver is nearest the
+# point, or none
+proc nearest_low {names x y} {
   set best ""
-  foreach name [same_signal $reset] {
-    if {$name eq [$reset getName] || ![low_wire $name]} {
+  foreach name $names {
+    if {![low_wire $name]} {
       continue
     }
     set net [[ord::get_db_block] findNet $name]
@@ -252,25 +252,84 @@ proc nearest_reset {reset island} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "fix: no copy of [$reset getName] on M1 to M3"
-  }
   return $best
+}
+
+proc on_channel_path {name} {
+  with_output_to_variable text [list report_checks -through [get_nets $name] -through $::channel_ports \
+    -path_delay max -scenes slow]
+  return [regexp {slack} $text]
+}
+
+# The copy of the core reset in either polarity, with its wire on M1 to M3,
+# whose driver is nearest the island's tie cell, as {net inverted}. Copies
+# that carry a channel path are passed over, since the new load would be
+# taken from the channel budgets.
+proc nearest_reset {reset island} {
+  lassign [[[ord::get_db_block] findInst ${island}_tie] getLocation] x y
+  set direct [same_signal $reset]
+  set copies [lmap name [concat $direct [same_signal $reset 1]] {
+    expr {$name eq [$reset getName] || ![low_wire $name] || [on_channel_path $name] ? [continue] : $name}
+  }]
+  set best [nearest_low $copies $x $y]
+  if {$best eq ""} {
+    error "fix: no copy of [$reset getName] on M1 to M3 off the channel paths"
+  }
+  return [list $best [expr {[$best getName] ni $direct}]]
+}
+
+# Opcode bit 1 for the try term, as {net inverted}, from the first point
+# on M1 to M3 of: the head register's QN, a copy in its buffer tree (the
+# inverted ones first, each kind nearest the status entries), and the
+# entries' own data input of that bit
+proc opcode_bit1 {channel resets} {
+  set head_qn [[[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN] getNet]
+  if {[low_wire [$head_qn getName]]} {
+    return [list $head_qn 1]
+  }
+  lassign [[lindex [entry_flops $channel 101] 0] getLocation] x y
+  foreach inverted {1 0} {
+    set copy [nearest_low [same_signal $head_qn [expr {!$inverted}]] $x $y]
+    if {$copy ne ""} {
+      return [list $copy $inverted]
+    }
+  }
+
+  # The entries store the head register with the core reset, so their input
+  # of opcode bit 1 (stored bit 97) is that bit ANDed with a reset copy. The
+  # reset term changes nothing in the patch, whose bit 0 and bit 3 gates
+  # take the reset as well.
+  set entry [one_net [lmap inst [entry_flops $channel 97] {$inst findITerm D}]]
+  set gate [[driver_of $entry] getInst]
+  set inputs [lsort [lmap iterm [$gate getITerms] {
+    expr {[$iterm isInputSignal] ? [[$iterm getNet] getName] : [continue]}
+  }]]
+  set opcode [lmap name $inputs {expr {$name in [same_signal $head_qn 1] ? $name : [continue]}}]
+  set reset [lmap name $inputs {expr {$name in $resets ? $name : [continue]}}]
+  if {![regexp {^AND2x} [[$gate getMaster] getName]] || [llength $opcode] != 1 || [llength $reset] != 1} {
+    error "fix: opcode bit 1 of channel $channel reaches M4 in every copy, and the entries' input [$entry getName] is not it with the reset"
+  }
+  if {![low_wire [$entry getName]]} {
+    error "fix: opcode bit 1 of channel $channel reaches M4 in every copy and at the entries' input [$entry getName]"
+  }
+  return [list $entry 0]
 }
 
 # Status 11 is ERR_DISABLED, and no other error sets bits 0 and 1 both, so
 # a try-acquire (opcode bit 1) that meets them takes FAILED: bits 3 and 0
-# cleared. Status bit 0's wire reaches M4, so bit 0 is cleared at a data
+# cleared. Status bit 0's wire can reach M4, so bit 0 is cleared at a data
 # input of the AND gate that drives it with the core reset. Bit 3's input is
-# a copy of the core reset that reaches M7: its new AND takes the reset from
-# another copy whose wire stays on M1 to M3, and the old one is trimmed.
+# a copy of the core reset that reaches M6 or M7: its new AND takes the
+# reset from another copy whose wire stays on M1 to M3, and the old one is
+# trimmed. Opcode bit 1 and that reset copy are each taken through a spare
+# inverter only where the point found is of the other polarity.
+set sources [dict create]
 foreach channel {0 1} {
-  set bit0_pins [lmap inst [status_flops $channel 100] {$inst findITerm D}]
-  set bit1_pins [lmap inst [status_flops $channel 101] {$inst findITerm D}]
-  set bit3_pins [lmap inst [status_flops $channel 103] {$inst findITerm D}]
+  set bit0_pins [lmap inst [entry_flops $channel 100] {$inst findITerm D}]
+  set bit1_pins [lmap inst [entry_flops $channel 101] {$inst findITerm D}]
+  set bit3_pins [lmap inst [entry_flops $channel 103] {$inst findITerm D}]
   set bit1 [one_net $bit1_pins]
   set bit3 [one_net $bit3_pins]
-  set opcode_inverted [[[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN] getNet]
 
   set bit0_gate [[driver_of [one_net $bit0_pins]] getInst]
   if {![regexp {^AND[23]x} [[$bit0_gate getMaster] getName]]} {
@@ -286,27 +345,39 @@ foreach channel {0 1} {
   lassign $data_pins kept_pin moved_pin
   set kept_data [$kept_pin getNet]
   set moved_data [$moved_pin getNet]
+  lassign [opcode_bit1 $channel $resets] opcode inverted
+  dict set sources "opcode bit 1, channel $channel" [list [$opcode getName] $inverted]
 
-  set island [nearest_island [concat $data_pins $bit1_pins $bit3_pins \
-    [[named "g_channel\[$channel\].u_ingress.head_q\[97\]\$"] findITerm QN]]]
+  set island [nearest_island [concat $data_pins $bit1_pins $bit3_pins [driver_of $opcode]]]
   dict set channel_islands $channel $island
-  set reset [nearest_reset $bit3 $island]
-  set inverter [spare ${island}_inv_0]
+  lassign [nearest_reset $bit3 $island] reset reset_inverted
+  dict set sources "core reset on bit 3, channel $channel" [list [$reset getName] $reset_inverted]
   set try_nand [spare ${island}_nand2_0]
   set bit0_nand [spare ${island}_nand2_1]
   set keep_or [spare ${island}_or2_0]
   set bit0_and [spare ${island}_and2_0]
   set bit3_and [spare ${island}_and2_1]
 
-  set try [new_net fix_ingress${channel}_try]
   set try_clear [new_net fix_ingress${channel}_try_clear]
   set bit0_clear [new_net fix_ingress${channel}_bit0_clear]
   set keep [new_net fix_ingress${channel}_keep]
   set bit0_data [new_net fix_ingress${channel}_bit0_data]
   set status3 [new_net fix_ingress${channel}_status3]
 
-  move_pin [$inverter findITerm A] $opcode_inverted
-  move_pin [$inverter findITerm Y] $try
+  set try $opcode
+  if {$inverted} {
+    set inverter [spare ${island}_inv_0]
+    set try [new_net fix_ingress${channel}_try]
+    move_pin [$inverter findITerm A] $opcode
+    move_pin [$inverter findITerm Y] $try
+  }
+  if {$reset_inverted} {
+    set reset_inverter [spare ${island}_inv_1]
+    set reset_copy [new_net fix_ingress${channel}_reset]
+    move_pin [$reset_inverter findITerm A] $reset
+    move_pin [$reset_inverter findITerm Y] $reset_copy
+    set reset $reset_copy
+  }
   move_pin [$try_nand findITerm A] $bit1
   move_pin [$try_nand findITerm B] $try
   move_pin [$try_nand findITerm Y] $try_clear
@@ -534,10 +605,15 @@ foreach name $spares_used {
   set inst [$block findInst $name]
   puts $report [format "  %-28s %s at %s" $name [[$inst getMaster] getName] [$inst getLocation]]
 }
+dict for {label source} $sources {
+  lassign $source name inverted
+  puts $report "$label: $name[expr {$inverted ? ", through a spare inverter" : ""}]"
+}
 puts $report "new nets: [llength $new_nets]"
-puts $report "old nets routed again, their pins changed: [llength $rerouted]"
+puts $report "old nets routed again, their pins changed, with their layers before and after: [llength $rerouted]"
 foreach name $rerouted {
-  puts $report "  $name"
+  set old_layers [expr {[dict exists $start_steps $name] ? [steps_layers [dict get $start_steps $name]] : "none"}]
+  puts $report [format "  %-24s %-28s %s" $name $old_layers [wire_layers [list $name]]]
 }
 puts $report "old nets trimmed at the pins that they lost: [llength $trimmed]"
 foreach name $trimmed {
