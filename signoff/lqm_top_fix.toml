@@ -21,4 +21,4 @@ sdc = ["eco/lqm_top_eco.sdc"]
 start = "build/lqm_top_eco/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the fix is made in metal only, on spare cells of the ECO revision: the new nets and the old nets routed again lie on M1 to M3, and the one old net above M3 is only trimmed at its lost pins on M2 and V2"
+reason = "the fix is made in metal only, on spare cells of the ECO revision: the new nets and the old nets routed again lie on M1 to M3, and the reset copies above M3 that feed bit 3 are only trimmed at their lost pins on M2 and V2"
