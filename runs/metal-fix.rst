@@ -362,3 +362,51 @@ path that still touched them.
 Not checked here: the fix stage ran the router on 4 threads, where the
 flow pins 8 for the top, and was not rebuilt on 8. Sign-off's electrical,
 timing and DRC groups and the bench were not run on this layout.
+
+On the release 1.3 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 1.3 ECO revision the script stopped before routing, because
+``_06450_``, the ``QN`` of channel 0's ``head_q[97]``, now reaches M6 and
+its inverted copy ``_08575_`` reaches M4. Opcode bit 1 is now taken from the
+first point on M1 to M3 of the ``QN``, its buffer tree and the error
+entries' input of that bit, which is the bit ANDed with a reset copy.
+Channel 0 takes that input (``_15611_``) with no inverter, and channel 1
+keeps its ``QN`` (``_05752_``).
+
+The nearest reset copy on M1 to M3, ``net22730``, carries the reset path to
+``req1_ready``, and with both bit 3 gates on it the channel paths fell from
+35.4 to 21.5 ps of setup at SS. Copies on a channel path are now passed
+over, and a copy of the other polarity is taken through the island's second
+inverter: ``net22751`` for channel 0 (island ``ingress1``) and ``net22743``
+for channel 1 (``landing5``). The bit 3 reset copies that are trimmed are
+``net21892`` (M6) and ``net22243`` (M7). The script's report, from its first
+run on 8 threads:
+
+.. code-block:: text
+
+   opcode bit 1, channel 0: _15611_
+   core reset on bit 3, channel 0: net22751, through a spare inverter
+   opcode bit 1, channel 1: _05752_, through a spare inverter
+   core reset on bit 3, channel 1: net22743, through a spare inverter
+   old nets trimmed at the pins that they lost: 2
+   layers of the old nets' removed wires: M1 M2 M3 V1 V2
+   nets held: 20727, wires changed among them: 0
+   layers of the new nets' wires: M1 M2 M3 V1 V2
+   layers of the old nets' new wires: M1 M2 M3 V1 V2
+
+   worst slack, ps              setup SS    hold FF   setup SS    hold FF
+                                       ECO revision                   fix
+   channels                         35.4       -0.1       35.4       -0.1
+   status bit 0, channel 0         553.4       44.5      499.6       51.1
+   status bit 3, channel 0         637.3      115.7      498.8       58.2
+   status bit 0, channel 1         603.1       44.3      459.6       55.4
+   status bit 3, channel 1         553.0      150.7      461.2       67.1
+
+The router left no violation, and the 12 old nets routed again lie on M1 to
+M3 before and after (``_12452_`` on M1 and M2 before). ``make equiv-fix``
+proves the routed fix equivalent, ``make fix-report`` finds no cell, clock
+cell or clock net changed, and sign-off's frozen (V3 and up) and routing
+groups pass. Both new refusals of the opcode query were seen to fail on
+copies outside the repository. Sign-off's other groups, flat timing and the
+bench were not run on this layout.
