@@ -223,7 +223,7 @@ puts "eco: [llength $moved_buffers] port buffers moved beside their pins"
 
 # Only new, moved and resized cells may move in legalization, so every
 # other cell is locked around it.
-proc legalize_changes {base_places} {
+proc legalize_changes {base_places label} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -236,13 +236,15 @@ proc legalize_changes {base_places} {
       lappend locked $inst
     }
   }
+  set places [placement_snapshot]
   detailed_placement
+  check_moves $label $places
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
 
-legalize_changes $base_places
+legalize_changes $base_places "6_eco ports"
 tee -variable incremental_log {global_route -end_incremental}
 if {[catch {global_route_overflow $incremental_log} overflow]} {
   set overflow "not reported by the incremental route"
@@ -316,7 +318,7 @@ run_step eco_repair {
   repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::routed_hold_margin
 }
-legalize_changes $base_places
+legalize_changes $base_places "6_eco repair"
 global_route -end_incremental
 incr rerouted [reroute_changes $snapshot M7]
 lassign [channel_slack] setup_slack hold_slack
