@@ -379,3 +379,99 @@ we found while making the fix. The status is that of the clean rebuild of
      - the fix's report and the logs of each run (``make fix-top``); the
        metal-fix record
      - passed
+
+Margin recovery (release 1.3)
+-----------------------------
+
+Release 1.3 changes the plan's Scan, Clock tree and Placement sections: the
+top's shared logic placed in the elbow, boxes that hold only through global
+placement, rows cut closer to a slice's corridor side, the slice's chain
+stitched by clock branch, delay cells for hold, and a last hold stage on
+OpenROAD's extraction. One reviewer who had no part in the change read it
+against the requirements and the plan, with the flow's scripts and the
+working builds, and reported the rows below. The status is that of the
+clean rebuild of e4e7e92.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The ECO's last hold stage routed its patched nets with no net held,
+       after the ECO script had checked the clock. The router redrew
+       ``clknet_3_0_0_core_clk`` (one M6 run became nine pieces with M4 and
+       M5 jogs), the 3,993 sinks under it came 7 to 17 ps later at SS, and
+       ``make eco-report`` failed with one clock net of other wires; the
+       ECO's change count also missed the stage's delay cell
+     - serious
+     - The hold stage routes through the ECO's own procedure, which holds
+       every clock net as special wires of its shapes while the router
+       works. The ECO's cells and clock are judged on the final database by
+       ``make eco-report``
+     - ``make eco-report`` (0 clock cells, nets and wires changed); sign-off
+       ``slack`` and ``clocks`` of the ECO revision
+     - passed
+   * - P2
+     - The strips that keep the tree's cells out of the ECO's room do not
+       keep its wires out: ``clkbuf_4_0_0`` stands 7.4 um past the strip's
+       end, and its net runs on M6 2.74 um from the notch's south edge,
+       66 um of it inside the 5.4 um strip where the ECO puts the ``rsp0``
+       buffers. It feeds 3,993 of the 7,135 ``core_clk`` sinks
+     - moderate
+     - None in 1.3: the clock plan stays as released. The ECO revision's
+       port skew and slack are judged by sign-off, which reads them within
+       the limits (below); the record lists the exposure as an open item
+     - sign-off ``clocks`` and ``slack`` of the ECO revision and the fix
+     - open (listed)
+   * - P3
+     - The cell figures walked chain 8 from ``scan_in[8]``, which the slice
+       does not have, and stopped on the slice, so the 4,210 um2 limit never
+       reached a top revision and its bad-input case failed for another
+       reason
+     - moderate
+     - The walk runs only where the port exists
+     - ``make cell-figures``; ``make own-checks-cases`` (a limit of
+       4,000 um2 fails with its finding)
+     - passed
+   * - P4
+     - Release 1.3 moves every cell of the top, spares included, so the
+       fix's patch as made on the 1.2 ECO revision does not apply, and the
+       plan still placed the fix on the 1.2 ECO
+     - moderate
+     - 1.3 is a new base-layer release of every level and the fix is made
+       again on its ECO revision, choosing its points by query on M1 to M3
+       (plan, section Metal-only fix)
+     - ``make fix-top``, ``make equiv-fix``, ``make fix-report``; sign-off
+       ``frozen`` and ``routing`` of ``lqm_top_fix``
+     - passed
+   * - P5
+     - The ECO script saved its routed database before raising its faults,
+       so a second ``make`` built the last stages and the GDS on a faulty
+       database
+     - moderate
+     - The script saves only after its checks pass
+     - a faulty ECO run fails twice in a row (not run as a separate case)
+     - not run
+   * - P6
+     - The hold stage took its legalization snapshot before inserting its
+       delay cells, so their moves were not counted; a cell carried 30 um
+       would pass
+     - minor
+     - The snapshot follows the insertion. The routed repair of the route
+       stage still inserts its cells inside one router command, so moves of
+       its new cells are not counted there
+     - the hold stage's legalization report
+     - passed
+   * - P7
+     - The plan still placed spare islands at the registers' mean place,
+       gave the 1.0 slice view's clock spread, and called 0.54 um two sites
+     - minor
+     - Plan corrected (sections Spare cells, Clock tree, Placement)
+     - reading
+     - done

@@ -21,16 +21,16 @@ layers are the ECO revision's, and only masks from M1 to V2 differ.
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the clean rebuild of commit 7738444
+Every figure on this page comes from the clean rebuild of commit e4e7e92
 (``make signoff`` on a fresh checkout, recorded in runs/ as the clean run of
-release 1.2), which built the slice, the three revisions of the top and
+release 1.3), which built the slice, the three revisions of the top and
 their hand-off with ``make handoff``, ``make eco-report`` and ``make
-fix-report``. Release 1.2 is the commit that records that run, and its
-release run, with the checksums of every revision's routed DEF and GDS, is
-in runs/release.rst. Release 1.1 (commit e1c7bef) had the same ports and
-budgets, no spare cells, clock gates not sized for their wires and its ECO
-pins 4 um nearer the notch's corner, and the figures of its tops are in
-runs/clean-run-1.1.rst.
+fix-report``. Release 1.3 places the top's shared logic in the elbow and
+stitches the slice's chain by clock branch, so its layouts, netlists and
+views differ from release 1.2's (commit 8f894df) throughout; the ports,
+budgets, resets and configuration are those of 1.2, and the pin map differs
+only in which layer some pins take. The checksums of every revision's
+routed DEF and GDS are in runs/release.rst.
 
 Pins
 ----
@@ -43,20 +43,20 @@ The supply pins are listed under Supplies.
 ============== ===== ========================= ===== ===========================
 Group          Ports Edge                      Layer Along the edge (um)
 ============== ===== ========================= ===== ===========================
-``apb``        48    north end of the west leg M5    x 2.75 to 68.03 at y 639.90
-``apb``        35    north end of the west leg M7    x 2.77 to 68.05 at y 639.90
-``core_rst_n`` 1     west                      M4    y 136.67 at x 0.00
+``apb``        46    north end of the west leg M5    x 2.75 to 67.55 at y 639.90
+``apb``        37    north end of the west leg M7    x 2.77 to 67.54 at y 639.90
+``core_rst_n`` 1     west                      M4    y 137.55 at x 0.00
 ``core_clk``   1     west                      M6    y 137.81 at x 0.00
-``req0``       72    west                      M4    y 4.38 to 136.86 at x 0.00
-``req0``       58    west                      M6    y 4.43 to 136.91 at x 0.00
-``req1``       80    west                      M4    y 2.84 to 107.10 at x 0.00
-``req1``       50    west                      M6    y 2.90 to 107.09 at x 0.00
-``rsp0``       70    south                     M5    x 86.84 to 105.37 at y 0.00
-``rsp0``       60    south                     M7    x 86.86 to 105.42 at y 0.00
-``rsp1``       54    south                     M7    x 92.62 to 105.55 at y 0.00
-``rsp1``       76    south                     M5    x 92.70 to 105.47 at y 0.00
-``scan``       12    west                      M4    y 2.75 to 138.20 at x 0.00
-``scan``       9     west                      M6    y 2.77 to 138.19 at x 0.00
+``req0``       82    west                      M4    y 4.38 to 136.86 at x 0.00
+``req0``       48    west                      M6    y 4.43 to 136.91 at x 0.00
+``req1``       73    west                      M4    y 2.84 to 113.05 at x 0.00
+``req1``       57    west                      M6    y 2.90 to 111.82 at x 0.00
+``rsp0``       78    south                     M5    x 86.84 to 105.37 at y 0.00
+``rsp0``       52    south                     M7    x 86.86 to 105.17 at y 0.00
+``rsp1``       56    south                     M7    x 92.62 to 105.55 at y 0.00
+``rsp1``       74    south                     M5    x 92.70 to 105.47 at y 0.00
+``scan``       13    west                      M4    y 2.75 to 138.20 at x 0.00
+``scan``       8     west                      M6    y 2.77 to 138.19 at x 0.00
 ============== ===== ========================= ===== ===========================
 
 The ECO revision, and the fix with it, keeps every other pin in place and
@@ -111,33 +111,30 @@ from the port, skew the spread of latency, and insertion the latest late
 arrival. The figures are from our flat timing through the hierarchy (``make
 flat-top``, ``make flat-eco`` and ``make flat-fix``, each writing
 ``reports/flat.rpt`` in its build folder). The limits are 595 ps of
-insertion and 100 ps of skew. The fix's figures are the ECO's to 1.1 ps
-(skew 63.4 ps and insertion 553.9 ps at SS).
+insertion and 100 ps of skew. The fix's figures are the ECO's.
 
 ======== ====== ================ ========= ========= ================ ========= =========
 Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
 ======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     443.2 to 503.7   60.5      541.6     452.8 to 515.9   63.1      553.7
-core_clk TT     340.1 to 384.1   44.0      413.4     347.9 to 397.5   49.6      427.1
-core_clk FF     281.6 to 317.3   35.7      341.4     287.7 to 332.7   45.0      357.6
-apb_clk  SS     272.7 to 298.9   26.2      322.2     272.7 to 301.1   28.4      324.5
-apb_clk  TT     214.3 to 239.0   24.8      257.8     214.3 to 241.0   26.7      259.8
-apb_clk  FF     180.3 to 204.7   24.4      221.0     180.3 to 206.5   26.2      222.9
+core_clk SS     435.8 to 484.7   48.9      518.9     438.0 to 484.7   46.7      518.9
+core_clk TT     330.9 to 373.4   42.5      399.2     332.8 to 373.4   40.6      399.2
+core_clk FF     273.0 to 312.5   39.6      333.6     274.7 to 312.5   37.8      333.6
+apb_clk  SS     216.8 to 225.8   9.0       240.7     216.8 to 225.8   9.0       240.7
+apb_clk  TT     171.0 to 181.9   10.9      193.7     171.0 to 181.9   10.9      193.7
+apb_clk  FF     146.4 to 158.4   11.9      168.5     146.4 to 158.4   11.9      168.5
 ======== ====== ================ ========= ========= ================ ========= =========
 
-All figures are in ps. The ECO changes no clock cell or clock wire. Its
-``core_clk`` figures differ from the base's through the changed neighbours
-of the clock nets in extraction: its wires run beside the trunk in the
-elbow, and the earliest and latest latency at SS come 9.6 and 12.2 ps
-later, so the ECO reads 2.6 ps more skew than the base and keeps 36.9 ps of
-the limit, and 41.3 ps of insertion (the fix 41.1 ps). The lock-up latches of
-the scan chains hang on their flops' leaf nets and are not counted as flops
-here. The base's tree keeps its cells out of 12 um strips along the notch's
-edges, where the ECO's pins and buffers go, balances each slice's clock pin
-against the slice's own insertion delay, and sizes each clock gate for the
-wire that it drives (Itapua-LQM plan, section Clock tree). Sign-off's clock
-check puts every port register within 14.5 ps (base) and 23.6 ps (ECO) of
-the mean clock arrival at SS, against 55.6 ps.
+All figures are in ps, from the clean run of release 1.3. The ECO changes
+no clock cell or clock wire; its ``core_clk`` figures differ from the
+base's through the changed neighbours of the clock nets in extraction. The
+lock-up latches of the scan chains hang on their flops' leaf nets and are
+not counted as flops here. The base's tree keeps its cells out of 12 um
+strips along the notch's edges, where the ECO's pins and buffers go,
+balances each slice's clock pin against the slice's own insertion delay,
+and sizes each clock gate for the wire that it drives (Itapua-LQM plan,
+section Clock tree). Sign-off's clock check puts every port register
+within 15.2 ps (base) and 12.3 ps (ECO) of the mean clock arrival at SS,
+against 55.6 ps.
 
 Resets and configuration
 ------------------------
@@ -362,14 +359,21 @@ Estimates and open items
   2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 60.5 ps at SS is 14.5 ps inside the 75 ps that the
-  plan asks of it so that the ECO keeps 25 ps; the ECO's wires add 2.6 ps,
-  and the ECO and the fix keep 36.9 and 36.6 ps of the 100 ps limit
-  (Itapua-LQM plan, section Clock tree).
-* Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Further
-  draws on the 1.2 layouts were not run; on the 1.0 and 1.1 layouts they
-  found no violation, but how far the draws overlap was not measured.
-* The fix leaves dead stubs of the reset net that fed bit 3, 0.5 um on M3
-  and 0.17 um on M4 in all, above the bit 3 entries of both channels and
-  joined to that net. They stay so that the masks from V3 up are the ECO
-  revision's (runs record of the fix, section Below M4).
+* The base's skew of 48.9 ps at SS is 26.1 ps inside the 75 ps that the
+  plan asks of it so that the ECO keeps 25 ps, and the ECO and the fix keep
+  53.3 ps of the 100 ps limit (Itapua-LQM plan, section Clock tree). The
+  trunk net that feeds slices 4 to 7 runs on M6 beside the notch's south
+  edge, partly where the ECO's ``rsp0`` buffers stand, so a later change
+  there couples onto it.
+* Hold at FF is met by thin margins at the request inputs (base +2.0 ps,
+  ECO and fix +2.1 ps at sign-off): the port delays count from the mean
+  clock arrival while the ingress registers sit under clock gates, and the
+  last hold stage pads each input only to 2 ps beyond the uncertainty.
+* Sign-off's DRC judges 461 of the top's 2,304 windows in a run; further
+  draws on the 1.3 layouts are in runs/drc-seeds.rst. How far the draws
+  overlap was not measured.
+* The fix trims two old copies of the core reset (``net21892`` and
+  ``net22243`` on the 1.3 layout) back from the bit 3 pins that they lost,
+  removing wire on M1 and M2 and vias V1 and V2 only; what is left of those
+  nets above stays, so that the masks from V3 up are the ECO revision's
+  (runs record of the fix, section Below M4).

@@ -34,3 +34,36 @@ each seed drew other windows, but we did not measure how far the draws
 overlap, so the share of the die judged over the three draws of each
 revision (the whole sign-off's own and these two) is not known. It is at
 most 1,383 of 2,304 windows.
+
+Release 1.3
+-----------
+
+The same two further draws were started on each 1.3 top revision, on the
+layouts that the clean run of e4e7e92 built byte for byte (sha256 in
+runs/clean-run-1.3.rst), each with ``--only drc --seed N -j 3`` and a
+folder of its own. The base's two ran one after the other beside the clean
+run:
+
+======== ==== ======= ===================== ============ =========
+Revision Seed Windows Violations judged     Stock-class  Wall time
+                                            markers
+======== ==== ======= ===================== ============ =========
+base     1    461     0                     236,575      24 min
+base     2    461     0                     252,394      62 min
+base     3    461     0                     240,900      61 min
+======== ==== ======= ===================== ============ =========
+
+Seed 1 is the clean run's own sign-off draw (with ``-j 12``). Each run
+ended ``PASS drc 3 of 3 items passed`` with 258 rules run. The stock-class
+markers by rule, seed 2 (seeds 1 and 3 alike within 10% on each rule):
+``V7.M8.AUX.2`` 136,890, ``V4.M5.AUX.2`` 44,742, ``V5.M6.AUX.2`` 22,145,
+``V2.M3.AUX.2`` 18,401, ``M1.S.2`` 9,228, ``LIG.S.4-5`` 9,063,
+``V6.M7.AUX.2`` 5,732, ``M4.S.5`` 2,803, ``LIG.LISD.S.7`` 1,766, ``M5.S.5``
+794, ``V0.S.1`` 608, ``GATE.S.1`` 77, ``M4.S.3`` 61, ``V1.S.4`` 48,
+``M4.S.4`` 32 and ``LIG.SDT.S.8`` 4.
+
+On the ECO revision and the fix, the clean run's own draws (seed 1) judged
+no violation, with 240,272 stock-class markers each. The four further draws
+on them (seeds 2 and 3) were started after the clean run and had judged
+about 70 of their 461 windows each when this
+was written; they are not complete and are not counted as run.

@@ -8,7 +8,7 @@ under the cell-area goal, and legalization after the tree had moved some
 cells by up to 398 um. This record gives the cause of each, the change
 that removed it, and the figures of 1.2 and 1.3 side by side. Unless named
 otherwise, 1.2 figures are from its clean run (7738444) and 1.3 figures
-from the clean run of RECORD_COMMIT (runs/clean-run-1.3.rst); "sign-off"
+from the clean run of e4e7e92 (runs/clean-run-1.3.rst); "sign-off"
 figures come from the sign-off command, the others from the flow's reports
 and our own scripts.
 
@@ -137,7 +137,30 @@ which our floorplan check holds. Placement blockages over the channels and
 a region of all rows had no effect, since the global placer stops at 10%
 overflow with a few cells still on blocked ground.
 
-LEGALIZE_TABLE
+Largest move and moves over 5 um of each legalization, from the reports of
+the clean runs (1.2: the router's own displacement figure; the slice and the
+ECO had no report of their own in 1.2):
+
+===================================== ================ ================
+Legalization                          1.2              1.3
+===================================== ================ ================
+slice placement                       1.2 um           6.6 um (1)
+slice tree step                       0.0 um           0 um
+slice repair on global routes         0.0 um           0 um
+top placement                         84.4 um (979)    18.8 um (173)
+top after the tree                    23.9 um          1.9 um (0)
+top after the gates are sized         0.1 um           none sized
+top after the tree step's repair      0.0 um           0 um
+top repair on global routes           0.0 um           0 um
+top routed repair (old cells)         --               0 um
+top last hold stage                   --               0.6 um (0)
+ECO, moved ports and repair           0.7 um           0.2 um (0)
+ECO, last hold stage                  --               0.2 um (0)
+===================================== ================ ================
+
+The slice's largest move is a tie cell; the top's are the buffers of the
+response ports under the first horizontal slice (18.8 um) and cells drawn
+to the vertical slices' pins (13 to 14 um).
 
 Hold
 ----
@@ -179,24 +202,65 @@ its 29 clock branches at most hops, and 779 of its 1,076 hold cells sat on
 ``SI`` pins. It is now stitched by clock branch with 28 lock-up latches,
 as the top's since 1.1, and its hold repair may use the delay cells too:
 403 hold cells, 36 on ``SI``. The slice signs off hold at FF with
-SLICE_HOLD ps (at least 6.5 ps) and its utilization is SLICE_UTIL.
++10.1 ps (at least 6.5 ps) and its utilization is 52.5% (range 49 to 57%).
 
-HOLD_TABLE
+Hold cells by what they drive, from the cell figures of the routed DEFs:
+
+==================================== ======== ======== ======== ========
+Hold cells                           Base 1.2 Base 1.3 Slice    Slice
+                                                       1.2      1.3
+==================================== ======== ======== ======== ========
+at register data pins                353      85       9        50
+behind another hold cell             540      2        118      98
+on ``SI`` pins                       65       49       779      36
+elsewhere (other and mixed)          431      90       170      219
+all                                  1,389    226      1,076    403
+area (um2)                           110.2    15.4     81.9     25.1
+chains of more than two              --       0        --       29
+==================================== ======== ======== ======== ========
+
+The ECO revision and the fix hold 227 (one more, from the ECO's own last
+hold stage). Each of the slice's 29 chains of three or four cells is named
+in its cell figures: 24 end at the write data, address and enable pins of
+two register files (21 of waiter SRAM 1, three of lock SRAM 2), whose
+typical-only view with its 10% derate asks for about 50 ps of hold at FF,
+four at request inputs of the slice, whose port delays count from the mean
+arrival, and one inside the pipeline.
 
 Area
 ----
 
 The top's own cell area, spares included, falls from 4,236.2 um2 to
-BASE_AREA um2 in the base and to ECO_AREA um2 in the ECO revision, against
+4,060.7 um2 in the base and to 4,062.1 um2 in the ECO revision, against
 a limit of 4,210 um2 that the cell figures now enforce (a limit of
 4,000 um2 fails them once in own-checks-cases). The gain is mostly hold
-cells (110.2 to HOLD_AREA um2) and repair buffers (8,067 to BUFFERS
+cells (110.2 to 15.4 um2) and repair buffers (8,067 to 5,647
 buffers and inverters).
 
 Clock tree
 ----------
 
-CLOCK_TABLE
+Clock tree cells of the top by role, from the routed DEFs of releases 1.0
+and 1.1 (built again from their release commits, which gave their released
+counts exactly), 1.2 and 1.3 (``scripts/clock_classes.tcl``):
+
+===================== ===== ===== ===== ===== ===== ===== =====
+Role                  1.0   1.1   1.2   1.3   to    to    to
+                                              1.1   1.2   1.3
+===================== ===== ===== ===== ===== ===== ===== =====
+trunk                 51    44    45    61    -7    +1    +16
+branches, ungated     10    17    11    36    +7    -6    +25
+branches, channel     12    12    12    12    0     0     0
+branches, landing     96    96    136   92    0     +40   -44
+leaves, ungated       52    109   79    109   +57   -30   +30
+leaves, channel       66    65    69    46    -1    +4    -23
+leaves, landing       249   241   282   271   -8    +41   -11
+slice pin chains      7     4     16    22    -3    +12   +6
+clock gates           108   108   108   108   0     0     0
+APB trunk             24    19    13    19    -5    -6    +6
+APB leaves            10    10    11    22    0     +1    +11
+all                   685   725   782   798   +40   +57   +16
+===================== ===== ===== ===== ===== ===== ===== =====
 
 * 1.0 to 1.1 (+40): placement. Placing the 108 lock-up latches beside their
   flops moved 663 registers and gates by at most 1.84 um; synthesis and the
@@ -215,7 +279,7 @@ CLOCK_TABLE
   one: all 40 extra branch buffers and 38 of the 41 extra landing leaves
   sit under those gates. The slice pin chains gained 12, 6 of them from the
   4% later aim. The spare islands and the gate sizing add no cell.
-* 1.2 to 1.3 (CLOCK_DELTA): the shared logic moved into the elbow. Landing
+* 1.2 to 1.3 (+16): the shared logic moved into the elbow. Landing
   buffer 6 no longer straddles the corner (landing branches -44), the
   channel gates' registers stand together (channel leaves -23), and the
   ungated registers, now packed in the elbow's north-east part, take more
@@ -223,15 +287,55 @@ CLOCK_TABLE
   box now holds only through global placement, spread over twice as many
   leaves (11 to 22).
 
-The ECO revision adds, moves or resizes no clock cell (ECO_CLOCK) and
-changes ECO_CHANGED of the top's own cells, within the 4%.
+The ECO revision adds, moves or resizes no clock cell (0 of 798 cells and 0 of 800 nets, wires included, by ``make eco-report``) and
+changes 340 (6 added, 261 moved, 75 resized, by the final DEFs) of 647 allowed of the top's own cells, within the 4%.
 
 Levels side by side
 -------------------
 
-LEVEL_TABLE
+================================== ============ ============ ============ ============
+Figure                             Slice        Base         ECO          Fix
+                                   1.2 / 1.3    1.2 / 1.3    1.2 / 1.3    1.2 / 1.3
+================================== ============ ============ ============ ============
+setup slack at SS (ps, sign-off)   +51.1 /      +26.4 /      +24.6 /      +24.8 /
+                                   +50.6        +140.0       +43.6        +43.6
+hold slack at FF (ps, sign-off)    +7.9 /       +8.1 /       +6.6 /       +6.6 /
+                                   +10.1        +2.0         +2.1         +2.1
+hold cells                         1,076 / 403  1,389 / 226  1,389 / 227  1,389 / 227
+cell area (um2, sign-off)          1,243.4 /    4,236.2 /    4,244.7 /    4,244.7 /
+                                   1,190.1      4,060.7      4,062.1      4,062.1
+clock tree cells                   171 / 179    782 / 798    782 / 798    782 / 798
+largest legalization move (um)     1.2 / 6.6    84.4 / 18.8  0.7 / 0.2    -- / --
+flat skew at SS (ps)               --           60.5 / 48.9  63.1 / 46.7  63.4 / 46.7
+flat skew at FF (ps)               --           35.7 / 39.6  45.0 / 37.8  46.0 / 37.8
+flat insertion at SS (ps)          --           541.6 /      553.7 /      553.9 /
+                                                518.9        518.9        518.9
+top's own power at TT (mW)         --           4.777 /      4.838 /      4.839 /
+                                                4.774        4.828        4.829
+================================== ============ ============ ============ ============
+
+Lines from the sign-off reports of the clean run of e4e7e92:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4060.7 ... setup_slack_ns=0.13998 hold_slack_ns=0.002022     (lqm_top)
+   port_skew/func/SS/core_clk: 0.015163 ns (at most 0.05555), ...; 0 of 629 port registers over
+   hold ends: 13 under 2 ps                                                                  (base, last hold stage)
+   hold ends: 1 under 2 ps                                                                   (ECO)
+   legalize 4_place: 18947 cells moved, largest 18.84 um, 173 over 5 um                      (base)
 
 What was not done
 -----------------
 
-OPEN_ITEMS
+* Hold at FF is met by 2.0 to 2.1 ps at the request inputs of every top
+  revision. The last hold stage pads each input to the 2 ps margin on
+  OpenROAD's extraction, so it is exactly as thin as the margin allows.
+* The clock tree's trunk to slices 4 to 7 runs on M6 beside the notch's
+  south edge, partly in the ECO's room (design review, P2); the clock plan
+  was left as released.
+* The routed repair of the route stage adds its cells within one router
+  command, so their moves are not in the legalization report.
+* The cause of landing buffer 6's split across the elbow in 1.2 (global
+  placement) was not looked into; it is gone in 1.3.
+* The release run of 1.3 and the DRC draws not yet finished are in
+  runs/release.rst and runs/drc-seeds.rst when made.

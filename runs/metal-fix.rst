@@ -230,9 +230,13 @@ tree builder split into 109 clusters of about 12 (BUFx3 and BUFx4) in 1.1
 against 52 of about 25 (BUFx6f to BUFx10) in 1.0, with 17 buffers above them
 against 10. The rest of the 1.1 tree was two levels shallower and had no
 inverters, 24 cells fewer. The root registers' latency at SS stayed within
-1.3 ps. Trial builds of the tree alone on both placements ruled out the
-latches, the scan order, timing and placement as the cause, and the trigger
-in the netlist was not found.
+1.3 ps. Trial builds of the tree alone on both placements were read at the
+time as ruling out the latches, the scan order, timing and placement as the
+cause. Trials for release 1.3 show otherwise: the 1.0 netlist placed as in
+1.1 gives 1.1's 109 leaves, and a swap of two registers under 3 um apart
+moves the tree by up to 18 buffers, so the change is the tree builder's
+answer to placement moves of under 2 um (runs/margin-recovery.rst, Clock
+tree).
 
 The 1.2 base has 782. Its root has 79 leaves, its landing buffers' branches
 got a level more (136 buffers above their leaves against 96), and the slice

@@ -68,6 +68,14 @@ release 1.2, PASS            8f894df slice     GDS            +51       0       
 release 1.2, PASS            8f894df top       GDS            +26       0       +8.1     0     0        cells 4,236
 release 1.2, PASS            8f894df top ECO   GDS            +25       0       +6.6     --    0        cells 4,245
 release 1.2, PASS            8f894df top fix   GDS            +25       0       +6.6     --    0        cells 4,245
+placement, fence, flow       904e284 top       placement      --        --      --       --    --       largest move 84.4 um
+elbow opened, sign-off       904e284 top       GDS            +140      0       -2.2     0     --       cells 4,060
+last hold stage, sign-off    ce31535 top       GDS            +140      0       +2.0     0     --       cells 4,061
+ECO on it, sign-off          ce31535 top ECO   GDS            +45       0       +1.0     --    --       --
+release 1.3 record, PASS     e4e7e92 slice     GDS            +51       0       +10.1    0     0        cells 1,190
+release 1.3 record, PASS     e4e7e92 top       GDS            +140      0       +2.0     0     0        cells 4,061
+release 1.3 record, PASS     e4e7e92 top ECO   GDS            +44       0       +2.1     --    0        cells 4,062
+release 1.3 record, PASS     e4e7e92 top fix   GDS            +44       0       +2.1     --    0        cells 4,062
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -78,4 +86,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `clean run <clean-run.rst>`_, `releases 1.0 and 1.1 <release.rst>`_,
 `scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_,
 `spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_,
-`port skew of the ECO revision <port-skew.rst>`_.
+`port skew of the ECO revision <port-skew.rst>`_,
+`margin recovery <margin-recovery.rst>`_, `clean run of release 1.3 <clean-run-1.3.rst>`_.
