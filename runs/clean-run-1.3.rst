@@ -111,6 +111,6 @@ routed netlists (the ECO keeps the RTL as released). The cell figures:
    cell area 4062.1 um2, spares included
 
 Nothing failed in this run, and nothing was done by hand in it. The sign-off
-DRC of each top judged its own 461 of 2,304 windows; the further draws are
-in runs/drc-seeds.rst. The release run of release 1.3 (``--release`` from a
+DRC of each top judged its own 461 of 2,304 windows; two further draws on
+each, with no violation, are in runs/drc-seeds.rst. The release run of release 1.3 (``--release`` from a
 fresh checkout) had not been made when this was written.

@@ -62,8 +62,23 @@ markers by rule, seed 2 (seeds 1 and 3 alike within 10% on each rule):
 794, ``V0.S.1`` 608, ``GATE.S.1`` 77, ``M4.S.3`` 61, ``V1.S.4`` 48,
 ``M4.S.4`` 32 and ``LIG.SDT.S.8`` 4.
 
-On the ECO revision and the fix, the clean run's own draws (seed 1) judged
-no violation, with 240,272 stock-class markers each. The four further draws
-on them (seeds 2 and 3) were started after the clean run and had judged
-about 70 of their 461 windows each when this
-was written; they are not complete and are not counted as run.
+The ECO revision's and the fix's draws ran four side by side after the
+clean run:
+
+======== ==== ======= ===================== ============ =========
+Revision Seed Windows Violations judged     Stock-class  Wall time
+                                            markers
+======== ==== ======= ===================== ============ =========
+ECO      1    461     0                     240,272      --
+ECO      2    461     0                     253,037      61 min
+ECO      3    461     0                     242,467      60 min
+fix      1    461     0                     240,272      --
+fix      2    461     0                     253,037      61 min
+fix      3    461     0                     242,467      60 min
+======== ==== ======= ===================== ============ =========
+
+Seed 1 is again the clean run's own draw. Every run passed with 258 rules
+run and its stock-class markers in the same 16 rules. The fix's counts equal
+the ECO's at each seed; why they are equal was not looked into. How far the three draws of a
+revision overlap was not measured, so the share of the die judged is at
+most 1,383 of 2,304 windows for each.

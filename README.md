@@ -151,7 +151,7 @@ A slice now holds 403 hold cells (1.2: 1,076, 779 of them on
   leaves on placement changes of under a micron, which moves the clock cell
   count by up to 57 between releases with no change of design
   (runs/margin-recovery.rst, Clock tree).
-- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two further draws on each 1.3 top revision are recorded in [runs/drc-seeds.rst](runs/drc-seeds.rst) as far as they were made; how far the draws overlap was not measured.
+- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two further draws on each 1.3 top revision judged no violation ([runs/drc-seeds.rst](runs/drc-seeds.rst)); how far the draws overlap was not measured.
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
