@@ -29,8 +29,9 @@ fix-report``. Release 1.3 places the top's shared logic in the elbow and
 stitches the slice's chain by clock branch, so its layouts, netlists and
 views differ from release 1.2's (commit 8f894df) throughout; the ports,
 budgets, resets and configuration are those of 1.2, and the pin map differs
-only in which layer some pins take. The checksums of every revision's
-routed DEF and GDS are in runs/release.rst.
+only in which layer some pins take. The release run of release 1.3 (commit
+b51c722) rebuilt the same layouts byte for byte from a fresh checkout, and
+runs/release.rst gives the checksums of every level's routed DEF and GDS.
 
 Pins
 ----

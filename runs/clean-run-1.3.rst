@@ -112,5 +112,6 @@ routed netlists (the ECO keeps the RTL as released). The cell figures:
 
 Nothing failed in this run, and nothing was done by hand in it. The sign-off
 DRC of each top judged its own 461 of 2,304 windows; two further draws on
-each, with no violation, are in runs/drc-seeds.rst. The release run of release 1.3 (``--release`` from a
-fresh checkout) had not been made when this was written.
+each, with no violation, are in runs/drc-seeds.rst. The release run of
+b51c722 (``--release`` from a fresh checkout) rebuilt these layouts byte for
+byte and passed every check again (runs/release.rst).

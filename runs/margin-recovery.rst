@@ -337,5 +337,5 @@ What was not done
   command, so their moves are not in the legalization report.
 * The cause of landing buffer 6's split across the elbow in 1.2 (global
   placement) was not looked into; it is gone in 1.3.
-* The release run of 1.3 had not been made when this was written; the
+* The release run of 1.3 (commit b51c722) is in runs/release.rst, and the
   two further DRC draws on each top revision are in runs/drc-seeds.rst.

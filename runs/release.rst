@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit b51c722, which records the clean run of e4e7e92
+(`clean run of release 1.3 <clean-run-1.3.rst>`_) and the further DRC draws
+on its layouts. The commits after e4e7e92 change the ECO's legalization
+report and the records, not a layout. Every earlier sign-off folder was
+deleted from the disk first. A fresh checkout of b51c722, with an empty
+build folder, then ran every level with the release bars, under which
+nothing may be open and every figure must lie within 2% of
+runs/signoff.csv, from start to end with nothing done by hand:
+
+.. code-block:: text
+
+   git clone <main> release && cd release
+   /usr/bin/time -v make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
+
+It synthesized and laid out the slice and the base top, built the ECO on
+the base's routed database and the fix on the ECO's, and wrote the views
+and pictures (6 min in all). It then ran the whole sign-off of
+``lqm_slice``, ``lqm_top``, ``lqm_top_eco`` and ``lqm_top_fix`` (71 min,
+most of it in the three tops' DRC and IR drop), flat timing of the three
+revisions, the three equivalence proofs, the ECO's and the fix's change
+reports and the hand-off of the three revisions (2 min), our own checks on
+every revision (43 min), the two RTL proofs and the cell figures. Nothing
+else ran beside it.
+
+============================== ===================================
+Figure                         release run of b51c722
+============================== ===================================
+wall time                      2 h 05 min 38 s (``/usr/bin/time -v``)
+largest process, resident      15,365,612 kB (``/usr/bin/time -v``)
+build folder, peak size        20,928,420 kB (``du -sk``, every 30 s)
+exit status                    0
+============================== ===================================
+
+.. code-block:: text
+
+   SIGNOFF PASS lqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lqm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lqm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS lqm_top_fix: 31 passed; not applicable: antenna, rebuilt, faults
+   build/lqm_top/6_final.v: equivalent, 7 s
+   build/lqm_top_eco/6_final.v: equivalent, 6 s
+   build/lqm_top_fix/6_final.v: equivalent, 6 s
+   verdict: PASS, no clock cell or clock net changed, 340 cells changed against 647.0 allowed (4% of 16174)
+   verdict: PASS, no clock cell or clock net changed, 0 cells changed against 0.0 allowed (0% of 16174)
+   PASS check-scan: scan: all 10 chains shift
+   PASS check-reset-x: reset x: control outputs known in all 3604 samples
+   PASS check-reset-x-netlist: reset x: control outputs known in all 3604 samples
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)
+   PASS slvt share lqm_slice: slvt share: 50 of 7297 cells, 0.7% (limit 35.0%); LVT 7247, RVT 0
+   PASS slvt share lqm_top: slvt share: 1144 of 20007 cells, 5.7% (limit 35.0%); LVT 18863, RVT 0
+   PASS slice utilization: utilization 52.5% of 5526.6 um2 (cells and taps 1209.7, spares 8.7, macros 1685.4)
+   PASS check-scan: scan: all 10 chains shift                                          (ECO)
+   PASS check-reset-x-netlist: reset x: control outputs known in all 3604 samples      (ECO)
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)  (ECO)
+   PASS slvt share lqm_top_eco: slvt share: 1217 of 20013 cells, 6.1% (limit 35.0%); LVT 18796, RVT 0
+   PASS check-scan: scan: all 10 chains shift                                          (fix)
+   PASS check-reset-x: reset x: control outputs known in all 3604 samples              (fix)
+   PASS check-reset-x-netlist: reset x: control outputs known in all 3604 samples      (fix)
+   PASS check-hierarchy: hierarchy: within limits (insertion 595.0 ps, skew 100.0 ps)  (fix)
+   PASS slvt share lqm_top_fix: slvt share: 1217 of 20013 cells, 6.1% (limit 35.0%); LVT 18796, RVT 0
+   PASS cdc_held_count_reset: Elapsed clock time [H:MM:SS (secs)]: 0:00:42 (42)
+   PASS rsp_queue_second_write: Elapsed clock time [H:MM:SS (secs)]: 0:01:59 (119)
+   cell area 1190.1 um2, spares included     (slice)
+   cell area 4060.7 um2, spares included     (base)
+   cell area 4062.1 um2, spares included     (ECO, and the same for the fix)
+
+Checksums (sha256) of every level's routed DEF and merged GDS from the
+release run. They are byte for byte those of the clean run of e4e7e92, so
+every figure of that run holds for the release.
+
+.. code-block:: text
+
+   019ee9d13ed14f1d3cda75c21ea751a6167983e76ff525c46c1f1981156a1eef  lqm_slice/6_final.def
+   46cf783ff47dc99a788991aa63eabaa53c95bb201be270ac795afd7a7e6f262e  lqm_slice/6_final.gds
+   8c08034216779d9a9ac6bf7f8386ec2f5a6710f25b045dec21c70c99ee217fd6  lqm_top/6_final.def
+   cdb540bee5f621a262b86e374d2d4b4c151ade3c239d5ebb0296c57e9b9b6115  lqm_top/6_final.gds
+   c9e2316f36f059f95581ec0a7efe9b7d80d2aec091851a1c180d369b5f8a0f21  lqm_top_eco/6_final.def
+   8290c4f92887d853eb03effd2b0d876b83ca7cc50e3d756fd6848ad410a97899  lqm_top_eco/6_final.gds
+   311fe7068a5e2f23cb5f1f9f864796ef003bfbe16017744285c260a43e9094ee  lqm_top_fix/6_final.def
+   2a19d2a0f81b4d5e8b99135a027bcb0d0b1dd93b0f706003be21281a086e60aa  lqm_top_fix/6_final.gds
+
+The paths are below ``build/``. The fix applies to this ECO revision alone:
+its base layers, and the spares in them, are the ECO's above, and sign-off's
+frozen check holds them against it.
+
 Release 1.2
 -----------
 

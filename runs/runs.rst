@@ -76,6 +76,10 @@ release 1.3 record, PASS     e4e7e92 slice     GDS            +51       0       
 release 1.3 record, PASS     e4e7e92 top       GDS            +140      0       +2.0     0     0        cells 4,061
 release 1.3 record, PASS     e4e7e92 top ECO   GDS            +44       0       +2.1     --    0        cells 4,062
 release 1.3 record, PASS     e4e7e92 top fix   GDS            +44       0       +2.1     --    0        cells 4,062
+release 1.3, PASS            b51c722 slice     GDS            +51       0       +10.1    0     0        cells 1,190
+release 1.3, PASS            b51c722 top       GDS            +140      0       +2.0     0     0        cells 4,061
+release 1.3, PASS            b51c722 top ECO   GDS            +44       0       +2.1     --    0        cells 4,062
+release 1.3, PASS            b51c722 top fix   GDS            +44       0       +2.1     --    0        cells 4,062
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -83,7 +87,7 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `first routing <first-routing.rst>`_, `slice sign-off <slice-signoff.rst>`_, `top IR drop <top-ir.rst>`_, `first top sign-off <top-signoff-first.rst>`_,
 `second top sign-off <top-signoff-second.rst>`_, `first ECO run <eco-first.rst>`_,
 `clock balance and the ECO's room <clock-balance.rst>`_, `DRC on further windows <drc-seeds.rst>`_,
-`clean run <clean-run.rst>`_, `releases 1.0 and 1.1 <release.rst>`_,
+`clean run <clean-run.rst>`_, `releases 1.0 to 1.3 <release.rst>`_,
 `scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_,
 `spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_,
 `port skew of the ECO revision <port-skew.rst>`_,

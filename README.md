@@ -18,15 +18,17 @@ registers, resets). The review of the plan and its fixes are in
 
 ## Status
 
-Release 1.3 recovers the margin that the base had lost on the way to 1.2.
-Its clean run of commit e4e7e92 signed off the slice and all three
-revisions of the top, the base, the ECO revision and the metal-only fix
-`lqm_top_fix`, and recorded its figures in runs/signoff.csv
-([runs/clean-run-1.3.rst](runs/clean-run-1.3.rst)). Its release run,
-`make signoff SIGNOFF_FLAGS=--release` from a fresh checkout, has not been
-made yet, so release 1.2 (commit 8f894df, recorded in
-[runs/release.rst](runs/release.rst)) is still the current release; release
-1.1 is commit e1c7bef and release 1.0 is commit 2c4cb38. The RTL is frozen
+Release 1.3 is commit b51c722 and recovers the margin that the base had
+lost on the way to 1.2. Its clean run of commit e4e7e92 signed off the
+slice and all three revisions of the top, the base, the ECO revision and
+the metal-only fix `lqm_top_fix`, and recorded its figures in
+runs/signoff.csv ([runs/clean-run-1.3.rst](runs/clean-run-1.3.rst)). Its
+release run, `make signoff SIGNOFF_FLAGS=--release` from a fresh checkout
+of b51c722, signed off every level again under the release bars and
+rebuilt the same layouts byte for byte, in 2 h 06 min
+([runs/release.rst](runs/release.rst), with the checksums of every level's
+routed DEF and GDS). The previous release is 1.2 (commit 8f894df), and
+releases 1.1 and 1.0 are commits e1c7bef and 2c4cb38. The RTL is frozen
 at commit 72f639c, with both outlines fixed ([doc/plan.rst](doc/plan.rst),
 section RTL freeze); revision `lqm_top_fix` takes the patches in
 [eco/](eco/).
@@ -100,7 +102,8 @@ views, are in [doc/integration.rst](doc/integration.rst).
 | fix: cells, clock cells and clock nets | identical to the ECO revision, metal only | | | 0 cells and 0 clock nets differ (`make fix-report`); masks V3 to M9 held |
 | equivalence | proved | top (routed) against the RTL; the placed slice in CI | against the RTL | against the patched RTL |
 
-All figures are from the clean run of e4e7e92 (for release 1.3), with
+All figures are from the clean run of e4e7e92, whose layouts the release
+run of b51c722 rebuilt byte for byte, with
 the sign-off command's figures for slack, cell area, port skew and IR drop
 and our own flat timing (`make flat-top`, `make flat-eco`, `make flat-fix`)
 for insertion and skew. The slice comes out four times below its cell
