@@ -79,6 +79,36 @@ fix      3    461     0                     242,467      60 min
 
 Seed 1 is again the clean run's own draw. Every run passed with 258 rules
 run and its stock-class markers in the same 16 rules. The fix's counts equal
-the ECO's at each seed; why they are equal was not looked into. How far the three draws of a
-revision overlap was not measured, so the share of the die judged is at
-most 1,383 of 2,304 windows for each.
+the ECO's at each seed; why they are equal was not looked into.
+
+How far the draws overlap was measured on the base, after the release run of
+b51c722 (runs/release.rst), whose layouts are those above. Seeds 2 and 3
+were drawn again on the release's layout, side by side with ``-j 6`` each
+(33 min), and gave the same marker counts as above (252,394 and 240,900),
+as a repeatable draw would. The clips carry no coordinates, so
+``scripts/drc_windows.py`` knows a window by the box and shape count of
+every drawn layer and compares the three draws (seed 1 is the release
+run's own draw; folder names are shortened to the seed below):
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py SEED1/drc SEED2/drc SEED3/drc
+
+   seed 1: 461 windows, 264 with layout, 197 near empty
+   seed 2: 461 windows, 277 with layout, 184 near empty
+   seed 3: 461 windows, 258 with layout, 203 near empty
+   both seed 1 and seed 2: 146
+   both seed 1 and seed 3: 132
+   both seed 2 and seed 3: 142
+   in every draw: 114
+   in any draw: 493
+
+The windows are drawn over the die's whole box, and the notch fills 59% of
+it. Each near-empty clip holds only the notch's blockage and one object of
+0.11 x 0.31 um at the notch's edge, so it judges almost nothing. Each draw
+therefore judges 258 to 277 windows with layout, and the three draws
+together 493 distinct ones. At 2,304 windows over the 227,577 um2 box, a
+window covers about 99 um2, and the L's 92,700 um2 hold about 940 of
+them, so the three draws judged about half of the L. The overlap on
+the other two revisions was not measured. Their own draws at seed 1 hold
+194 near-empty windows each, as the base's 197.

@@ -154,7 +154,13 @@ A slice now holds 403 hold cells (1.2: 1,076, 779 of them on
   leaves on placement changes of under a micron, which moves the clock cell
   count by up to 57 between releases with no change of design
   (runs/margin-recovery.rst, Clock tree).
-- Sign-off's DRC judges 461 of the top's 2,304 windows in a run. Two further draws on each 1.3 top revision judged no violation ([runs/drc-seeds.rst](runs/drc-seeds.rst)); how far the draws overlap was not measured.
+- Sign-off's DRC judges 461 of the top's 2,304 windows in a run, drawn
+  over the die's whole box, and 184 to 203 of them fall in the notch with
+  almost nothing to judge. Two further draws on each 1.3 top revision
+  judged no violation. On the base, the three draws together judged 493
+  distinct windows with layout, about half of the L
+  ([runs/drc-seeds.rst](runs/drc-seeds.rst)); the rest of the L was not
+  judged by any draw.
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
