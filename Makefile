@@ -12,6 +12,7 @@ include eco/eco.mk
 include eco/fix.mk
 include flow/handoff.mk
 include flow/equivalence.mk
+include flow/grade.mk
 -include model/model.mk
 -include formal/formal.mk
 
@@ -29,7 +30,8 @@ help:
 	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco, own-checks-fix)"
 	@echo "make formal        RTL proofs: the CDC's held count reset and the response queue's second write"
 	@echo "make cell-figures  hold buffers, buffers, clock cells, lock-up latches and congestion of both routed tops"
-	@echo "make signoff       every level from a clean checkout to GDS, the ECO and the fix too, then the whole sign-off"
+	@echo "make grade-slice   the 1 GHz grade's slice, and grade-top its top (grade-flat, grade-equiv, grade-own-checks)"
+	@echo "make signoff       every level from a clean checkout to GDS, the ECO, the fix and the 1 GHz grade too, then the whole sign-off"
 
 # lock, design, bench and mutants of each level
 check-function:
@@ -41,18 +43,18 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from synthesis to GDS, the ECO revision and the metal-only
-# fix on it, the whole sign-off of each, then equivalence, the change
-# reports, the hand-off, our own checks on every revision and the RTL
-# proofs. A failing step does not
+# fix on it, and both levels of the 1 GHz grade, the whole sign-off of
+# each, then equivalence, the change reports, the hand-off, our own checks
+# on every revision and grade and the RTL proofs. A failing step does not
 # stop the later ones, so one run shows every miss. SIGNOFF_FLAGS takes
 # --release or --record.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco lqm_top_fix
+SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco lqm_top_fix lqm_slice_1ghz lqm_top_1ghz
 SIGNOFF_AFTER = flat-top flat-eco flat-fix equiv-top equiv-eco equiv-fix eco-report fix-report handoff own-checks \
-  own-checks-eco own-checks-fix formal cell-figures
+  own-checks-eco own-checks-fix formal cell-figures grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures
 
 signoff:
-	@for target in gds-slice views-slice gds-top views-top eco-top views-eco fix-sources fix-top views-fix; do \
+	@for target in gds-slice views-slice gds-top views-top eco-top views-eco fix-sources fix-top views-fix grade-top; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; exit 1; }; \
 	done
 	@failed=0; \

@@ -249,13 +249,14 @@ FIGURE_LEFS = $(abspath $(ASAP7_LEFS)) $(abspath $(SLICE_DIR)/lqm_slice.lef)
 # Every top revision keeps 40 um2 of the locked cell-area goal (4,250 um2)
 # in hand for the next late change.
 TOP_CELL_AREA_LIMIT = 4210
+CELL_FIGURE_TOPS ?= $(TOP_DIR) $(ECO_DIR) $(FIX_DIR)
 
 cell-figures:
 	@DEF_FILE=$(SLICE_DIR)/6_final.def LEF_FILES="$(FIGURE_LEFS)" $(OPENROAD) scripts/top_cell_figures.tcl \
 	  > $(SLICE_DIR)/logs/cell_figures.log 2>&1 || { tail -n 5 $(SLICE_DIR)/logs/cell_figures.log; exit 1; }
 	@grep -E '^(hold|buffers and|cell area)' $(SLICE_DIR)/logs/cell_figures.log > $(SLICE_DIR)/reports/cell_figures.txt
 	@echo "== $(SLICE_DIR)"; cat $(SLICE_DIR)/reports/cell_figures.txt
-	@for level in $(TOP_DIR) $(ECO_DIR) $(FIX_DIR); do \
+	@for level in $(CELL_FIGURE_TOPS); do \
 	  DEF_FILE=$$level/6_final.def LEF_FILES="$(FIGURE_LEFS)" AREA_LIMIT=$(TOP_CELL_AREA_LIMIT) $(OPENROAD) \
 	    scripts/top_cell_figures.tcl > $$level/logs/cell_figures.log 2>&1 \
 	    || { grep FAULT $$level/logs/cell_figures.log || tail -n 5 $$level/logs/cell_figures.log; exit 1; }; \

@@ -16,12 +16,6 @@ flow-force:
 # every level to GDS with its views, and flat timing across them
 flow-all: gds-slice views-slice gds-top views-top flat-top
 
-# The router's results move with its thread count, so each level's stages
-# run on a fixed count whatever NUM_CORES the caller gives: the slice on 4
-# threads and the top on 8, as for the signed-off layouts.
-build/lqm_slice/%: private override NUM_CORES = 4
-build/lqm_top/%: private override NUM_CORES = 8
-
 # A stage's hash file is rewritten only when the content of its inputs or
 # the tool versions change, so stages rerun on new content and never on a
 # newer date alone.
@@ -62,13 +56,19 @@ endef
 
 # slice
 SLICE_DIR := build/lqm_slice
+
+# The router's results move with its thread count, so each level's stages
+# run on a fixed count whatever NUM_CORES the caller gives: the slice on 4
+# threads and the top on 8, as for the signed-off layouts.
+$(SLICE_DIR)/%: private override NUM_CORES = 4
+
 SLICE_SDC := constraints/lqm_slice.sdc
 SLICE_RTL ?= rtl/lqm_pkg.sv rtl/lqm_sram_128x64.sv rtl/lqm_clock_gate.sv rtl/lqm_sync.sv \
   rtl/lqm_reset_sync.sv $(sort $(wildcard rtl/lqm_slice*.sv))
 SLICE_ENV = DESIGN_NAME=lqm_slice RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SLICE_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
-  HOOKS_DIR=$(ROUTER_HOOKS)
-SLICE_COMMON = $(FLOW_DIR)/common/setup.tcl $(SLICE_SDC) tools/tools.mk $(wildcard $(ROUTER_HOOKS)/*.tcl)
+  HOOKS_DIR=$(ROUTER_HOOKS) FLOW_SETTINGS=$(FLOW_SETTINGS)
+SLICE_COMMON = $(FLOW_DIR)/common/setup.tcl $(SLICE_SDC) tools/tools.mk $(wildcard $(ROUTER_HOOKS)/*.tcl) $(FLOW_SETTINGS)
 
 synth-slice: $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
@@ -197,14 +197,18 @@ $(filter-out %.lef,$(SLICE_VIEW_FILES)): $(SLICE_DIR)/lqm_slice.lef
 .PHONY: synth-top floorplan-top pdn-top place-top check-top cts-top route-top gds-top views-top flat-top
 
 TOP_DIR := build/lqm_top
+$(TOP_DIR)/%: private override NUM_CORES = 8
+
 TOP_SDC := constraints/lqm_top.sdc
 TOP_RTL ?= rtl/lqm_pkg.sv $(filter-out rtl/lqm_pkg.sv rtl/lqm_sram_128x64.sv rtl/lqm_slice%,$(sort $(wildcard rtl/*.sv)))
 SLICE_VIEWS = $(SLICE_DIR)/lqm_slice_ss.lib $(SLICE_DIR)/lqm_slice.lef
 TOP_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) HOOKS_DIR=$(ROUTER_HOOKS) \
+  FLOW_SETTINGS=$(FLOW_SETTINGS) \
   EXTRA_LEFS=$(SLICE_DIR)/lqm_slice.lef EXTRA_LIBS_SLOW=$(SLICE_DIR)/lqm_slice_ss.lib \
   EXTRA_LIBS_TYPICAL=$(SLICE_DIR)/lqm_slice_tt.lib EXTRA_LIBS_FAST=$(SLICE_DIR)/lqm_slice_ff.lib
-TOP_COMMON = $(FLOW_DIR)/common/setup.tcl $(TOP_SDC) $(SLICE_VIEW_FILES) tools/tools.mk $(wildcard $(ROUTER_HOOKS)/*.tcl)
+TOP_COMMON = $(FLOW_DIR)/common/setup.tcl $(TOP_SDC) $(SLICE_VIEW_FILES) tools/tools.mk $(wildcard $(ROUTER_HOOKS)/*.tcl) \
+  $(FLOW_SETTINGS)
 
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -270,6 +274,7 @@ views-top: $(TOP_DIR)/lqm_top.lef
 
 $(TOP_DIR)/hash/5_cts: $(TOP_DIR)/4_place.odb $(FLOW_DIR)/lqm_top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
   $(FLOW_DIR)/common/block_clock.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/notch.tcl \
+  $(FLOW_DIR)/common/leaf_clusters.tcl \
   $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/stages.tcl $(TOP_COMMON) flow-force
 	$(flow_hash)
 

@@ -1,15 +1,9 @@
-# Entries that the base and the ECO revision of lqm_top share
+# Entries that every revision and grade of lqm_top shares. Each names its
+# own slice.
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "lqm_slice"
-lef = "build/lqm_slice/lqm_slice.lef"
-gds = "build/lqm_slice/6_final.gds"
-lib = { slow = "build/lqm_slice/lqm_slice_ss.lib", typical = "build/lqm_slice/lqm_slice_tt.lib", fast = "build/lqm_slice/lqm_slice_ff.lib" }
-report = "build/signoff/lqm_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,6 +9,13 @@ synth = "build/lqm_top_fix/1_synth.v"
 def = "build/lqm_top_fix/6_final.def"
 gds = "build/lqm_top_fix/6_final.gds"
 
+[[macro]]
+name = "lqm_slice"
+lef = "build/lqm_slice/lqm_slice.lef"
+gds = "build/lqm_slice/6_final.gds"
+lib = { slow = "build/lqm_slice/lqm_slice_ss.lib", typical = "build/lqm_slice/lqm_slice_tt.lib", fast = "build/lqm_slice/lqm_slice_ff.lib" }
+report = "build/signoff/lqm_slice/report.json"
+
 [[mode]]
 name = "func"
 sdc = ["eco/lqm_top_eco.sdc"]

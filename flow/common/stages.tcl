@@ -63,7 +63,7 @@ proc legalize {label} {
 # The top gives its own margin.
 proc repair_all {{hold_margin 8}} {
   repair_design
-  repair_timing -setup
+  repair_timing -setup {*}$::setup_aim
   repair_timing -hold -hold_margin $hold_margin
 }
 

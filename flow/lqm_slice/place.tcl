@@ -33,6 +33,11 @@ add_spare_islands {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+# A grade may repair setup here to a margin of its own, by sizes and
+# threshold swaps alone, which leave every cell where it was placed.
+if {$place_setup_margin > 0} {
+  repair_timing -setup -setup_margin $place_setup_margin -sequence {size vt_swap}
+}
 
 legalize 4_place
 

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/block_clock.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/notch.tcl
+source $::env(FLOW_DIR)/common/leaf_clusters.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
@@ -21,11 +22,21 @@ set_wire_rc -clock -layer M5
 lassign [notch_corner] notch_x notch_y
 set clear_depth 12.0
 set clear_length 66.0
-set clear_strips [list \
-  [create_blockage -region [list [expr {$notch_x - $clear_depth}] [expr {$notch_y - $clear_depth}] \
-    $notch_x [expr {$notch_y + $clear_length}]]] \
-  [create_blockage -region [list $notch_x [expr {$notch_y - $clear_depth}] \
-    [expr {$notch_x + $clear_length}] $notch_y]]]
+set strip_boxes [list \
+  [list [expr {$notch_x - $clear_depth}] [expr {$notch_y - $clear_depth}] $notch_x [expr {$notch_y + $clear_length}]] \
+  [list $notch_x [expr {$notch_y - $clear_depth}] [expr {$notch_x + $clear_length}] $notch_y]]
+
+# With a leaf size, as a speed grade may set, the ungated registers get
+# leaves of their own that the builder keeps, so that their count stays put
+# when the placement moves. The leaves stand clear of the strips and are
+# made legal before the strips are closed, since legalizing with the strips
+# closed moved 17,805 cells, up to 23.5 um, on the 900 MHz placement.
+if {$ungated_leaf_size > 0} {
+  insert_ungated_leaves core_clk $ungated_leaf_size $strip_boxes
+  legalize "5_cts leaves"
+}
+
+set clear_strips [lmap box $strip_boxes {create_blockage -region $box}]
 
 set lockups [detach_lockup_clocks]
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/stages.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/notch.tcl
 
 load_stage 3_pdn
 load_timing
@@ -14,7 +15,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # buffers long nets as it goes, on straight lines over the slices, and
 # legalization then carried those buffers up to 61 um into the corridors,
 # so it leaves the netlist alone and repair buffers them after.
-global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0 {*}$top_placement_options
+
+# A grade may move the cells left on the notch's blocked ground out of it
+# at once, so that repair and the scan order see them where they will stand.
+if {$clear_notch_after_placement} {
+  lassign [clear_notch] moved largest
+  puts [format "notch: %d cells moved out of the notch, largest move %.2f um" $moved $largest]
+}
 
 # The floorplan's boxes hold the APB and core control registers through
 # global placement. As regions they would also keep every other cell out of

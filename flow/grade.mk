@@ -1,0 +1,92 @@
+# The 1 GHz grade: the base's flow, checks and hand-off in build folders of
+# their own, with the grade's constraints and layout settings, and at the
+# top the fix's patched RTL (included by the project Makefile after
+# eco/fix.mk)
+
+.PHONY: grade-slice grade-top grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures grade-leaf-swap grade-bench check-leaf-swap grade-endpoints
+
+GRADE_SLICE_DIR := build/lqm_slice_1ghz
+GRADE_TOP_DIR := build/lqm_top_1ghz
+GRADE_TOP_RTL := $(FIX_RTL)
+GRADE_SETTINGS = SLICE_DIR=$(GRADE_SLICE_DIR) SLICE_SDC=constraints/lqm_slice_1ghz.sdc \
+  TOP_DIR=$(GRADE_TOP_DIR) TOP_SDC=constraints/lqm_top_1ghz.sdc TOP_RTL="$(GRADE_TOP_RTL)" \
+  FLOW_SETTINGS=$(FLOW_DIR)/settings_1ghz.tcl OWN_DIR=build/own/1ghz HANDOFF_OUT=build/handoff/1ghz
+GRADE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(GRADE_SETTINGS)
+
+grade-slice:
+	$(GRADE_MAKE) gds-slice views-slice
+
+grade-top: fix-sources grade-slice
+	$(GRADE_MAKE) gds-top views-top
+
+# flat timing through both levels of the grade
+grade-flat: grade-top
+	$(GRADE_MAKE) flat-top
+
+# the placed slice and the routed top, the top against the patched RTL
+grade-equiv: grade-top
+	$(GRADE_MAKE) equiv-slice equiv-top
+
+grade-handoff: grade-top
+	$(GRADE_MAKE) HANDOFF_BASE_TITLE='"lqm_top hand-off, 1 GHz grade"' build/handoff/1ghz/base/MANIFEST
+
+# scan shift, four-state reset of the patched RTL and of the routed
+# netlists, flat timing through the hierarchy, SLVT and the slice's
+# utilization
+grade-own-checks: grade-flat
+	$(GRADE_MAKE) RESET_X_RTL=$(FIX_SRC)/rtl own-checks
+
+grade-cell-figures: grade-top
+	$(GRADE_MAKE) CELL_FIGURE_TOPS=$(GRADE_TOP_DIR) cell-figures
+
+# The grade's leaves of ungated registers, clustered on its placement and
+# again after two registers swap places, must come to the same count. The
+# check runs once more on a copy that clusters the second time with a
+# smaller leaf, where it must fail.
+grade-leaf-swap: grade-top
+	$(GRADE_MAKE) check-leaf-swap
+
+LEAF_SWAP_DIR = $(OWN_DIR)/leaf_swap
+
+check-leaf-swap:
+	@mkdir -p $(LEAF_SWAP_DIR)
+	@sed -f tests/cases/leaf_swap_other_size.sed tests/leaf_cluster_swap.tcl > $(LEAF_SWAP_DIR)/other_size.tcl
+	@$(TOP_ENV) REPORTS_DIR=$(LEAF_SWAP_DIR) $(ROUTER) tests/leaf_cluster_swap.tcl > $(LEAF_SWAP_DIR)/swap.log 2>&1 \
+	  || { grep -E '^FAULT|Error' $(LEAF_SWAP_DIR)/swap.log; exit 1; }
+	@grep '^leaf_cluster_swap: [0-9]' $(LEAF_SWAP_DIR)/swap.log
+	@if $(TOP_ENV) REPORTS_DIR=$(LEAF_SWAP_DIR) $(ROUTER) $(LEAF_SWAP_DIR)/other_size.tcl > $(LEAF_SWAP_DIR)/other_size.log 2>&1; then \
+	  echo "FAIL leaf_swap_other_size: passed a bad input"; exit 1; \
+	elif reason=$$(grep -m1 '^FAULT:' $(LEAF_SWAP_DIR)/other_size.log); then \
+	  echo "PASS leaf_swap_other_size: $$reason"; \
+	else \
+	  echo "FAIL leaf_swap_other_size: failed without a finding, see $(LEAF_SWAP_DIR)/other_size.log"; exit 1; \
+	fi
+
+# The slice's worst endpoints at SS, placed and routed, for the 900 MHz base
+# and the grade side by side, and the paths of the two risks that the plan
+# names: the successor read (lock register file to the waiter file's read
+# address) and the same-lock update (waiter file to the lock file's write
+# data)
+GRADE_ENDPOINTS = build/own/1ghz/endpoints.txt
+ENDPOINT_PATHS = all:: successor_read:u_lock_sram*.u_macro/rclk:u_waiter_sram*.u_macro/raddr_in* \
+  update:u_waiter_sram*.u_macro/rclk:u_lock_sram*.u_macro/wdata_in*
+
+grade-endpoints: grade-slice gds-slice
+	@mkdir -p $(dir $(GRADE_ENDPOINTS))
+	@rm -f $(GRADE_ENDPOINTS)
+	@for level in $(SLICE_DIR):$(SLICE_SDC) $(GRADE_SLICE_DIR):constraints/lqm_slice_1ghz.sdc; do \
+	  dir=$${level%%:*}; sdc=$${level#*:}; \
+	  for stage in 4_place 6_final; do \
+	    spef=$$([ $$stage = 6_final ] && echo $$dir/6_final.spef); \
+	    for paths in $(ENDPOINT_PATHS); do \
+	      from=$$(echo $$paths | cut -d: -f2); to=$$(echo $$paths | cut -d: -f3); \
+	      DESIGN_NAME=lqm_slice RESULTS_DIR=$$dir REPORTS_DIR=$(dir $(GRADE_ENDPOINTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        SDC_FILE=$$sdc NUM_CORES=4 FLOW_DIR=$(FLOW_DIR) STAGE_DB=$$dir/$$stage.odb SPEF_FILE=$$spef \
+	        ENDPOINT_COUNT=$$([ $${paths%%:*} = all ] && echo 20 || echo 3) FROM_PINS="$$from" TO_PINS="$$to" \
+	        $(ROUTER) scripts/worst_endpoints.tcl > $(dir $(GRADE_ENDPOINTS))/endpoints.log 2>&1 \
+	        || { tail -n 5 $(dir $(GRADE_ENDPOINTS))/endpoints.log; exit 1; }; \
+	      sed -n '/^worst/,$$p' $(dir $(GRADE_ENDPOINTS))/endpoints.log >> $(GRADE_ENDPOINTS); \
+	    done; \
+	  done; \
+	done
+	@cat $(GRADE_ENDPOINTS)
