@@ -90,3 +90,39 @@ grade-endpoints: grade-slice gds-slice
 	  done; \
 	done
 	@cat $(GRADE_ENDPOINTS)
+
+# The grade's bench in the simulator at 1.000 ns: every run on the RTL, and
+# reset_sweep seed 4 on the routed netlists. Sign-off's bench runs in a
+# simulator whose time conversion defeats the bench's guard against reset
+# edges on clock edges, so there that one run fails (signoff/pending). It
+# runs once more on an RTL copy whose egress valid has no reset, where it
+# must fail.
+GRADE_BENCH_DIR := build/own/1ghz/bench
+GRADE_BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lqm_top_1ghz.json'))['files']))")
+GRADE_BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lqm_top_1ghz.json'))['bench']['files']))")
+GRADE_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/lqm_top_1ghz.json'))['bench']['plusargs']))")
+GRADE_BENCH_NETLIST_RUN = +test=reset_sweep,+seed=4,+period_ns=1.000
+
+# $(call grade_bench_run,LOG,FILES,RUN) passes when the log ends in BENCH PASS
+define grade_bench_run
+	$(call SIM,lqm_tb) $(2) $(subst $(comma), ,$(3)) > $(1) 2>&1; \
+	if tail -n 3 $(1) | grep -q '^BENCH PASS'; then echo "PASS $(3)"; else echo "FAIL $(3), see $(1)"; failed=1; fi
+endef
+comma := ,
+
+grade-bench: fix-sources grade-top $(OWN_DIR)/models/cells.v
+	@mkdir -p $(GRADE_BENCH_DIR)/bad
+	@failed=0; \
+	$(foreach run,$(GRADE_BENCH_RUNS),$(call grade_bench_run,$(GRADE_BENCH_DIR)/$(subst $(comma),_,$(subst +,,$(run))).log,$(GRADE_BENCH_RTL) $(GRADE_BENCH_TB),$(run));) \
+	$(call grade_bench_run,$(GRADE_BENCH_DIR)/netlist.log,$(SCAN_MODELS) $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v \
+	  $(filter-out %/models/fakeregfile_128x64.sv %/models/ICGx1_ASAP7_75t_L.sv,$(GRADE_BENCH_TB)),$(GRADE_BENCH_NETLIST_RUN)); \
+	rm -rf $(GRADE_BENCH_DIR)/bad/rtl && cp -r $(FIX_SRC)/rtl $(GRADE_BENCH_DIR)/bad/rtl; \
+	sed -i -f tests/cases/egress_valid_no_reset.sed $(GRADE_BENCH_DIR)/bad/rtl/lqm_egress.sv; \
+	$(call SIM,lqm_tb) $(subst $(FIX_SRC)/rtl/,$(GRADE_BENCH_DIR)/bad/rtl/,$(GRADE_BENCH_RTL)) $(GRADE_BENCH_TB) \
+	  +test=reset_core +period_ns=1.000 > $(GRADE_BENCH_DIR)/bad/reset_core.log 2>&1; \
+	if tail -n 3 $(GRADE_BENCH_DIR)/bad/reset_core.log | grep -q '^BENCH PASS'; then \
+	  echo "FAIL egress_valid_no_reset: passed a bad input"; failed=1; \
+	else \
+	  echo "PASS egress_valid_no_reset: $$(grep -m1 -E 'MISMATCH|FAIL|Error' $(GRADE_BENCH_DIR)/bad/reset_core.log)"; \
+	fi; \
+	exit $$failed
