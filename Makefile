@@ -19,7 +19,7 @@ include flow/grade.mk
 .PHONY: help ci check-function check-early check-floorplan model signoff
 
 help:
-	@echo "make ci            what CI runs: function checks, slice flow through placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci            what CI runs: function checks, flows through placement, equivalence, early sign-off of every level, floorplan check"
 	@echo "make check-function  signoff lock, design, bench and mutants on both levels"
 	@echo "make model         Murphi models of the protocol and the slice pipeline (not in CI)"
 	@echo "make eco-top       the ECO revision of the top, on the routed base"
@@ -51,7 +51,8 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = lqm_slice lqm_top lqm_top_eco lqm_top_fix lqm_slice_1ghz lqm_top_1ghz
 SIGNOFF_AFTER = flat-top flat-eco flat-fix equiv-top equiv-eco equiv-fix eco-report fix-report handoff own-checks \
-  own-checks-eco own-checks-fix formal cell-figures grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures
+  own-checks-eco own-checks-fix formal cell-figures grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures grade-bench grade-leaf-swap \
+  grade-endpoints
 
 signoff:
 	@for target in gds-slice views-slice gds-top views-top eco-top views-eco fix-sources fix-top views-fix grade-top; do \

@@ -3,7 +3,7 @@
 # top the fix's patched RTL (included by the project Makefile after
 # eco/fix.mk)
 
-.PHONY: grade-slice grade-top grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures grade-leaf-swap grade-bench check-leaf-swap grade-endpoints
+.PHONY: grade-slice grade-top grade-flat grade-equiv grade-handoff grade-own-checks grade-cell-figures grade-leaf-swap grade-bench check-leaf-swap grade-endpoints grade-place
 
 GRADE_SLICE_DIR := build/lqm_slice_1ghz
 GRADE_TOP_DIR := build/lqm_top_1ghz
@@ -126,3 +126,7 @@ grade-bench: fix-sources grade-top $(OWN_DIR)/models/cells.v
 	  echo "PASS egress_valid_no_reset: $$(grep -m1 -E 'MISMATCH|FAIL|Error' $(GRADE_BENCH_DIR)/bad/reset_core.log)"; \
 	fi; \
 	exit $$failed
+
+# both levels of the grade through placement, for CI's early sign-off
+grade-place: fix-sources
+	$(GRADE_MAKE) $(GRADE_SLICE_DIR)/4_place.odb $(GRADE_TOP_DIR)/4_place.odb

@@ -61,6 +61,20 @@ def main():
     draws = {}
     grid = None
     for folder in args.folders:
+        # A folder's windows, once placed, are kept beside its clips in
+        # windows.txt, and read from there when the clips are gone.
+        saved = os.path.join(folder, "windows.txt")
+        if os.path.exists(saved):
+            with open(saved) as lines:
+                header = lines.readline().split()
+                columns, rows, pitch_x, pitch_y, empty, clips = int(header[0]), int(header[1]), float(header[2]), \
+                    float(header[3]), int(header[4]), int(header[5])
+                cells = {tuple(int(value) for value in line.split()) for line in lines if line.strip()}
+            if grid is not None and grid[:2] != (columns, rows):
+                sys.exit(f"{saved} has a grid of {columns} x {rows}, not {grid[0]} x {grid[1]}")
+            grid = (columns, rows, pitch_x, pitch_y)
+            draws[folder] = (cells, empty, clips)
+            continue
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
         if not clips:
             sys.exit(f"no window clips in {folder}")
@@ -86,6 +100,9 @@ def main():
             row = min(rows - 1, int(middle[1] / pitch_y))
             cells.add((column, row))
         draws[folder] = (cells, empty, len(clips))
+        with open(saved, "w") as lines:
+            lines.write(f"{grid[0]} {grid[1]} {grid[2]:.6f} {grid[3]:.6f} {empty} {len(clips)}\n")
+            lines.writelines(f"{column} {row}\n" for column, row in sorted(cells))
 
     columns, rows, pitch_x, pitch_y = grid
     in_l = {(column, row) for column in range(columns) for row in range(rows)
