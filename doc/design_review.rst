@@ -475,3 +475,73 @@ clean rebuild of e4e7e92.
      - Plan corrected (sections Spare cells, Clock tree, Placement)
      - reading
      - done
+
+Speed grade at 1 GHz (release 1.4)
+----------------------------------
+
+The plan of the 1 GHz grade (Itapua-LQM plan, section Speed grade at 1 GHz)
+was read by one reviewer who had no part in it, with the requirements and
+the plan, and who looked for faults that the faster clock brings at limits,
+resets and mode changes and against the budgets. No requirement was eased.
+The status is that of the grade's whole sign-off on the layouts of commit
+4d2a1df (runs/speed-grade.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - A budget scaled with the period (700 to 630 ps after placement) for
+       the same-lock update alone leaves the successor read at 700 ps, and
+       with the growth from placement to routing it would miss; a scaled
+       budget also gains only 30 ps
+     - serious
+     - Every 1.3 slice path within 61 ps of the placed worst gets a
+       placement budget of its 1.3 placed delay less 61 ps. In our 1.3
+       layouts that is the allocator's candidate loop alone (938 to 877 ps),
+       closed by synthesis against 1.000 ns and sizes and threshold swaps at
+       placement; the update and the successor read use 588 and 529 ps
+       placed and stand over 350 ps from the worst, so they get no budget
+     - ``make grade-endpoints`` (20 worst endpoints placed and routed,
+       beside 1.3); sign-off ``slack`` of ``lqm_slice_1ghz``
+     - passed: loop 848.8 ps placed, slice +44.3 ps at SS
+   * - G2
+     - Built from the frozen RTL, the grade would answer a try-acquire that
+       meets a disabled core with ``ERR_DISABLED`` and count it, where the
+       newest 900 MHz revision answers ``FAILED``
+     - moderate
+     - The grade's top is synthesized from the RTL with the fix's patch and
+       tested with the fix's bench, both unchanged; equivalence is proved
+       against the patched RTL
+     - sign-off ``bench``, ``rtl`` and ``equiv`` of ``lqm_top_1ghz``;
+       ``make grade-equiv``
+     - passed, but for the one run of G3
+   * - G3
+     - The bench clocks the core at 1.111 ns, so the workload's activity
+       for power and IR comes out 10% low, and resets and crossings run
+       only at a 9:1 clock ratio
+     - moderate
+     - Every bench run of the grade passes ``+period_ns=1.000``, and the
+       grade's power and IR take that run's activity
+     - sign-off ``bench``, ``gatesim``, ``power`` and ``ir`` of both grade
+       levels (workload 9,093 ns against 10,053 ns)
+     - power and IR passed; at 10:1 one run of ``reset_sweep`` puts a reset
+       on a core edge under sign-off's simulator, which evaluates the
+       bench's edge guard in whole ns (signoff/pending, ``tool:``); it
+       passes in ``make grade-bench``
+   * - G4
+     - A rebuild writes new time stamps into the merged GDS, so the 900 MHz
+       checksums would move on every run
+     - moderate
+     - None: the merge already writes fixed time stamps, and the 1.2 and
+       1.3 release runs rebuilt every GDS byte for byte
+     - sha256 of every 900 MHz level's DEF and GDS in the release record
+       against 1.3
+     - not adopted; the four 900 MHz levels rebuilt with the grade's
+       flow changes match 1.3

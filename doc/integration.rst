@@ -17,6 +17,8 @@ clock tree, the slices and the APB logic unchanged. Revision
 ``lqm_top_fix`` is the ECO revision with one late functional change made in
 metal only, on spare cells, and is the one that the chip takes: its base
 layers are the ECO revision's, and only masks from M1 to V2 differ.
+The 1 GHz grade is the base built again for a 1.000 ns core clock, with
+the fix's answer in its RTL (section 1 GHz grade).
 
 Source of the figures
 ---------------------
@@ -256,6 +258,61 @@ The RTL and bench of the revision are the released ones with the patches in
 ``eco/`` applied (``make fix-sources`` writes them to
 ``build/lqm_top_fix/src``). The fix's script and patches go into the
 hand-off's ``eco/`` folder with the views.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade, ``lqm_top_1ghz`` with the slice ``lqm_slice_1ghz``, is
+for chips whose transaction pipeline runs ``core_clk`` at 1.000 ns. It has
+the base's outline, notch, pin map (response pins on the south edge),
+supplies, scan chains and spare map, and answers as ``lqm_top_fix``
+(Itapua-LQM interface, section Revisions). Its layers are its own, so its
+GDS and views replace the 900 MHz ones as a whole; the slice inside it is
+still the module ``lqm_slice``. ``make grade-handoff`` writes its views to
+``build/handoff/1ghz/base`` with the same files and notes as the base's.
+
+The port delays outside the block are the base's, 445 ps on the channels,
+``core_rst_n`` and the core scan pins and 4.0 ns on APB, with the same
+drivers, loads and uncertainties, so 1000 - 445 - 33 = 522 ps remain inside
+a channel path. In the grade's routed top at SS, by the router's
+extraction (``make grade-endpoints``), the worst paths use:
+
+================================================ ============ ============
+Path                                             Inside (ps)  Slack (ps)
+================================================ ============ ============
+``req0_valid`` to channel 0's head clock gate     390          +131.9
+``req1_data`` to channel 1's head register        329          +192.8
+core reset synchronizer to ``rsp1_valid``         432          +90.0
+channel 1's egress register to ``rsp1_data``      379          +143.5
+================================================ ============ ============
+
+"Inside" is 522 ps less the slack, so a later ECO revision of the grade
+keeps these paths with at most 577 ps outside on the request inputs and
+535 ps on the response outputs, before its own changes. The 900 MHz ECO's
+555 ps would leave 412 ps inside, which the response outputs exceed by
+20 ps as routed.
+
+========= ====== ============== ====== ==========
+Clock     Corner Latency        Skew   Insertion
+========= ====== ============== ====== ==========
+core_clk  SS     377.5 to 431.4 54.0   469.5
+core_clk  TT     290.2 to 328.8 38.6   357.7
+core_clk  FF     242.3 to 274.3 32.0   298.1
+apb_clk   SS     193.3 to 222.5 29.2   243.2
+apb_clk   TT     151.4 to 183.4 32.1   200.3
+apb_clk   FF     128.0 to 161.7 33.7   176.5
+========= ====== ============== ====== ==========
+
+All in ps, by flat timing through the hierarchy (``make grade-flat``), on
+the layouts of commit 4d2a1df; the limits are 595 ps of insertion and
+100 ps of skew, as for the base. Sign-off's clock check puts every port
+register within 15.2 ps of the mean arrival at SS. The top's ungated
+registers hang on 67 leaves of our own (Itapua-LQM plan, section Speed
+grade at 1 GHz). Static IR drop is 1.999% at the top and 0.366% in a
+slice, on the grade's own workload run with each register file at
+2.78 mW. The grade's bench, gate-level, coverage and mutant checks are
+open in sign-off on one run that its simulator gets wrong
+(runs/speed-grade.rst), so the grade is not signed off.
 
 Views
 -----

@@ -357,6 +357,12 @@ misaligned or unknown opcode                      ``ERR_ALIGN`` or           the
 release                                           served as when active      the same
 ================================================= ========================== ==========================
 
+The 1 GHz grade, ``lqm_top_1ghz``, answers as ``lqm_top_fix`` does in every
+case of the table above, since it is synthesized from the same patched RTL.
+Its latencies and throughput in cycles are those of section Latency and
+throughput, and its resets keep the minimum lengths of section Resets, in
+ns.
+
 Slice ports
 -----------
 

@@ -847,6 +847,90 @@ trimmed, the layers of the new and of the removed wires, and the slack of
 the channel paths and of the patched paths before and after. Sign-off's
 frozen check holds the masks from V3 up.
 
+Speed grade at 1 GHz
+--------------------
+
+From release 1.4 the block is also delivered as a 1 GHz grade for chips
+whose transaction pipeline runs faster. The grade is the base revision
+built again with new base layers, as ``lqm_slice_1ghz`` and
+``lqm_top_1ghz``. Its top is synthesized from the RTL with the fix's patch
+applied (section Metal-only fix), so it answers as ``lqm_top_fix`` does,
+and its bench is the fix's bench run with ``+period_ns=1.000``. The slice's
+RTL is the frozen one. The outlines, floorplan, pin map, clock and scan
+plans and spare map are the base's. What changes is the constraints'
+period, the slice's port budgets and a few layout settings, which live in
+``flow/settings_1ghz.tcl``. ``make grade-slice`` and ``make grade-top`` run
+the base's scripts in build folders of their own.
+
+Budgets
+~~~~~~~
+
+The period is 1000 ps with the base's uncertainties, derates and corners,
+so 967 ps remain after setup uncertainty. The elbow-crossing paths keep one
+stage and the 178 ps for skew and clock OCV, which do not scale with the
+period, so the top side and the slice side share 789 ps. We split them by
+what these paths use in the 1.3 layouts at SS:
+
+========================================================= ============
+1.3 path, at SS                                           Delay (ps)
+========================================================= ============
+top side: landing register to a far slice's credit input  487
+top side: request crossbar to a far slice's request input 425
+top side: a far slice's response output to its landing    444
+slice side, reset feed-through, as the slice's own        298
+timing counts it against its budget
+slice side, request valid to the entry clock gates        271
+slice side, response register to output pin               254
+slice side, request data to the queue                     225
+========================================================= ============
+
+The top side is measured by flat timing from the launching clock pin to
+the slice pin, and the slice side by the slice's own timing as the part of
+its 350 ps that each path used. The largest on each side add up to
+785 ps, which leaves 4 ps, so the slice side gets 300 ps and the top side
+489 ps. The slice's port delays are 1000 - 33 - 300 = 667 ps. The top side
+is not a constraint of its own: the top is timed against the slice's
+timing views, and flat timing checks the sum on every elbow-crossing path.
+The channel pins keep 445 ps outside, which leaves 1000 - 445 - 33 = 522 ps
+inside.
+
+Every 1.3 slice path that lay within 61 ps of the worst after placement
+gets a placement budget of its own 1.3 placed delay less 61 ps. Only the
+allocator's candidate loop qualifies (938 ps placed, 139.9 ps of slack at
+1111 ps), so its budget is 877 ps, or 90 ps of slack at 1000 ps. Synthesis
+against the faster clock brings it to 884 ps, and the grade's placement
+step repairs setup to a 90 ps margin by sizes and threshold swaps alone,
+which move no cell. The successor read and the same-lock update, the risks
+of section Pipeline, use 529 and 588 ps after placement in 1.3 and stand
+over 350 ps from the worst, so they keep the placement of section
+Floorplan and get no budget. From the tree on, setup repair aims at 20 ps
+of slack.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The grade's netlist left 14 cells of landing buffers 6 and 7 up to 31 um
+inside the notch after global placement, which stops at 10% overflow.
+The grade therefore moves every cell that overlaps the notch straight out
+over its nearer edge right after global placement, before the scan chains
+are stitched and before any repair.
+
+The top's 1,283 ungated ``core_clk`` registers get leaves of our own before
+the tree is built, where the base lets the tree builder cluster them. On
+the base the builder made 52 to 109 leaves from the same registers when
+the placement moved by under a micron. We cut the registers in halves
+across the longer side of their box, each cut at the widest gap over 5 um
+where both halves fit and at the proportional share where there is none,
+until each cluster holds at most 24. The number of clusters is fixed
+beforehand at 1.25 times the register count over 24, which gives 67. So a
+placement change can move registers between leaves but never change their
+count. Each leaf buffer stands at its cluster's centre, clear of the
+strips along the notch that the tree keeps free, and is sized from its
+load for 40 ps of slew at SS (BUFx2 to BUFx16f). The builder keeps the
+buffers and leaves their nets alone. A full leaf carries 12 to 23 fF.
+``make grade-leaf-swap`` swaps two legal registers under two leaves and
+checks that the count stays at 67.
+
 Verification
 ------------
 

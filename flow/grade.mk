@@ -66,12 +66,13 @@ check-leaf-swap:
 # and the grade side by side, and the paths of the two risks that the plan
 # names: the successor read (lock register file to the waiter file's read
 # address) and the same-lock update (waiter file to the lock file's write
-# data)
+# data). Then the routed top's worst paths from the request pins and to the
+# response pins, whose inside delays set a later ECO's channel budgets.
 GRADE_ENDPOINTS = build/own/1ghz/endpoints.txt
 ENDPOINT_PATHS = all:: successor_read:u_lock_sram*.u_macro/rclk:u_waiter_sram*.u_macro/raddr_in* \
   update:u_waiter_sram*.u_macro/rclk:u_lock_sram*.u_macro/wdata_in*
 
-grade-endpoints: grade-slice gds-slice
+grade-endpoints: grade-top gds-top
 	@mkdir -p $(dir $(GRADE_ENDPOINTS))
 	@rm -f $(GRADE_ENDPOINTS)
 	@for level in $(SLICE_DIR):$(SLICE_SDC) $(GRADE_SLICE_DIR):constraints/lqm_slice_1ghz.sdc; do \
@@ -87,6 +88,18 @@ grade-endpoints: grade-slice gds-slice
 	        || { tail -n 5 $(dir $(GRADE_ENDPOINTS))/endpoints.log; exit 1; }; \
 	      sed -n '/^worst/,$$p' $(dir $(GRADE_ENDPOINTS))/endpoints.log >> $(GRADE_ENDPOINTS); \
 	    done; \
+	  done; \
+	done
+	@for level in $(TOP_DIR):$(TOP_SDC):$(SLICE_DIR) $(GRADE_TOP_DIR):constraints/lqm_top_1ghz.sdc:$(GRADE_SLICE_DIR); do \
+	  dir=$$(echo $$level | cut -d: -f1); sdc=$$(echo $$level | cut -d: -f2); slice=$$(echo $$level | cut -d: -f3); \
+	  for ports in "req*:" ":rsp*"; do \
+	    DESIGN_NAME=lqm_top RESULTS_DIR=$$dir REPORTS_DIR=$(dir $(GRADE_ENDPOINTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SDC_FILE=$$sdc NUM_CORES=4 FLOW_DIR=$(FLOW_DIR) EXTRA_LEFS=$$slice/lqm_slice.lef \
+	      EXTRA_LIBS_SLOW=$$slice/lqm_slice_ss.lib STAGE_DB=$$dir/6_final.odb SPEF_FILE=$$dir/6_final.spef \
+	      ENDPOINT_COUNT=5 FROM_PINS="$${ports%%:*}" TO_PINS="$${ports#*:}" \
+	      $(ROUTER) scripts/worst_endpoints.tcl > $(dir $(GRADE_ENDPOINTS))/endpoints.log 2>&1 \
+	      || { tail -n 5 $(dir $(GRADE_ENDPOINTS))/endpoints.log; exit 1; }; \
+	    sed -n '/^worst/,$$p' $(dir $(GRADE_ENDPOINTS))/endpoints.log >> $(GRADE_ENDPOINTS); \
 	  done; \
 	done
 	@cat $(GRADE_ENDPOINTS)

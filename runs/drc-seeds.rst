@@ -112,3 +112,41 @@ window covers about 99 um2, and the L's 92,700 um2 hold about 940 of
 them, so the three draws judged about half of the L. The overlap on
 the other two revisions was not measured. Their own draws at seed 1 hold
 194 near-empty windows each, as the base's 197.
+
+Release 1.4: the 1.3 base over more draws
+-----------------------------------------
+
+``scripts/drc_windows.py`` now places each window on the die's grid: a
+clip holds, in the die's own coordinates, the whole shapes that touch its
+window, and the middle of its shapes under 2 um across falls in the
+window's cell. The grid is 36 x 64 cells of 9.879 x 9.998 um, and 954 cells
+reach into the L. Near-empty clips (under 200 shapes) lie in the notch and
+are left out. The placed counts agree with the earlier keys (264, 277 and
+258 windows with layout in draws 1 to 3). A draw's placed windows are kept
+in ``windows.txt`` beside its clips, so the clips could then be deleted.
+
+Further draws on the release 1.3 base layout (the release run's build of
+b51c722), two at a time with ``-j 3`` each, beside the grade's work:
+
+======== ======= ===================== ============ ========= =============
+Seed     Windows Violations judged     Stock-class  Wall time Windows with
+                                       markers                layout in
+                                                              the L
+======== ======= ===================== ============ ========= =============
+4        461     0                     250,202      61 min    267
+5        461     0                     249,066      60 min    270
+6        461     0                     246,733      64 min    263
+7        461     0                     243,491      66 min    263
+======== ======= ===================== ============ ========= =============
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py SEED1/drc SEED2/drc ... SEED7/drc
+
+   grid: 36 x 64 windows of 9.879 x 9.998 um, 954 in the L
+   in every draw: 83
+   in any draw: 730 of the L's 954 windows, 76.5%
+
+83 windows lie in all seven draws, far more than independent draws would
+give, so the draws are not uniform over the die, and each new draw adds
+fewer windows than its size.
