@@ -54,8 +54,10 @@ step "early lqm_slice" signoff_step build/signoff/ci_slice_early \
 step "top flow through placement" make --no-print-directory check-top
 step "early lqm_top" signoff_step build/signoff/ci_top_early \
   signoff/lqm_top.toml --early build/lqm_top/4_place.def
-step "lock of the 1 GHz grade" signoff_step build/signoff/ci_grade_lock \
-  signoff/lqm_top_1ghz.toml --only lock
+step "lock and design of lqm_slice_1ghz" signoff_step build/signoff/ci_grade_slice_design \
+  signoff/lqm_slice_1ghz.toml --only lock,design
+step "lock and design of lqm_top_1ghz" signoff_step build/signoff/ci_grade_top_design \
+  signoff/lqm_top_1ghz.toml --only lock,design
 step "1 GHz grade through placement" make --no-print-directory grade-place
 step "early lqm_slice_1ghz" signoff_step build/signoff/ci_grade_slice_early \
   signoff/lqm_slice_1ghz.toml --early build/lqm_slice_1ghz/4_place.def

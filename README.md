@@ -243,7 +243,7 @@ on both levels, the design and bench checks of the fix's patched RTL, the
 slice's flow through placement with its constraint, macro,
 supply, floorplan and scan gates, the equivalence check of the placed slice
 against the RTL, the top's placement and the early sign-off of both levels,
-the lock check of the 1 GHz grade and the early sign-off of both grade
+the lock and design checks and the early sign-off of both 1 GHz grade
 levels on their placed DEFs, and ends with a line of passed and failed
 steps.
 
