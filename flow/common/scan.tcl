@@ -140,16 +140,72 @@ proc stitch_scan_chain_by_branch {scan_in scan_out column_width flops_to_stitch}
   foreach inst $flops_to_stitch {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set remaining {}
+  set sorted {}
   dict for {clock_net members} $groups {
-    lappend remaining [lindex [serpentine_order $column_width $members] 1]
+    lappend sorted [lindex [serpentine_order $column_width $members] 1]
   }
-
   set port_box [[$block findBTerm $scan_in] getBBox]
-  set here [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set start [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+  # In functional mode scan_out shows the chain's last register, so the
+  # chain must end at one that a reset clears. Where the nearest-first
+  # order ends elsewhere, it is made again with a group that holds such a
+  # register nearest scan_out kept for last, and that register moved to
+  # the group's end.
+  lassign [order_scan_groups $start $sorted] ordered lockups
+  if {![cleared_by_reset [lindex $ordered end]]} {
+    set port_box [[$block findBTerm $scan_out] getBBox]
+    set finish [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    lassign [order_scan_groups $start $sorted $finish] ordered lockups
+    set first [expr {[llength $lockups] ? [lindex $lockups end] : 0}]
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= $first} {incr index -1} {
+      if {[cleared_by_reset [lindex $ordered $index]]} {
+        set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+        break
+      }
+    }
+    if {![cleared_by_reset [lindex $ordered end]]} {
+      error "scan: no register that a reset clears can end the chain to $scan_out"
+    }
+  }
+  return [connect_scan_chain $scan_in $scan_out $ordered $lockups \
+    "under [dict size $groups] clock branches with [llength $lockups] lock-up latches"]
+}
+
+# Synthesis names each register after its cell, and $_DFF_ and $_DFFE_
+# cells without a value in the name hold no reset.
+proc cleared_by_reset {inst} {
+  set name [$inst getName]
+  return [expr {[string match {*$_*} $name] && ![regexp {\$_DFFE?_[PN]+_$} $name]}]
+}
+
+# The groups in turn from a start point, each the nearest end first. Given
+# a finish point, the group with the register cleared by a reset that lies
+# nearest it is kept for last. Returns the ordered flops and the places of
+# the lock-up latches.
+proc order_scan_groups {here remaining {finish {}}} {
+  set last {}
+  if {[llength $finish]} {
+    set nearest {}
+    foreach members $remaining {
+      foreach inst $members {
+        if {[cleared_by_reset $inst] && (![llength $nearest] || [distance_to $finish $inst] < [lindex $nearest 0])} {
+          set nearest [list [distance_to $finish $inst] $members]
+        }
+      }
+    }
+    set last [lindex $nearest 1]
+    if {[llength $last]} {
+      set remaining [lsearch -all -inline -not -exact $remaining $last]
+    }
+  }
   set ordered {}
   set lockups {}
-  while {[llength $remaining]} {
+  while {[llength $remaining] || [llength $last]} {
+    if {![llength $remaining]} {
+      set remaining [list $last]
+      set last {}
+    }
     set best {}
     set index 0
     foreach members $remaining {
@@ -173,8 +229,7 @@ proc stitch_scan_chain_by_branch {scan_in scan_out column_width flops_to_stitch}
     lappend ordered {*}$members
     set here [[lindex $members end] getLocation]
   }
-  return [connect_scan_chain $scan_in $scan_out $ordered $lockups \
-    "under [dict size $groups] clock branches with [llength $lockups] lock-up latches"]
+  return [list $ordered $lockups]
 }
 
 proc distance_to {point inst} {
