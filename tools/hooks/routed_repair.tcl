@@ -6,4 +6,4 @@ repair_routed_timing -hold_margin $::routed_hold_margin -setup_margin 15 \
   -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
   -hold_args [list -hold_missed_only] \
   -design_args [list -slew_margin 5] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer $::routed_top_layer]
