@@ -14,12 +14,13 @@ set_thread_count $::env(NUM_CORES)
 # margin), the top's global placement keeps its stock ending and leaves
 # cells on the notch's blocked ground to legalization, and the tree
 # builder clusters the top's ungated registers on its own (a leaf size of
-# 0).
+# 0). The slice ends its routing without a hold repair on its extraction.
 set setup_aim {}
 set place_setup_margin 0
 set top_placement_options {}
 set clear_notch_after_placement 0
 set ungated_leaf_size 0
+set slice_routed_hold_margin {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

@@ -38,6 +38,29 @@ set overflow [route_globally]
 repair_on_global_routes
 
 route_in_detail M6
+
+# A grade may repair hold once more on the extracted wires, with the
+# constraints read again there, as the top does: sign-off counts the port
+# delays from the register nearest the mean arrival on its own extraction.
+# The nets that change are routed again with the pin columns still closed.
+if {$slice_routed_hold_margin ne ""} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::results_dir/6_route.spef
+  read_spef $::results_dir/6_route.spef
+  read_sdc $::sdc_file
+  set routed_hold_margin $slice_routed_hold_margin
+  set routed_top_layer M6
+  set places [placement_snapshot]
+  run_step routed_repair {
+    global_route -start_incremental
+    repair_design -slew_margin 5
+    repair_timing -hold -hold_margin $::routed_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $::routed_top_layer
+  }
+  check_moves "6_route routed" $places
+}
 foreach obstruction $pin_column_blocks {
   odb::dbObstruction_destroy $obstruction
 }

@@ -45,6 +45,7 @@ read_spef $::results_dir/6_route.spef
 read_sdc $::sdc_file
 set_max_transition 300 [current_design]
 set routed_hold_margin 2
+set routed_top_layer M7
 set places [placement_snapshot]
 run_step routed_repair {
   global_route -start_incremental
@@ -52,7 +53,7 @@ run_step routed_repair {
   repair_timing -hold -hold_margin $::routed_hold_margin
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $::routed_top_layer
 }
 check_moves "6_route routed" $places
 
