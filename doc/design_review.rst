@@ -484,7 +484,7 @@ was read by one reviewer who had no part in it, with the requirements and
 the plan, and who looked for faults that the faster clock brings at limits,
 resets and mode changes and against the budgets. No requirement was eased.
 The status is that of the grade's whole sign-off on the layouts of commit
-4d2a1df (runs/speed-grade.rst).
+e72c056 (runs/speed-grade.rst).
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ The status is that of the grade's whole sign-off on the layouts of commit
        placed and stand over 350 ps from the worst, so they get no budget
      - ``make grade-endpoints`` (20 worst endpoints placed and routed,
        beside 1.3); sign-off ``slack`` of ``lqm_slice_1ghz``
-     - passed: loop 848.8 ps placed, slice +44.3 ps at SS
+     - passed: loop 848.8 ps placed, slice +45.1 ps at SS
    * - G2
      - Built from the frozen RTL, the grade would answer a try-acquire that
        meets a disabled core with ``ERR_DISABLED`` and count it, where the

@@ -280,35 +280,35 @@ extraction (``make grade-endpoints``), the worst paths use:
 ================================================ ============ ============
 Path                                             Inside (ps)  Slack (ps)
 ================================================ ============ ============
-``req0_valid`` to channel 0's head clock gate     390          +131.9
-``req1_data`` to channel 1's head register        329          +192.8
-core reset synchronizer to ``rsp1_valid``         432          +90.0
-channel 1's egress register to ``rsp1_data``      379          +143.5
+``req0_valid`` to channel 0's head clock gate     409          +113.2
+``req1_valid`` to channel 1's head valid register 341          +181.1
+channel 1's egress register to ``rsp1_data``      345          +177.1
+core reset synchronizer to ``rsp1_valid``         338          +184.3
 ================================================ ============ ============
 
 "Inside" is 522 ps less the slack, so a later ECO revision of the grade
-keeps these paths with at most 577 ps outside on the request inputs and
-535 ps on the response outputs, before its own changes. The 900 MHz ECO's
-555 ps would leave 412 ps inside, which the response outputs exceed by
-20 ps as routed.
+keeps these paths with at most 558 ps outside on the request inputs and
+622 ps on the response outputs, before its own changes. The 900 MHz ECO's
+555 ps would leave 412 ps inside, 3 ps more than the request valid path
+uses as routed.
 
 ========= ====== ============== ====== ==========
 Clock     Corner Latency        Skew   Insertion
 ========= ====== ============== ====== ==========
-core_clk  SS     377.5 to 431.4 54.0   469.5
-core_clk  TT     290.2 to 328.8 38.6   357.7
-core_clk  FF     242.3 to 274.3 32.0   298.1
-apb_clk   SS     193.3 to 222.5 29.2   243.2
-apb_clk   TT     151.4 to 183.4 32.1   200.3
-apb_clk   FF     128.0 to 161.7 33.7   176.5
+core_clk  SS     405.5 to 477.5 72.0   511.9
+core_clk  TT     309.0 to 361.7 52.7   386.8
+core_clk  FF     255.5 to 301.2 45.7   321.1
+apb_clk   SS     214.0 to 233.9 19.9   248.7
+apb_clk   TT     170.0 to 187.8 17.9   199.8
+apb_clk   FF     145.8 to 163.9 18.1   174.2
 ========= ====== ============== ====== ==========
 
 All in ps, by flat timing through the hierarchy (``make grade-flat``), on
-the layouts of commit 4d2a1df; the limits are 595 ps of insertion and
+the layouts of commit e72c056; the limits are 595 ps of insertion and
 100 ps of skew, as for the base. Sign-off's clock check puts every port
-register within 15.2 ps of the mean arrival at SS. The top's ungated
+register within 33.0 ps of the mean arrival at SS, against 50 ps. The top's ungated
 registers hang on 67 leaves of our own (Itapua-LQM plan, section Speed
-grade at 1 GHz). Static IR drop is 1.999% at the top and 0.366% in a
+grade at 1 GHz). Static IR drop is 2.000% at the top and 0.366% in a
 slice, on the grade's own workload run with each register file at
 2.78 mW. The grade's bench, gate-level, coverage and mutant checks are
 open in sign-off on one run that its simulator gets wrong

@@ -326,6 +326,12 @@ or the root with many flops drives several leaf buffers: in the routed base
 a hold buffer (design review, L1). Chain 9 holds the 190 APB flops, none of
 them gated, so it has no crossing.
 
+In functional mode ``scan_out`` shows a chain's last register, so every
+chain ends at a register that a reset clears. Where the nearest-first order
+of groups would end elsewhere, the group whose cleared register lies
+nearest ``scan_out`` goes last and that register ends it. The 900 MHz
+chains end so without the rule; the grade's slice chain needed it.
+
 The slice's chain, taken through its flops in 10 um columns up to release
 1.2, crossed from one gate's branch to another at most of its hops, and
 hold repair put 779 buffers on its ``SI`` pins. From release 1.3 it is
@@ -930,6 +936,12 @@ load for 40 ps of slew at SS (BUFx2 to BUFx16f). The builder keeps the
 buffers and leaves their nets alone. A full leaf carries 12 to 23 fF.
 ``make grade-leaf-swap`` swaps two legal registers under two leaves and
 checks that the count stays at 67.
+
+The grade's slice repairs hold once more after detailed routing, on its
+extracted wires and with the constraints read again there, to 8 ps, as
+the top does at every grade. Sign-off counts the port delays from the
+register nearest the mean arrival on its own extraction, and without this
+step it read the slice's request inputs 2.2 ps under the router.
 
 Verification
 ------------

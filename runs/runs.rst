@@ -80,6 +80,13 @@ release 1.3, PASS            b51c722 slice     GDS            +51       0       
 release 1.3, PASS            b51c722 top       GDS            +140      0       +2.0     0     0        cells 4,061
 release 1.3, PASS            b51c722 top ECO   GDS            +44       0       +2.1     --    0        cells 4,062
 release 1.3, PASS            b51c722 top fix   GDS            +44       0       +2.1     --    0        cells 4,062
+1 GHz first top, FAIL        --      top1GHz   placement      --        --      --       --    --       legalization 31.2 um
+1 GHz grade, flow            4d2a1df slice1GHz GDS            +47       0       +9.6     0     --       die 5,698
+1 GHz grade, sign-off OPEN   4d2a1df slice1GHz GDS            +44       0       +9.4     0     0        cells 1,202
+1 GHz grade, sign-off OPEN   4d2a1df top1GHz   GDS            +76       0       +2.9     0     0        cells 4,067
+1 GHz slice hold, slack FAIL 71a66bb slice1GHz GDS            +45       0       +5.8     0     --       cells 1,217
+1 GHz grade, sign-off OPEN   e72c056 slice1GHz GDS            +45       0       +7.9     0     0        cells 1,217
+1 GHz grade, sign-off OPEN   e72c056 top1GHz   GDS            +110      0       +4.4     0     0        cells 4,119
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -91,4 +98,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `scan chains along the clock tree <scan-recovery.rst>`_, `clean run of release 1.1 <clean-run-1.1.rst>`_,
 `spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_,
 `port skew of the ECO revision <port-skew.rst>`_,
-`margin recovery <margin-recovery.rst>`_, `clean run of release 1.3 <clean-run-1.3.rst>`_.
+`margin recovery <margin-recovery.rst>`_, `clean run of release 1.3 <clean-run-1.3.rst>`_,
+`speed grade at 1 GHz <speed-grade.rst>`_.

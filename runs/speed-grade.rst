@@ -3,17 +3,26 @@ Speed grade at 1 GHz, release 1.4
 
 The 1 GHz grade is the base revision built again at a 1.000 ns core clock,
 as ``lqm_slice_1ghz`` and ``lqm_top_1ghz``, with the fix's RTL patch in the
-top and everything else of the floorplan, pins, clock and scan plans from
-900 MHz (Itapua-LQM plan, section Speed grade at 1 GHz). ``make grade-slice``
-and ``make grade-top`` run the base's flow in build folders of their own
-with the grade's constraints and ``flow/settings_1ghz.tcl``. The figures
-below come from the whole sign-off of both grade levels on the layouts of
-commit 4d2a1df, which the clean run of that commit rebuilt byte for byte,
-and from our own scripts on the same layouts; 1.3 figures come from the
-release run of b51c722. "Placed" paths are timed on estimated wires with
-ideal clocks, "routed" ones on the router's extraction, both by
-``make grade-endpoints`` (``scripts/worst_endpoints.tcl``), whose delay runs
-from the launching pin to the end and includes the setup time.
+top and the floorplan, pins, clock and scan plans of 900 MHz (Itapua-LQM
+plan, section Speed grade at 1 GHz). ``make grade-slice`` and ``make
+grade-top`` run the base's flow in build folders of their own with the
+grade's constraints and ``flow/settings_1ghz.tcl``. The figures below come
+from the whole sign-off of both grade levels on the layouts of commit
+e72c056 in the working build, and from our own scripts on the same
+layouts; 1.3 figures come from the release run of b51c722. No clean run of
+the grade is on record yet: one of commit 4d2a1df signed off ``lqm_slice``
+and ``lqm_top`` in a fresh checkout and was then stopped, since the two
+changes below made its grade layouts old. "Placed" paths are timed on
+estimated wires with ideal clocks, "routed" ones on the router's
+extraction, both by ``make grade-endpoints`` (``scripts/worst_endpoints.tcl``),
+whose delay runs from the launching pin to the end and includes the setup
+time.
+
+.. image:: lqm_top_1ghz_final.png
+   :width: 220
+
+The routed grade top (``build/lqm_top_1ghz/final.png``, written by ``make
+grade-top`` with ``flow/common/image.tcl``).
 
 Slice paths
 -----------
@@ -26,13 +35,13 @@ register paths, the allocator's candidate loop, and port paths:
 Group (start to end)                                    1.3 placed 1.3 routed 1 GHz      1 GHz
                                                                               placed     routed
 ======================================================= ========== ========== ========== ==========
-``u_alloc.candidate`` to ``u_alloc.candidate``          938.2      950.1      848.8      846.0
+``u_alloc.candidate`` to ``u_alloc.candidate``          938.2      950.1      848.8      830.6
 ``req_valid`` to the request queue's entry valid        192.7      --         170.1      --
-``core_rst_n`` to ``req_credit`` (reset feed-through)   106.4      104.2      --         69.1
-``req_valid`` to the entry clock gates' enables          162.0      167.1      --         133.0
-successor read, lock file to waiter file read address   529.1      582.3      533.4      577.2
-same-lock update, waiter file to lock file write data   587.8      608.3      595.4      648.0
-``read_select`` to a lock file's read enable            743.6      949.0      740.3      893.2
+``core_rst_n`` to ``req_credit`` (reset feed-through)   106.4      104.2      --         71.3
+``req_valid`` to the entry clock gates' enables          162.0      167.1      --         131.4
+successor read, lock file to waiter file read address   529.1      582.3      533.4      594.5
+same-lock update, waiter file to lock file write data   587.8      608.3      595.4      642.7
+``read_select`` to a lock file's read enable            743.6      949.0      740.3      834.9
 ======================================================= ========== ========== ========== ==========
 
 Delays in ps; "--" where the group is not among that stage's 20 worst.
@@ -41,10 +50,10 @@ of slack), so it alone gets a placement budget of its 1.3 figure less
 61 ps, 877 ps. The port paths are bounded by the port budgets of
 Itapua-LQM plan, section Speed grade at 1 GHz. The successor read and the
 same-lock update, which the review's case G1 takes as critical, stand 350
-to 410 ps from the worst in the 1.3 layouts and keep 311 and 367 ps of
-slack at 1 GHz, so they get no budget of their own; the read enable path
-grows 150 to 200 ps from placement to routing, mostly in hold cells at the
-register file's pins, and keeps 69 ps.
+to 410 ps from the worst in the 1.3 layouts and keep 356 and 283 ps of
+slack at 1 GHz, so they get no budget of their own. The read enable path
+grows about 100 to 200 ps from placement to routing, mostly in hold cells
+at the register file's pins, and keeps 123 ps.
 
 Attempts on the candidate loop, each a full slice run:
 
@@ -56,22 +65,51 @@ Attempts on the candidate loop, each a full slice run:
 3. Sizes and threshold swaps only, at the grade's 20 ps aim: nothing
    changed, since the loop had 83 ps of slack. Not kept.
 4. Sizes and threshold swaps only, aiming at 90 ps (967 - 877):
-   848.8 ps placed, 846.0 routed, no overflow. Kept
-   (``place_setup_margin``).
+   848.8 ps placed, no overflow. Kept (``place_setup_margin``).
 
 Setup repair after the tree and on global routes aims at 20 ps in the
-grade. The slice ends with +44.3 ps at SS in sign-off (worst: the reset
-feed-through to ``req_credit``), +9.4 ps of hold at FF, 6.9% SLVT and
-52.8% utilization.
+grade.
 
-Hold cells of the slice, by the cell figures: 392 (1.3: 403). 31 chains
-hold more than two cells: 21 end at pins of two register files (16 write
-data, one write address and one read enable of waiter file 1, the write
-enable, write address and read enable of lock file 2), whose typical-only
-view with its 10% derate asks for about 50 ps of hold at FF, and 10 at
-request inputs, whose port delays count from the mean arrival while the
-queue's registers sit behind clock gates (one of four cells,
-``input370`` to ``g_entry[4].data[17]``). 1.3 had 29 of the same kinds.
+Slice hold and scan_out
+-----------------------
+
+Our four-state reset check on the routed netlists failed on the first
+grade: the slice's chain ended at a request queue data register, which no
+reset clears, so ``scan_out[7:0]`` stayed unknown. The base's chains end at
+cleared registers by the chance of placement. The stitching now keeps for
+last the clock group whose cleared register lies nearest ``scan_out`` and
+ends the chain at that register, where the nearest-first order would end
+elsewhere; the 900 MHz chains, and so their layouts, are unchanged. The
+grade's slice chain now ends at ``u_rsp_queue.out_data[1]``.
+
+That slice then read +5.8 ps of hold at FF in sign-off against the grade's
+6.5 ps, where the router read +8.0 ps. The worst ends were request inputs
+into the queue's data registers. Sign-off counts port delays from the
+register nearest the mean arrival on its own extraction (here
+``u_alloc.candidate[13]`` at 88.7 ps), the router from one picked on
+estimated wires. Attempts:
+
+1. Hold repair to 11 ps in place of 8 at the tree and on global routes:
+   the router read +6.5 ps after detailed routing and sign-off +4.6 ps.
+   Dropped.
+2. One more hold repair on the extracted wires with the constraints read
+   again there, to 8 ps, as the top has done since 1.1
+   (``slice_routed_hold_margin``): router +8.8 ps, sign-off +7.9 ps. Kept.
+
+The slice ends with +45.1 ps at SS in sign-off (worst: the reset
+feed-through to ``req_credit``), +7.9 ps of hold at FF, 8.3% SLVT and 53.0%
+utilization.
+
+Hold cells of the slice, by the cell figures: 473 (1.3: 403). 47 chains
+hold more than two cells: 45 end at pins of the register files (25 write
+data of waiter file 0, 18 of them of four cells, 14 write data of waiter
+file 1, the write enable and write address of both waiter files and two
+write addresses of lock file 2), whose typical-only view with its 10%
+derate asks for about 50 ps of hold at FF, and two at request inputs
+(``input376`` to ``g_entry[3].data[23]``, ``input379`` to
+``g_entry[0].data[32]``), whose port delays count from the mean arrival
+while the queue's registers sit behind clock gates. 1.3 had 29 of the same
+kinds.
 
 Top placement and the notch
 ---------------------------
@@ -85,33 +123,37 @@ ground. Attempts:
 1. Global placement to 5% overflow: the same cells, 28.4 um. Not kept.
 2. Moving every cell that overlaps the notch straight out over the nearer
    edge right after global placement, before the scan stitching and
-   repair: 21 cells moved, the largest 31.0 um; legalization then moved
-   none further than 16.6 um (1.3: 18.8 um). Kept
-   (``clear_notch_after_placement``).
+   repair. Kept (``clear_notch_after_placement``).
 
 The move out of the notch happens before any timing is judged, so repair
 and the scan order see those cells where they stand; it is reported in the
-placement log, not in the legalization report.
+placement log, not in the legalization report. On the three grade
+netlists built since, it moved 21 cells up to 31.0 um, 32 up to 41.3 um
+and, on the final one, 23 up to 20.4 um. Legalization then moved no cell
+further than 18.8 um (1.3: 18.8 um).
 
 Clock tree
 ----------
 
 The grade gives the top's 1,283 ungated registers 67 leaves of our own
-before the tree is built (Itapua-LQM plan, section Speed grade at 1 GHz):
-sizes 1 to 23, at most 32.9 um across, 5 BUFx2, 55 BUFx6f, 6 BUFx10 and one
-BUFx16f. ``make grade-leaf-swap`` clusters the grade's placement, swaps two
-registers 4.48 um apart under two leaves, and clusters again::
+before the tree is built (Itapua-LQM plan, section Speed grade at 1 GHz).
+On the final top they hold 1 to 23 registers and span up to 56.0 um, one
+leaf over 22 um: 5 BUFx2, one BUFx3, 51 BUFx6f and 10 BUFx10. ``make
+grade-leaf-swap`` clusters the grade's placement, swaps two registers
+3.73 um apart under two leaves, and clusters again::
 
-    leaf_cluster_swap: 67 leaves before u_rsp_xbar.g_landing\[4\].u_buffer.read_select_q\[2\]$_SDFFE_PP0P_
-      and u_rsp_xbar.g_landing\[4\].u_buffer.read_select_q\[8\]$_SDFFE_PP0P_ (SDFHx2_ASAP7_75t_L, 4.48 um
-      apart, under two leaves) swap places, 67 after, 2 with other registers
+    leaf_cluster_swap: 67 leaves before g_channel\[0\].u_ingress.ready_q$_SDFF_PP0_ and
+      g_channel\[1\].u_ingress.ready_q$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L, 3.73 um apart, under two
+      leaves) swap places, 67 after, 2 with other registers
     PASS leaf_swap_other_size: FAULT: the swap changed the leaf count from 67 to 70
 
 The second line is the check on its bad input, a copy that clusters the
-swapped placement with a leaf of 23. The count is fixed by the register
-count and the leaf size, so it cannot move with placement. The same top
-built first with the builder's own clustering read 66.2 and 53.8 ps of
-flat skew at SS and FF; with the leaves it reads 54.0 and 32.0 ps.
+swapped placement with a leaf of 23. The count follows from the register
+count and the leaf size alone, so it cannot move with placement. Flat skew
+at SS and FF read 66.2 and 53.8 ps on the first grade top, built with the
+builder's own clustering, and 54.0 / 32.0, 81.8 / 47.4 and 72.0 / 45.7 ps
+on the three tops built with the leaves since; each of these had a netlist
+of its own, so the figures do not isolate the leaves.
 
 Bench at 1.000 ns
 -----------------
@@ -147,35 +189,32 @@ starting ``tool:``. A real temporary for ``$realtime`` in the bench's
 ================================== ================== ================== ================== ==================
 Figure                             slice 1.3          slice 1 GHz        top 1.3            top 1 GHz
 ================================== ================== ================== ================== ==================
-setup slack at SS, sign-off        +50.6 ps           +44.3 ps           +140.0 ps          +76.3 ps
-hold slack at FF, sign-off         +10.1 ps           +9.4 ps            +2.0 ps            +2.9 ps
-hold cells (cell figures)          403                392                226                439
-SLVT share (our count)             0.7%               6.9%               5.7%               4.0%
-cell area, spares included         1,190.1 um2        1,201.6 um2        4,060.7 um2        4,066.6 um2
-clock tree cells                   179                179                798                797
-largest legalization move          6.6 um             8.1 um             18.8 um            16.6 um
-flat skew, SS / FF                 --                 --                 48.9 / 39.6 ps     54.0 / 32.0 ps
-flat insertion, SS / FF            --                 --                 518.9 / 333.6 ps   469.5 / 298.1 ps
-power on the workload, sign-off    45.95 mW           51.00 mW           372.39 mW          413.08 mW
-static IR drop, sign-off           0.321%, 2.25 mV    0.366%, 2.56 mV    1.801%, 12.61 mV   1.999%, 13.99 mV
+setup slack at SS, sign-off        +50.6 ps           +45.1 ps           +140.0 ps          +110.0 ps
+hold slack at FF, sign-off         +10.1 ps           +7.9 ps            +2.0 ps            +4.4 ps
+hold cells (cell figures)          403                473                226                177
+SLVT share (our count)             0.7%               8.3%               5.7%               7.1%
+cell area, spares included         1,190.1 um2        1,217.0 um2        4,060.7 um2        4,118.9 um2
+clock tree cells                   179                197                798                795
+largest legalization move          6.6 um             8.1 um             18.8 um            18.8 um
+flat skew, SS / FF                 --                 --                 48.9 / 39.6 ps     72.0 / 45.7 ps
+flat insertion, SS / FF            --                 --                 518.9 / 333.6 ps   511.9 / 321.1 ps
+power on the workload, sign-off    45.95 mW           51.03 mW           372.39 mW          413.34 mW
+static IR drop, sign-off           0.321%, 2.25 mV    0.366%, 2.56 mV    1.801%, 12.61 mV   2.000%, 14.00 mV
 ================================== ================== ================== ================== ==================
 
 The workload ran 10,053 ns at 1.111 ns and 9,093 ns at 1.000 ns, the same
 cycles; the grade's power and IR drop take its own run's activity, with
-each register file at 2.78 mW. Flat figures are from ``make flat-top`` on
-each grade. The top's hold cells rose with the leaves of our own, whose
-registers the repair pads more at FF than under the builder's tree
-(Itapua-LQM plan, section Speed grade at 1 GHz); they stay under the
-1,080 of the plan.
+each register file at 2.78 mW. Flat figures are from ``make grade-flat``.
 
 From the sign-off reports (``build/signoff/*_1ghz``)::
 
-    figures: ... period_ns=1 setup_slack_ns=0.044329 hold_slack_ns=0.009384 ...          (lqm_slice_1ghz)
-    figures: ... cell_area_um2=4066.6 ... power_mw=413.08 ... setup_slack_ns=0.076324 hold_slack_ns=0.002907 (lqm_top_1ghz)
-    PASS  slack        48 of 48 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL lqm_slice_1ghz (not signed off): 24 passed; failed: record; open: bench, coverage, mutants, gatesim
+    figures: ... cell_area_um2=1217 ... setup_slack_ns=0.045075 hold_slack_ns=0.007854 ...
+    SIGNOFF FAIL lqm_top_1ghz (not signed off): 24 passed; failed: record; open: bench, coverage, mutants, gatesim, levels
+    figures: ... cell_area_um2=4118.9 ... power_mw=413.34 ... setup_slack_ns=0.11002 hold_slack_ns=0.004374 ...
+
+(``record`` fails outside a ``--record`` run, as on every level before
+its figures are in runs/signoff.csv.)
 
 Not checked or open
 -------------------
@@ -183,9 +222,13 @@ Not checked or open
 - Both grade levels are not signed off: sign-off's bench, gate-level,
   coverage and mutant checks fail on the one run above, a fault of its
   simulator; the top's levels check follows the slice.
+- No clean run of the grade's final commit and no release run; release
+  1.4 is not on record.
 - The successor read and the same-lock update got no placement budget,
   since they are far from critical in our layouts; the review's case G1
   had them within 61 ps of the worst.
-- The reset feed-through of the slice carries the mean clock latency
-  twice over in its bound, as at 900 MHz, which costs it about 170 ps of
-  the slice's 300 ps side.
+- The reset feed-through of the slice carries the mean clock latency in
+  its bound, as at 900 MHz, which costs it about 170 ps of the slice's
+  300 ps side.
+- One leaf of ungated registers spans 56 um; the clustering bounds the
+  count, not the span.

@@ -41,7 +41,7 @@ release. The grade is the base built again for a 1.000 ns core clock with
 the fix's answer in its RTL ([doc/plan.rst](doc/plan.rst), section Speed
 grade at 1 GHz; [runs/speed-grade.rst](runs/speed-grade.rst)). Both grade
 levels meet every timing, clock, power, IR, DRC, LVS and area target in
-sign-off, with +44.3 ps of setup slack at SS in the slice and +76.3 ps at
+sign-off, with +45.1 ps of setup slack at SS in the slice and +110.0 ps at
 the top, but they are **not signed off**: one bench run of 16,
 `reset_sweep` seed 4, fails under sign-off's simulator, which evaluates the
 bench's guard against resets on clock edges in whole ns, so at 1.000 ns a
@@ -125,23 +125,25 @@ The 1 GHz grade, against its own targets (the 900 MHz ones unless named):
 
 | Target | Limit | Slice | Top |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.000 ns | setup slack +44.3 ps | +76.3 ps |
-| hold at FF | slice at least +6.5 ps, top at least 0 | +9.4 ps | +2.9 ps, flat hierarchy +3.4 ps |
+| core clock at SS, 0.63 V, 100 C, with 5% OCV | 1.000 ns | setup slack +45.1 ps | +110.0 ps |
+| hold at FF | slice at least +6.5 ps, top at least 0 | +7.9 ps | +4.4 ps, flat hierarchy +6.5 ps |
 | request and response delay outside | 445 ps (522 ps inside) | | met in sign-off |
 | slice port delays | 667 ps, 300 ps inside | met in sign-off | |
-| insertion and skew through the hierarchy | at most 595 ps and 100 ps | | 469.5 ps; 54.0 ps at SS, 32.0 ps at FF |
+| insertion and skew through the hierarchy | at most 595 ps and 100 ps | | 511.9 ps; 72.0 ps at SS, 45.7 ps at FF |
 | bench figures at 1.000 ns | as for the base | 2000, 1000, 8, 8 | 2000, 1000, 8, 8 |
-| top's own cell area, spares included | at most 4,250 um2 (4,210 in our figures) | | 4,066.6 um2 |
-| hold cells (cell figures) | slice at most 538, top at most 1,080 | 392 | 439 |
-| largest legalization move | at most 20 um | 8.1 um | 16.6 um |
-| SLVT share | at most 35% | 6.9% | 4.0% |
-| slice utilization | 49 to 57% | 52.8% | |
-| static IR drop, register files at 2.78 mW | slice 0.5%, top 2.5% | 0.366% | 1.999% |
+| port registers' clock near the mean arrival (sign-off) | at most 50 ps at SS | 9.0 ps | 33.0 ps |
+| top's own cell area, spares included | at most 4,250 um2 (4,210 in our figures) | | 4,118.9 um2 |
+| hold cells (cell figures) | slice at most 538, top at most 1,080 | 473 | 177 |
+| largest legalization move | at most 20 um | 8.1 um | 18.8 um |
+| SLVT share | at most 35% | 8.3% | 7.1% |
+| slice utilization | 49 to 57% | 53.0% | |
+| static IR drop, register files at 2.78 mW | slice 0.5%, top 2.5% | 0.366% | 2.000% |
 | equivalence | proved | placed slice against the RTL | routed top against the patched RTL |
 | sign-off | SIGNOFF PASS | open: one bench run, `tool:` | open: the same run and the slice |
 
 The grade's figures are from its sign-off and our scripts on the layouts of
-commit 4d2a1df. All other figures are from the clean run of e4e7e92, whose layouts the release
+commit e72c056 in the working build; no clean run of the grade is on
+record yet. All other figures are from the clean run of e4e7e92, whose layouts the release
 run of b51c722 rebuilt byte for byte, with
 the sign-off command's figures for slack, cell area, port skew and IR drop
 and our own flat timing (`make flat-top`, `make flat-eco`, `make flat-fix`)
@@ -213,9 +215,12 @@ A slice now holds 403 hold cells (1.2: 1,076, 779 of them on
   The successor read and the same-lock update, which the review took as
   critical, use 529 and 588 ps after placement in 1.3 and keep over 300 ps
   of slack at 1 GHz, so they got none (runs/speed-grade.rst).
-- The grade moves 21 cells that global placement leaves in the notch out of
-  it before repair, up to 31.0 um; that move is in the placement log, not
+- The grade moves the cells that global placement leaves in the notch out
+  of it before repair (23 cells, up to 20.4 um, on the final top; up to
+  41.3 um on an earlier netlist); that move is in the placement log, not
   in the legalization report.
+- One of the grade top's 67 leaves of ungated registers spans 56 um; the
+  clustering fixes the count, not the span.
 - Sign-off's mutant check still lists two survivors on the top (the CDC's
   held count reset value and one response queue write select). Each is
   covered by an SBY proof that no output can differ (`make formal`), under
