@@ -137,16 +137,50 @@ Seed     Windows Violations judged     Stock-class  Wall time Windows with
 5        461     0                     249,066      60 min    270
 6        461     0                     246,733      64 min    263
 7        461     0                     243,491      66 min    263
+8        461     0                     248,509      64 min    273
+9        461     0                     252,825      65 min    266
+10       461     0                     241,523      59 min    264
 ======== ======= ===================== ============ ========= =============
+
+Every run ended ``PASS drc 3 of 3 items passed``. Over the ten draws
+(seed 1 is the release run's own):
 
 .. code-block:: text
 
-   $PYTHON_EXE scripts/drc_windows.py SEED1/drc SEED2/drc ... SEED7/drc
+   $PYTHON_EXE scripts/drc_windows.py SEED1/drc SEED2/drc ... SEED10/drc
 
    grid: 36 x 64 windows of 9.879 x 9.998 um, 954 in the L
-   in every draw: 83
-   in any draw: 730 of the L's 954 windows, 76.5%
+   in every draw: 77
+   in any draw: 826 of the L's 954 windows, 86.6%
 
-83 windows lie in all seven draws, far more than independent draws would
-give, so the draws are not uniform over the die, and each new draw adds
-fewer windows than its size.
+After seven draws 730 windows (76.5%) had been judged. The ten draws, the
+most that we planned, judge 86.6% of the L, short of the 90% we aimed at;
+128 windows of the L were judged by no draw. 77 windows lie in all ten
+draws, far more than independent draws would give, so the draws are not
+uniform over the die. In seed order the draws added 264, 131, 98, 82, 71,
+42, 42, 39, 31 and 26 new windows of the L.
+
+Release 1.4: the 1 GHz grade's top
+----------------------------------
+
+The grade's top, on the layouts of commit e72c056: sign-off's own draw
+(seed 1, in its whole sign-off with ``-j 8``) and further draws with
+``--only drc --seed N`` and a folder of their own.
+
+======== ======= ===================== ============ ========= =============
+Seed     Windows Violations judged     Stock-class  Wall time Windows with
+                                       markers                layout in
+                                                              the L
+======== ======= ===================== ============ ========= =============
+1        461     0                     243,525      --        271
+2        461     0                     252,735      62 min    276
+======== ======= ===================== ============ ========= =============
+
+Each ended ``PASS drc 3 of 3 items passed``; the two together judged 397
+of the L's 954 windows (41.6%). The stock-class markers by rule, seed 2
+(seed 1 within 10% on each rule): ``V7.M8.AUX.2`` 136,531,
+``V4.M5.AUX.2`` 44,246, ``V5.M6.AUX.2`` 22,916, ``V2.M3.AUX.2`` 18,348,
+``M1.S.2`` 9,492, ``LIG.S.4-5`` 9,171, ``V6.M7.AUX.2`` 5,741, ``M4.S.5``
+3,052, ``LIG.LISD.S.7`` 1,626, ``M5.S.5`` 876, ``V0.S.1`` 562, ``M4.S.3``
+62, ``GATE.S.1`` 44, ``V1.S.4`` 38 and ``M4.S.4`` 30, the same 15 rules as
+the base's. The draw at seed 3 was still running when this was written.

@@ -198,10 +198,11 @@ A slice now holds 403 hold cells (1.2: 1,076, 779 of them on
 - Sign-off's DRC judges 461 of the top's 2,304 windows in a run, drawn
   over the die's whole box, and 184 to 203 of them fall in the notch with
   almost nothing to judge. Two further draws on each 1.3 top revision
-  judged no violation. On the 1.3 base, further draws at seeds 4 to 7
-  also judged none, and the seven draws together judged 730 of the L's 954
-  windows, 76.5% ([runs/drc-seeds.rst](runs/drc-seeds.rst)); the rest of
-  the L was not judged by any draw. Draws 8 to 10 were still running.
+  judged no violation. On the 1.3 base, further draws at seeds 4 to 10
+  also judged none, and the ten draws together judged 826 of the L's 954
+  windows, 86.6%, short of the 90% aimed at
+  ([runs/drc-seeds.rst](runs/drc-seeds.rst)); 128 windows of the L were
+  judged by no draw.
 - The grade is not signed off: sign-off's simulator (Verilator 5.046)
   evaluates `longint'($realtime * 1000.0)` in whole ns, so the bench's
   guard that keeps resets off clock edges does nothing there, and at
