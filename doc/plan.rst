@@ -938,10 +938,10 @@ buffers and leaves their nets alone. A full leaf carries 12 to 23 fF.
 checks that the count stays at 67.
 
 The grade's slice repairs hold once more after detailed routing, on its
-extracted wires and with the constraints read again there, to 8 ps, as
-the top does at every grade. Sign-off counts the port delays from the
-register nearest the mean arrival on its own extraction, and without this
-step it read the slice's request inputs 2.2 ps under the router.
+extracted wires and with the constraints read again there, to 8 ps, as the
+top does. Sign-off counts the port delays from the register nearest the
+mean arrival on its own extraction, and without this step it read the
+slice's request inputs 2.2 ps under the router.
 
 Verification
 ------------
