@@ -174,13 +174,14 @@ Seed     Windows Violations judged     Stock-class  Wall time Windows with
 ======== ======= ===================== ============ ========= =============
 1        461     0                     243,525      --        271
 2        461     0                     252,735      62 min    276
+3        461     0                     243,337      55 min    263
 ======== ======= ===================== ============ ========= =============
 
-Each ended ``PASS drc 3 of 3 items passed``; the two together judged 397
-of the L's 954 windows (41.6%). The stock-class markers by rule, seed 2
+Each ended ``PASS drc 3 of 3 items passed``; the three together judged 490
+of the L's 954 windows (51.4%), 120 of them in every draw. The stock-class markers by rule, seed 2
 (seed 1 within 10% on each rule): ``V7.M8.AUX.2`` 136,531,
 ``V4.M5.AUX.2`` 44,246, ``V5.M6.AUX.2`` 22,916, ``V2.M3.AUX.2`` 18,348,
 ``M1.S.2`` 9,492, ``LIG.S.4-5`` 9,171, ``V6.M7.AUX.2`` 5,741, ``M4.S.5``
 3,052, ``LIG.LISD.S.7`` 1,626, ``M5.S.5`` 876, ``V0.S.1`` 562, ``M4.S.3``
 62, ``GATE.S.1`` 44, ``V1.S.4`` 38 and ``M4.S.4`` 30, the same 15 rules as
-the base's. The draw at seed 3 was still running when this was written.
+the base's.
