@@ -96,9 +96,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 # Hold has no meaning between the unrelated clocks at a synchronizer.
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 
-# The seed and base holding registers change only while the load request
-# is low, and the core copies them two synchronizer stages after it rises,
-# so one core period bounds the word's skew with margin.
+# The holding registers load at the apb_clk edge that raises the
+# acknowledge, and the core samples them only after the acknowledge has
+# passed its two-flop synchronizer, so one core period bounds the word's skew.
 set_max_delay $core_period -ignore_clock_latency -from $held_config -to [get_clocks core_clk]
 # The copy is taken while the holding registers stand still.
 set_false_path -hold -from $held_config -to [get_clocks core_clk]

@@ -79,7 +79,7 @@ module lqm_apb_regs
   logic count_wait_q;
 
   // An access phase that finds no decoded setup is decoded late, with one
-  // wait state. This happens when the setup phase fell in the last cycles of
+  // or two wait states. This happens when the setup phase fell in the last cycles of
   // an APB reset, and it keeps such a transfer from hanging.
   assign setup = apb_psel && (!apb_penable || (!pready_q && !count_wait_q));
   assign complete = apb_psel && apb_penable && pready_q;

@@ -1,9 +1,11 @@
 // Core copies of the seed and base, and the active flag.
-// When enable is high and the core is not active, we wait until it looks
-// empty, drop request ready, let the counts settle and check again, then take
-// the copies over the handshake and become active. The core is empty when
-// every accepted request has had its response and every slice is idle. After
-// a core reset nothing is held, so the copies are taken at once.
+// When enable is high and the core is not active, we wait until every slice
+// is idle, so that no lock is held, then drop request ready and let the core
+// drain. Once it is empty we take the copies over the handshake and become
+// active. A drain that does not empty the core within DRAIN_CYCLES raises
+// ready again, since an acquire that was in flight may have taken a lock
+// whose owner must be able to release it. After a core reset nothing is
+// held, so the copies are taken at once.
 module lqm_core_control
   import lqm_pkg::*;
 (
@@ -34,7 +36,11 @@ module lqm_core_control
   // and ready follows accept_enable one edge late, so six edges cover every
   // request accepted before ready fell.
   localparam int SETTLE_CYCLES = 6;
-  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
+
+  // With no lock held and the responses taken, a drain ends in under 20
+  // cycles, so 64 leaves room for the error queues and the crossbars.
+  localparam int DRAIN_CYCLES = 64;
+  localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES);
 
   // 2048 queued acquires plus everything in the pipelines stays below 4096.
   localparam int OUTSTANDING_BITS = 12;
@@ -66,11 +72,13 @@ module lqm_core_control
   // activation
   state_t               state_q;
   state_t               state_next;
-  logic [SETTLE_BITS-1:0] settle_q;
+  logic [DRAIN_BITS-1:0] drain_q;
   logic                 settled;
+  logic                 drain_over;
   logic                 take_copies;
 
-  assign settled = (settle_q == SETTLE_BITS'(SETTLE_CYCLES - 1));
+  assign settled = (drain_q >= DRAIN_BITS'(SETTLE_CYCLES - 1));
+  assign drain_over = (drain_q == DRAIN_BITS'(DRAIN_CYCLES - 1));
 
   always_comb begin
     state_next = state_q;
@@ -86,20 +94,18 @@ module lqm_core_control
         end
       end
       STATE_OFF: begin
-        if (enable && core_empty && load_ready) begin
+        if (enable && (&idle_landed_q) && load_ready) begin
           state_next = STATE_DRAIN;
         end
       end
       STATE_DRAIN: begin
         if (!enable) begin
           state_next = STATE_OFF;
-        end else if (settled) begin
-          if (core_empty) begin
-            load_start = 1'b1;
-            state_next = STATE_LOAD;
-          end else begin
-            state_next = STATE_OFF;
-          end
+        end else if (settled && core_empty) begin
+          load_start = 1'b1;
+          state_next = STATE_LOAD;
+        end else if (drain_over) begin
+          state_next = STATE_OFF;
         end
       end
       STATE_LOAD: begin
@@ -124,7 +130,7 @@ module lqm_core_control
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       state_q <= STATE_START;
-      settle_q <= '0;
+      drain_q <= '0;
       active <= 1'b0;
       seed_copy <= '0;
       base_copy <= '0;
@@ -132,9 +138,9 @@ module lqm_core_control
       state_q <= state_next;
       active <= (state_next == STATE_ON);
       if (state_q == STATE_DRAIN) begin
-        settle_q <= settle_q + 1'b1;
+        drain_q <= drain_q + 1'b1;
       end else begin
-        settle_q <= '0;
+        drain_q <= '0;
       end
       if (take_copies) begin
         seed_copy <= load_seed;
