@@ -8,13 +8,6 @@ set setup_aim {-setup_margin 20}
 # Synthesis alone left it at 884 ps, so placement repairs to that margin.
 set place_setup_margin 90
 
-# The global placer stops at 10% overflow with a few cells still on blocked
-# ground. On the grade's netlist 14 cells of landing buffers 6 and 7 were
-# left up to 31 um inside the notch (28 um at 5% overflow), and
-# legalization would carry them out after repair had timed them there. They
-# are moved out right after global placement instead.
-set clear_notch_after_placement 1
-
 # Leaves of up to 24 registers load 12 to 23 fF, which a BUFx6f or BUFx10 drives with 40 ps at SS, in 67 leaves (base 52 to 109).
 set ungated_leaf_size 24
 

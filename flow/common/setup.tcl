@@ -11,14 +11,12 @@ set_thread_count $::env(NUM_CORES)
 
 # Defaults that a speed grade's settings file (FLOW_SETTINGS) may change:
 # setup repair aims at zero slack and runs from the tree on (no placement
-# margin), the top's global placement keeps its stock ending and leaves
-# cells on the notch's blocked ground to legalization, and the tree
+# margin), the top's global placement keeps its stock ending, and the tree
 # builder clusters the top's ungated registers on its own (a leaf size of
 # 0). The slice ends its routing without a hold repair on its extraction.
 set setup_aim {}
 set place_setup_margin 0
 set top_placement_options {}
-set clear_notch_after_placement 0
 set ungated_leaf_size 0
 set slice_routed_hold_margin {}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -17,12 +17,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # so it leaves the netlist alone and repair buffers them after.
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0 {*}$top_placement_options
 
-# A grade may move the cells left on the notch's blocked ground out of it
-# at once, so that repair and the scan order see them where they will stand.
-if {$clear_notch_after_placement} {
-  lassign [clear_notch] moved largest
-  puts [format "notch: %d cells moved out of the notch, largest move %.2f um" $moved $largest]
-}
+# The global placer stops at 10% overflow with a few cells still on the
+# notch's blocked ground (landing buffers 6 and 7, up to 31 um inside), and
+# legalization would carry them out after repair had timed them there. They
+# are moved out at once, so that repair and the scan order see them where
+# they will stand.
+lassign [clear_notch] moved largest
+puts [format "notch: %d cells moved out of the notch, largest move %.2f um" $moved $largest]
 
 # The floorplan's boxes hold the APB and core control registers through
 # global placement. As regions they would also keep every other cell out of
