@@ -23,9 +23,9 @@ help:
 	@echo "make check-function  signoff lock, design, bench and mutants on both levels"
 	@echo "make model         Murphi models of the protocol and the slice pipeline (not in CI)"
 	@echo "make eco-top       the ECO revision of the top, on the routed base"
-	@echo "make fix-top       the metal-only fix lqm_top_fix, on the routed ECO revision (fix-sources: its patched RTL and bench)"
+	@echo "make fix-top       revision lqm_top_fix: the patched RTL laid out, then the ECO script on it (fix-sources: its patched RTL and bench)"
 	@echo "make handoff       views of the three revisions for chip integration, in build/handoff"
-	@echo "make eco-report    the ECO's clock cells, clock nets and changed cells against the base (fix-report: the fix against the ECO)"
+	@echo "make eco-report    the ECO's clock cells, clock nets and changed cells against the base (fix-report: the fix against its own base)"
 	@echo "make equiv-top     the routed base top against the RTL (equiv-eco: the ECO top, equiv-fix: the fix against the patched RTL)"
 	@echo "make own-checks    scan shift, four-state reset, flat timing, SLVT and utilization (own-checks-eco, own-checks-fix)"
 	@echo "make formal        RTL proofs: the CDC's held count reset and the response queue's second write"
@@ -42,8 +42,8 @@ check-function:
 ci:
 	bash scripts/ci.sh
 
-# Every level from synthesis to GDS, the ECO revision and the metal-only
-# fix on it, and both levels of the 1 GHz grade, the whole sign-off of
+# Every level from synthesis to GDS, the ECO revision, the fix (the patched
+# RTL with the ECO on it), and both levels of the 1 GHz grade, the whole sign-off of
 # each, then equivalence, the change reports, the hand-off, our own checks
 # on every revision and grade and the RTL proofs. A failing step does not
 # stop the later ones, so one run shows every miss. SIGNOFF_FLAGS takes

@@ -12,7 +12,7 @@ ECO_ENV = DESIGN_NAME=lqm_top RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/repo
   BASE_DB=$(TOP_DIR)/6_final.odb
 
 # the same thread count as the base top
-build/lqm_top_eco/%: private override NUM_CORES = 8
+$(ECO_DIR)/%: private override NUM_CORES = 8
 
 eco-top: $(ECO_DIR)/6_final.gds $(ECO_DIR)/final.png $(ECO_DIR)/corner.png
 views-eco: $(ECO_DIR)/lqm_top.lef

@@ -251,10 +251,17 @@ if {[catch {global_route_overflow $incremental_log} overflow]} {
 }
 
 # Worst slack of the paths through the channel ports, in ps, on the routed
-# wires: setup at SS and hold at FF
+# wires: setup at SS and hold at FF. The wires are extracted by OpenROAD, as
+# sign-off extracts them. The router's own extraction gave the long moved
+# wires of rsp0_ready about 20% less capacitance, and a channel path that
+# it read at +26 ps missed by 5 ps in sign-off.
 proc channel_slack {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::results_dir/eco_check.spef
+  write_def $::results_dir/eco_check.def
+  set lefs [list $::lef_dir/asap7_tech_1x_201209.lef $::lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $::lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $::lef_dir/fakeregfile_128x64.lef {*}$::env(EXTRA_LEFS)]
+  exec env LEF_FILES=$lefs DEF_FILE=$::results_dir/eco_check.def SPEF_FILE=$::results_dir/eco_check.spef \
+    PLATFORM_DIR=$::platform_dir openroad -exit -no_splash $::env(FLOW_DIR)/common/extract.tcl \
+    > $::results_dir/logs/eco_check_extract.log 2>@1
   read_spef $::results_dir/eco_check.spef
   set ports [get_ports {req*_valid req*_data* req*_ready rsp*_valid rsp*_ready rsp*_data*}]
   set slacks {}

@@ -1,4 +1,4 @@
-# Equivalence of the routed top and of its ECO revision with the top's RTL
+# Equivalence of the routed top and of its ECO revisions with the top's RTL
 # (included by the project Makefile after eco/eco.mk, whose ECO_DIR the
 # targets take when they are read)
 
@@ -70,20 +70,15 @@ $(EQUIV_ECO_OUT)/eq/verdict: $(EQUIV_ECO_OUT)/hash/equivalence
 equiv-eco: $(EQUIV_ECO_OUT)/eq/verdict
 	@grep -qx equivalent $< || { echo "ERROR: $(EQUIV_ECO_LAYOUT)/6_final.v: $$(cat $<)"; exit 1; }
 
-# the metal-only fix, against the patched RTL and its own synthesis
+# Revision lqm_top_fix is the ECO made on the patched RTL's own base, so the
+# ECO's proof runs on it, against the patched RTL, with that base's
+# synthesis as hints.
 EQUIV_FIX_LAYOUT ?= $(FIX_DIR)
 EQUIV_FIX_OUT ?= $(FIX_DIR)
-EQUIV_FIX_HINTS ?= $(FIX_DIR)/synth_stages
 
-$(EQUIV_FIX_OUT)/hash/equivalence: $(EQUIV_FIX_LAYOUT)/6_final.v $(EQUIV_TOP_INPUTS) $(FIX_RTL) $(FIX_DIR)/1_synth.v \
-  flow-force
-	$(flow_hash)
-
-$(EQUIV_FIX_OUT)/eq/verdict: $(EQUIV_FIX_OUT)/hash/equivalence
-	$(call equiv_top,$(EQUIV_FIX_LAYOUT)/6_final.v,$(EQUIV_FIX_OUT),$(FIX_RTL) $(FIX_SRC)/rtl/lqm_slice.sv,$(EQUIV_FIX_HINTS))
-
-equiv-fix: $(EQUIV_FIX_OUT)/eq/verdict
-	@grep -qx equivalent $< || { echo "ERROR: $(EQUIV_FIX_LAYOUT)/6_final.v: $$(cat $<)"; exit 1; }
+equiv-fix: fix-top
+	@$(FIX_MAKE) equiv-eco EQUIV_ECO_LAYOUT=$(EQUIV_FIX_LAYOUT) EQUIV_ECO_OUT=$(EQUIV_FIX_OUT) \
+	  EQUIV_HINTS=$(FIX_BASE_DIR)/synth_stages
 
 # Each proof run once on a copy of its netlist with two inputs of one gate
 # exchanged, where it must end in a difference and not in any other failure.

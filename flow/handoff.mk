@@ -89,8 +89,8 @@ HANDOFF_ECO_TITLE = "lqm_top hand-off, ECO revision"
 HANDOFF_ECO_SCRIPTS = eco/lqm_top_eco.tcl eco/clock_wires.tcl $(ECO_SDC)
 HANDOFF_ECO_NOTE = "eco/: the script and constraints that make this revision from the base's routed database"
 HANDOFF_FIX_TITLE = "lqm_top hand-off, revision lqm_top_fix"
-HANDOFF_FIX_SCRIPTS = eco/lqm_top_fix.tcl eco/metal_patch.tcl eco/clock_wires.tcl $(ECO_SDC) $(FIX_PATCHES)
-HANDOFF_FIX_NOTE = "eco/: the metal-only fix's script and constraints, made from the ECO revision's routed database, and the RTL and bench patches"
+HANDOFF_FIX_SCRIPTS = $(HANDOFF_ECO_SCRIPTS) $(FIX_PATCHES)
+HANDOFF_FIX_NOTE = "eco/: the RTL and bench patches, and the ECO script and constraints that make this revision from the routed database of the patched RTL"
 
 $(HANDOFF_OUT)/base/MANIFEST: $(HANDOFF_SLICE_FILES) $(call handoff_top_files,$(HANDOFF_BASE_DIR)) $(HANDOFF_SCRIPTS) \
   $(TOP_SDC)

@@ -5,7 +5,7 @@ design = "designs/lqm_top_fix.json"
 # The fix changes the ingress's status logic, so equivalence is judged
 # against a synthesis of the patched RTL.
 [files]
-synth = "build/lqm_top_fix/1_synth.v"
+synth = "build/lqm_top_fix_base/1_synth.v"
 def = "build/lqm_top_fix/6_final.def"
 gds = "build/lqm_top_fix/6_final.gds"
 
@@ -24,8 +24,8 @@ sdc = ["eco/lqm_top_eco.sdc"]
 name = "shift"
 sdc = ["eco/lqm_top_eco.sdc"]
 
+# The ECO script works on the fix's own base, the patched RTL laid out by
+# the base's flow.
 [frozen]
-start = "build/lqm_top_eco/6_final.def"
-keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the fix is made in metal only, on spare cells of the ECO revision: the new nets and the old nets routed again lie on M1 to M3, and the reset copies above M3 that feed bit 3 are only trimmed at their lost pins on M2 and V2"
+start = "build/lqm_top_fix_base/6_final.def"
+keep = ["logic", "clock_tree", "outline"]
