@@ -14,9 +14,10 @@ There are three revisions with one outline. The ECO revision moves both
 response channels to the notch's inner edges and meets 555 ps channel
 budgets. It is made from the base's routed database by a script, with the
 clock tree, the slices and the APB logic unchanged. Revision
-``lqm_top_fix`` is the ECO revision with one late functional change made in
-metal only, on spare cells, and is the one that the chip takes: its base
-layers are the ECO revision's, and only masks from M1 to V2 differ.
+``lqm_top_fix`` is the ECO revision of the RTL with one late functional
+change, and is the one that the chip takes. Its patched RTL is laid out by
+the base's flow and the ECO's script is run on that, so it has the ECO
+revision's outline, pins and budgets on layers of its own.
 The 1 GHz grade is the base built again for a 1.000 ns core clock, with
 the fix's answer in its RTL (section 1 GHz grade).
 
@@ -149,26 +150,28 @@ Resets, Registers and Configuration). A start from power-up runs like this:
 
 1. Start ``core_clk`` and ``apb_clk``. Both must run while either reset is
    low.
-2. Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns, which is
-   four ``apb_clk`` and 36 ``core_clk`` cycles. ``req0_ready``,
-   ``req1_ready``, ``rsp0_valid`` and ``rsp1_valid`` fall as soon as
-   ``core_rst_n`` falls, and ``apb_pready`` as soon as ``apb_rst_n`` falls.
+2. Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns, which at
+   the rated clocks is four ``apb_clk`` cycles and 36 ``core_clk`` cycles.
+   ``req0_ready``, ``req1_ready``, ``rsp0_valid`` and ``rsp1_valid`` fall as
+   soon as ``core_rst_n`` falls, and ``apb_pready`` as soon as ``apb_rst_n``
+   falls.
 3. Release both resets. The slices then clear their lock words over 128
    ``core_clk`` cycles and accept no request until that is done.
 4. Over APB, while ``CTRL.enable`` is 0 and ``STATUS.idle`` is 1, write
    ``SEED``, ``BASE_LO`` and ``BASE_HI``. A write at any other time is
    refused with ``apb_pslverr``.
-5. Write 1 to ``CTRL.enable``. The core waits until no lock is held and no
-   request is in flight, holds ``req0_ready`` and ``req1_ready`` low while it
-   takes its copies of the seed and base, then sets ``STATUS.active`` and
-   raises ready again.
+5. Write 1 to ``CTRL.enable``. The core takes its copies of the seed and
+   base and sets ``STATUS.active`` as the interface specification describes
+   (Itapua-LQM interface, section Configuration), which also bounds the time
+   to active and how long ``req0_ready`` and ``req1_ready`` stay low.
 
 Until ``STATUS.active`` is set, acquires and try-acquires get
-``ERR_DISABLED`` and releases are served. To change the seed or base later,
+``ERR_DISABLED`` (a try-acquire gets ``FAILED`` in revision ``lqm_top_fix``
+and the 1 GHz grade) and releases are served. To change the seed or base later,
 software clears ``CTRL.enable``, waits for ``STATUS.idle`` and repeats steps
 4 and 5. ``apb_rst_n`` alone clears the registers, and with them
 ``CTRL.enable``, so the core stops being active but keeps its locks, waiters
-and copies. ``core_rst_n`` alone drops every request and response in flight
+and copies (the old or the new ones when a copy handshake is under way). ``core_rst_n`` alone drops every request and response in flight
 without an answer. ``scan_en`` must be held low in functional operation.
 
 Supplies
@@ -222,8 +225,8 @@ clock gate at a time and passes from one gate's branch to the next through
 a lock-up latch (``scan_out_8_lockup_N``, transparent while the launching
 flop's clock is low). The latches add no shift stage and do not invert, so
 the lengths and polarities are those of release 1.0. Chain 9 has no gated
-flops and no latch. The ECO changes only cells of the response paths, and
-the fix no cell, so their chains are the base's. The spare flops are on no
+flops and no latch. The ECO changes only cells of the response paths, so
+its chains are the base's, and the fix's are those of its own base. The spare flops are on no
 chain. ``make check-scan`` shifts a pattern through all ten chains of the
 routed base, and ``make own-checks-eco`` and ``make own-checks-fix`` do the
 same on the ECO's and the fix's netlists.
@@ -233,26 +236,13 @@ Revision lqm_top_fix
 
 The fix answers a try-acquire that meets a disabled core with ``FAILED``
 instead of ``ERR_DISABLED``, so it is not counted as an error (Itapua-LQM
-interface, section Revisions). Everything else that integration sees is the
-ECO revision's: outline, pins, port budgets, clock tree, supplies and scan
-chains. The change is twelve spare gates in the elbow: channel 0's six
-from the channel 1 hash island and channel 1's six from the channel 1
-egress island, the two ingress islands nearer its entries having left
-routing violations (Itapua-LQM plan, section Metal-only fix):
-
-================================= ==============================================
-Item                              Against the ECO revision
-================================= ==============================================
-cells, fill included              the same cells in the same places
-new wire                          M1 to M3 and V1 to V2 for the 12 new nets
-                                  and the 12 old nets routed again
-wire taken out                    the old wire of those 12 nets, on M1 to M3
-                                  and V1 to V2, and two M2 wires and four V2
-                                  vias of the reset net that fed bit 3
-masks held                        V3 and every layer above
-clock cells and clock nets        none changed (``make fix-report``)
-nets with new wire                12 new, 12 old ones whose pins changed
-================================= ==============================================
+interface, section Revisions). Outline, pins, port budgets, supplies and the
+scan plan are the ECO revision's. The patched RTL is laid out by the base's
+flow in ``build/lqm_top_fix_base``, and the ECO's script is run on that
+routed database (Itapua-LQM plan, section Revision lqm_top_fix). Its clock
+tree and cells are therefore its own, and its views replace the ECO
+revision's as a whole. ``make fix-report`` compares it with its own base,
+as ``make eco-report`` compares the ECO revision with the base.
 
 The RTL and bench of the revision are the released ones with the patches in
 ``eco/`` applied (``make fix-sources`` writes them to
@@ -277,14 +267,14 @@ drivers, loads and uncertainties, so 1000 - 445 - 33 = 522 ps remain inside
 a channel path. In the grade's routed top at SS, by the router's
 extraction (``make grade-endpoints``), the worst paths use:
 
-================================================ ============ ============
-Path                                             Inside (ps)  Slack (ps)
-================================================ ============ ============
-``req0_valid`` to channel 0's head clock gate     409          +113.2
-``req1_valid`` to channel 1's head valid register 341          +181.1
-channel 1's egress register to ``rsp1_data``      345          +177.1
-core reset synchronizer to ``rsp1_valid``         338          +184.3
-================================================ ============ ============
+================================================= =========== ==========
+Path                                              Inside (ps) Slack (ps)
+================================================= =========== ==========
+``req0_valid`` to channel 0's head clock gate     409         +113.2
+``req1_valid`` to channel 1's head valid register 341         +181.1
+channel 1's egress register to ``rsp1_data``      345         +177.1
+core reset synchronizer to ``rsp1_valid``         338         +184.3
+================================================= =========== ==========
 
 "Inside" is 522 ps less the slack, so a later ECO revision of the grade
 keeps these paths with at most 558 ps outside on the request inputs and
@@ -340,9 +330,8 @@ File                      Contents
 ``sdc/lqm_slice_*.sdc``   constraints of the slice in each mode
 ``pins.rst``              the pin map above
 ``eco/`` (ECO, fix)       ECO: ``lqm_top_eco.tcl``, ``clock_wires.tcl`` and
-                          ``lqm_top_eco.sdc``; fix: ``lqm_top_fix.tcl``,
-                          ``metal_patch.tcl``, ``clock_wires.tcl``, ``lqm_top_eco.sdc``
-                          and the RTL and bench patches
+                          ``lqm_top_eco.sdc``; fix: the same three and the RTL
+                          and bench patches
 ========================= ===============================================================
 
 The corners are ``ss``, ``tt`` and ``ff``, and the modes ``func`` and

@@ -178,9 +178,10 @@ acquire of a free lock, to ``GRANTED``             8       12
 release with a waiter, to the waiter's ``HANDOFF`` 8 or 9  16
 ================================================== ======= =====
 
-With response ready held high, the block accepts a request on each channel
-in every cycle when the two channels go to locks in different slices, and one
-request per cycle in all when both go to one lock.
+With response ready held high and ``QUEUE_DEPTH`` 5 or more (12 as
+delivered), the block accepts a request on each channel in every cycle when in
+every cycle the two requests go to locks in different slices, and one request
+per cycle in all when both go to one lock.
 
 Requests held back
 ~~~~~~~~~~~~~~~~~~
@@ -226,16 +227,21 @@ Registers
 ---------
 
 APB transfers follow the AMBA APB protocol on ``apb_clk``. ``apb_pready`` is
-high in the access phase of every transfer except an ``ERR_COUNT`` read, which
-waits for its snapshot. Bits not listed read as zero and ignore writes.
-``apb_prdata`` is zero in every cycle outside the access phase of a read, so
-that the APB fabric can OR together the read data of its slaves.
+high in the access phase of every transfer with two exceptions. An
+``ERR_COUNT`` read waits for its snapshot. A transfer whose setup phase ends at
+the first or second ``apb_clk`` edge after ``apb_rst_n`` rises is decoded late
+and completes at the fourth edge (for example, setup at the second edge, one
+wait state). Bits not listed read as zero and ignore writes. From the first
+``apb_clk`` edge at which ``apb_rst_n`` is low, ``apb_prdata`` is zero in every
+cycle outside the access phase of a read, so that the APB fabric can OR
+together the read data of its slaves.
 
 ====== ============= ====== ======= ==================================================
 Offset Name          Access Reset   Fields
 ====== ============= ====== ======= ==================================================
 0x000  ``CTRL``      RW     0       [0] ``enable``
-0x004  ``STATUS``    RO     0       [0] ``idle``: no lock held and no request in the core;
+0x004  ``STATUS``    RO     0       [0] ``idle``: no lock held and no request in the core,
+                                    0 while the core is in reset;
                                     [1] ``core_reset``: the core is in reset;
                                     [2] ``active``: the core holds its copies and serves acquires
 0x008  ``SEED``      RW*    0       [8:0] hash seed
@@ -244,8 +250,8 @@ Offset Name          Access Reset   Fields
 0x014  ``ERR_COUNT`` RO     0       [31:0] error responses sent, wrapping at 2^32
 ====== ============= ====== ======= ==================================================
 
-``STATUS`` bits are synchronized from the core, so they lag it by a few
-cycles of either clock.
+``STATUS`` bits are synchronized from the core, so they lag it by at most
+four ``apb_clk`` and eight ``core_clk`` cycles.
 
 A write to a register marked RW* is refused, with ``apb_pslverr`` high and
 the register unchanged, unless ``CTRL.enable`` is 0 and ``STATUS.idle`` is 1.
@@ -265,15 +271,35 @@ only when it is idle.
   (a try-acquire gets ``FAILED`` in revision ``lqm_top_fix``, see Revisions),
   and releases and the region check use the old copies, so that owners can
   still release.
-* When the core sees ``enable`` high and is not active, it waits until no
-  lock is held and no request is in the core, counting every request accepted
-  before that edge. It then drops ``req0_ready`` and ``req1_ready``, takes the
+* When the core sees ``enable`` high and is not active, it waits with ready
+  high until every slice is idle, which means that no lock is held and no
+  request is inside a slice, so owners can still release. It then drops
+  ``req0_ready`` and ``req1_ready`` and drains, answering every request that
+  it accepted before. Once no request is left in the core, it takes the
   copies over a request and acknowledge handshake, becomes active and raises
   ready again.
+* A drain that has not emptied the core 64 ``core_clk`` cycles after ready
+  fell ends with ready high again, and the core waits as above. This happens
+  only when a response port holds responses back, or when an acquire accepted
+  while the core was still active has taken a lock.
+* Acquires and try-acquires that arrive while the core is not active never
+  reach a slice. With no lock held and every response taken in the cycle in
+  which it is offered, ``STATUS.active`` reads 1 within 20 ``apb_clk`` cycles
+  after the APB edge that completes the write of 1 to ``CTRL.enable``,
+  whatever acquires and try-acquires arrive. If locks are held, the same
+  bound counts from the edge at which the response to the last release
+  leaves. Releases do reach the slices, so a release in every cycle keeps a
+  slice busy and delays activation until it stops.
+* Ready is low for at most 70 ``core_clk`` cycles and three ``apb_clk``
+  cycles in each drain and copy handshake.
 * When the core sees ``enable`` low it stops being active and keeps its copies.
+  The core stops being active within 16 ``core_clk`` cycles after the APB
+  edge that completes a write of 0 to ``CTRL.enable``.
 
 After a core reset the core holds no lock, so with ``enable`` high it takes
-its copies at once, keeping ready low until they have landed.
+its copies at once, keeping ready low until they have landed, and
+``STATUS.active`` reads 1 within 30 ``apb_clk`` cycles after ``core_rst_n``
+rises.
 
 Error count
 ~~~~~~~~~~~
@@ -282,17 +308,19 @@ The core counts every response with an error status when it leaves at a
 response port, up to two in a cycle. A read of ``ERR_COUNT`` takes a snapshot
 of the count over a four-phase handshake, and returns a value that the count
 had during the read. While the core is in reset, such a read completes in its
-first access cycle with the last snapshot and ``apb_pslverr`` high.
+first access cycle with the last snapshot (0 after an APB reset) and
+``apb_pslverr`` high. A read under way when the core reset asserts completes
+either way.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Both clocks must run while either reset is low. The minimum
-length of each reset is 40 ns, which is four ``apb_clk`` cycles and 36
-``core_clk`` cycles. It covers two synchronizer stages in each domain, the
-synchronous clear of every pipeline, and one step of each handshake between
-the clocks.
+length of each reset is 40 ns, which at the rated clocks is four ``apb_clk``
+cycles and 36 ``core_clk`` cycles. It covers two synchronizer stages in each
+domain, the synchronous clear of every pipeline, and one step of each
+handshake between the clocks.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``req0_ready``, ``req1_ready``, ``rsp0_valid`` and ``rsp1_valid`` fall as soon
@@ -310,8 +338,9 @@ Reset           Effect
                 The APB registers keep their values. ``STATUS.core_reset`` is 1 while the
                 reset lasts.
 ``apb_rst_n``   The APB registers return to their reset values, so ``enable`` becomes 0 and
-                the core stops being active, but keeps its locks, waiters, copies and count.
-                An APB transfer in progress is abandoned.
+                the core stops being active, but keeps its locks, waiters, copies (the old
+                or the new ones when a copy handshake is under way) and count. An APB
+                transfer in progress is abandoned.
 both            Both of the above.
 =============== ===========================================================================
 

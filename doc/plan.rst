@@ -180,7 +180,8 @@ credit loop is one edge longer, because the top frees a landing entry one edge
 after it lands. The admission rule adds its own bound: three releases in P1 to
 P3 reserve six response entries, which must fit in the queue plus the entry
 that leaves at the same edge. One request a cycle on one slice therefore needs
-a depth of at least 5.
+a depth of at least 5, and at depth 4 one slice takes four requests in five
+cycles, or two in three when they are releases.
 
 =========== ============================ ==================================
 QUEUE_DEPTH single_lock_ops_per_kcycle   spread_ops_per_kcycle
@@ -254,11 +255,18 @@ A new seed or base moves locks to other words, so the core takes its copies
 only when no lock is held and no request is in the core. The APB side refuses
 writes to the seed and base unless enable is low and the synchronized idle
 status is set, which tells software when a change is safe. That check alone is
-not enough, because its idle status lags the core. The core therefore makes
-its own decision: it drops request ready, waits until the idle status covers
-every request accepted before, and takes its copies over a four-phase
-handshake only if the core is still idle. Until then acquires get
-``ERR_DISABLED`` and releases go through, so owners can drain the locks.
+not enough, because its idle status lags the core. The core control therefore
+decides for itself, by the activation sequence of the interface specification
+(section Configuration), and takes its copies over a four-phase handshake.
+
+The core control counts the requests accepted less the responses sent, and
+the core is empty when that count is 0 and every slice is idle. A request
+accepted just before ready fell reaches the empty flag a few edges late, so
+the drain trusts that flag only from its sixth cycle (``SETTLE_CYCLES``).
+Ready stays high while a slice is busy because a release must still reach its
+slice. A drain that runs out of ``DRAIN_CYCLES`` raises ready again for the
+same reason, since an acquire that was in flight may have taken a lock whose
+owner must be able to release it.
 
 The error count lives in the core, and an ``ERR_COUNT`` read takes a snapshot
 over a second four-phase handshake. Each half of both handshakes returns to
@@ -615,8 +623,8 @@ Power grid and IR drop
 Each slice has M1 and M2 rails and M5/M6 straps, with its supply pins on M6.
 The top has the same rails and straps for its own cells, and adds M7 straps
 over everything and a wide M8/M9 mesh. Each SRAM counts as
-2.5 mW at full rate, so the six of a slice make about 15 mW over 8900 um2, or
-1.7 W/mm2. We assume that the chip's bump map feeds each rail on a 50 um grid,
+2.5 mW at full rate, so the six of a slice make about 15 mW over 5,698 um2, or
+2.6 W/mm2. We assume that the chip's bump map feeds each rail on a 50 um grid,
 and sign-off feeds the top there, each bump a 16 um pad-sized source area on
 the M9 straps. The two rails share columns 50 um apart, starting 25 um from
 the die's west edge, with VDD rows from 25 um and VSS rows from 50 um above
@@ -712,9 +720,15 @@ it were the reset feed-through assertion in the slice and the start of the
 slice's self-checks, neither of which changes a netlist. The slice outline and
 the L above are fixed with it, and the floorplan check in CI fails if either
 moves. A later change to the RTL needs a reason from a report, a review or a
-failing test, and is listed here with it. None has been made since. The
-RTL of revision ``lqm_top_fix`` is this RTL with the patch in ``eco/``
-applied to a copy (section Metal-only fix), and ``rtl/`` stays as it is.
+failing test, and is listed here with it. One has been made since, in
+release 1.4. Under steady polling with try-acquires, which revision
+``lqm_top_fix`` answers while the core is not active, the core control waited
+with ready high for an empty core that never came, so the block stayed
+inactive. It now waits only until the slices are idle and then drains with
+ready low (interface specification, section Configuration; run record of
+the activation repair). The change is in ``rtl/lqm_core_control.sv`` alone,
+so the slice is unchanged. The RTL of revision ``lqm_top_fix`` is this RTL
+with the patch in ``eco/`` applied to a copy (section Revision lqm_top_fix).
 
 ECO revision
 ------------
@@ -768,90 +782,28 @@ four times, and the script fails if any remain. The ECO's constraints
 (``eco/lqm_top_eco.sdc``) are the base's with 555 ps on every port of both
 channels, ready lines too.
 
-Metal-only fix
---------------
+Revision lqm_top_fix
+--------------------
 
-Revision ``lqm_top_fix`` is the first late change made in metal alone, on the
-routed ECO revision of release 1.2, whose base layers are taken as released.
-A try-acquire that meets a disabled core is answered ``FAILED`` instead of
-``ERR_DISABLED`` (interface specification, Revisions). The RTL and bench
-changes are patches in ``eco/`` that make applies to copies
-(``make fix-sources``), and the patched RTL is synthesized on its own as the
-reference for equivalence.
+Revision ``lqm_top_fix`` answers a try-acquire that meets a core that is not
+active with ``FAILED`` instead of ``ERR_DISABLED`` (interface specification,
+Revisions). The RTL and bench changes are patches in ``eco/`` that make
+applies to copies (``make fix-sources``). The patched RTL is laid out by the
+base's flow in a folder of its own (``build/lqm_top_fix_base``), and the ECO
+revision's script then moves the response pins and tightens the channel
+budgets on that routed database, as it does on the base (section ECO
+revision). The fix is therefore the ECO revision of the patched RTL. It is
+proved equivalent to the patched RTL, and sign-off's frozen check holds its
+logic, clock tree and outline to its own base.
 
-In the ingress, the status of a failed request is written into one of two
-error entries. ``ERR_DISABLED`` (11) is the only error with both bits 0 and
-1 set, and only an acquire or a try-acquire can get it, so opcode bit 1
-tells the two apart. In the ECO netlist, bit 0 of both entries is loaded
-from an AND gate of the core reset and two data terms (``a`` and ``b``
-below), bit 1 from a gate that carries the reset too, and bit 3 straight
-from a copy of the core reset.
-
-Every wire that the fix draws stays on M1 to M3, so the masks from V3 up
-are the ECO revision's. The direct patch would have to route two nets that
-reach higher: the net of status bit 0 reaches M4, and the reset copy on bit
-3's input reaches M7. So bit 0 is cleared one gate earlier, at input ``b``
-of its AND gate, and bit 3 takes its reset from another copy of the core
-reset whose wire lies on M1 to M3 (the one whose driver is nearest the
-island). For each channel the fix takes six spares of one island:
-
-=========== ============================================== =========================================
-Spare       Inputs                                         Output
-=========== ============================================== =========================================
-``INVx2``   ``QN`` of ``head_q[97]`` (opcode bit 1)        ``try``
-``NAND2``   status bit 1 as written, ``try``               ``try_clear``, low for a try-acquire
-                                                           with bit 1 set
-``NAND2``   ``a``, ``b``                                   ``bit0_clear``, low where bit 0 is set
-``OR2``     ``bit0_clear``, ``try_clear``                  ``keep``, low for a disabled try-acquire
-``AND2``    ``b``, ``try_clear``                           ``bit0_data``, in ``b``'s place on the
-                                                           AND gate of bit 0
-``AND2``    a copy of the core reset on M1 to M3, ``keep`` bit 3 input of both entries
-=========== ============================================== =========================================
-
-Bit 0 is then reset, ``a``, ``b`` and ``try_clear`` together, which is 0
-where the old status was 11 and the opcode a try-acquire, and as before in
-every other case. Bit 3 is the reset and ``keep``. Status bit 1 carries
-the reset, so ``try_clear`` and ``keep`` are 1 in reset and both bits are
-0 there as before. The region compare and the rest of the old logic stay in
-place, and no gate is left without a load.
-
-The script (``eco/lqm_top_fix.tcl``, run by ``make fix-top``) adds, removes,
-moves and resizes no cell, fill included. Each channel takes the island
-nearest its error entries that still has the six spares free. Where the
-router leaves a violation at a channel's patch, the script names that
-channel's island and fails, and make runs it again with that island passed
-over, three runs at most, each with its own log; the report names the
-islands passed over. After the new connections, each old net whose pins
-changed is handled by the layers of its old wire:
-
-* An old net on M1 to M3 alone is routed again whole, on M2 and M3, together
-  with the new nets. The new nets get no higher layer.
-* An old net that reaches M4 or above and only lost pins keeps its wire,
-  less the wires on M1 and M2 and the vias up to V2 that served only those
-  pins. Metal on M3 and above that served only them stays as a dead stub
-  joined to the net, so nothing above M3 changes and no via's enclosure is
-  left alone; an M3 line end moves back by a via enclosure's overhang
-  (5 nm) at most. On the 1.2 layout that is the bit 3 reset copy,
-  which loses two wires on M2 and four V2 vias, and keeps a stub on M3
-  above channel 0's bit 3 entries and one on M3 and M4 above channel 1's.
-* An old net that reaches M4 or above and gained a pin stops the script.
-
-Every other routed net, about 23,000, stands as special wires of its own
-shapes while the router works and gets its wire back step for step
-afterwards. Release 1.2 routed the old nets again whole on their old
-layers, so its masks up to M7 changed (runs record of the fix, section
-Below M4).
-
-The script fails if a held net's wire differs from the ECO's (for a
-trimmed net, from its trimmed wire), if a wire that it draws or takes
-away lies on V3 or above, if a patched net is not in one piece or
-touches another net's pin, if the router leaves a violation or its rule
-check finds one on a patched net, if a cell changed, if a patched path
-misses, or if the channel paths lose more than 1 ps. Its report
-(``fix_changes.rpt``) gives the spares used, the nets routed again and
-trimmed, the layers of the new and of the removed wires, and the slack of
-the channel paths and of the patched paths before and after. Sign-off's
-frozen check holds the masks from V3 up.
+Releases 1.2 and 1.3 made the fix in metal only, on spare cells of the ECO
+revision's routed database (``eco/lqm_top_fix.tcl`` with
+``eco/metal_patch.tcl``). The activation change of release 1.4 (section RTL
+freeze) gives every top new base layers, so a metal-only fix would save no
+mask, and on the 1.4 ECO layout that script stops anyway, because the net of
+status bit 1, which the patch taps, reaches M4. Both scripts stay in
+``eco/`` outside the build and CI. The spare islands stay in every level for
+a later fix.
 
 Speed grade at 1 GHz
 --------------------
@@ -860,7 +812,7 @@ From release 1.4 the block is also delivered as a 1 GHz grade for chips
 whose transaction pipeline runs faster. The grade is the base revision
 built again with new base layers, as ``lqm_slice_1ghz`` and
 ``lqm_top_1ghz``. Its top is synthesized from the RTL with the fix's patch
-applied (section Metal-only fix), so it answers as ``lqm_top_fix`` does,
+applied (section Revision lqm_top_fix), so it answers as ``lqm_top_fix`` does,
 and its bench is the fix's bench run with ``+period_ns=1.000``. The slice's
 RTL is the frozen one. The outlines, floorplan, pin map, clock and scan
 plans and spare map are the base's. What changes is the constraints'

@@ -8,7 +8,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The register files draw about 1.7 W/mm2 and take their supply on M4 bars
+# The register files draw about 2.6 W/mm2 and take their supply on M4 bars
 # across their full width. The M5 pitch of 2.16 um puts three or four pairs
 # of straps over each 8.36 um macro, so every bar gets vias on both nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
