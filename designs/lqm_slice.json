@@ -61,7 +61,8 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_sweep +seed=4"
+      "+test=reset_sweep +seed=4",
+      "+test=activation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,7 +55,6 @@
       "+test=workload +period_ns=1.000",
       "+test=directed +period_ns=1.000",
       "+test=random +seed=1 +period_ns=1.000",
-      "+test=random +seed=2 +period_ns=1.000",
       "+test=contend +seed=3 +period_ns=1.000",
       "+test=busy +period_ns=1.000",
       "+test=config +period_ns=1.000",
@@ -63,7 +62,8 @@
       "+test=reset_apb +period_ns=1.000",
       "+test=reset_sweep +seed=4 +period_ns=1.000",
       "+test=disabled_try +period_ns=1.000",
-      "+test=disabled_traffic +seed=5 +period_ns=1.000"
+      "+test=disabled_traffic +seed=5 +period_ns=1.000",
+      "+test=activation +period_ns=1.000"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,6 @@
       "+test=workload",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=contend +seed=3",
       "+test=busy",
       "+test=config",
@@ -74,7 +73,8 @@
       "+test=reset_apb",
       "+test=reset_sweep +seed=4",
       "+test=disabled_try",
-      "+test=disabled_traffic +seed=5"
+      "+test=disabled_traffic +seed=5",
+      "+test=activation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,7 @@
          observe_lock(locks[q.lock], q, status, at_edge);
 --- a/tb/lqm_tb.sv
 +++ b/tb/lqm_tb.sv
-@@ -142,6 +142,7 @@
+@@ -156,6 +156,7 @@
    bit [1:0] word_open;
    longint word_since [2];
    bit [3:0] rsp_status [bit [31:0]];
@@ -58,7 +58,7 @@
    longint rsp_since [bit [31:0]];
    longint accept_edge [bit [31:0]];
    longint ready_rise_edge;
-@@ -438,6 +439,7 @@
+@@ -516,6 +517,7 @@
      end
      void'(model.observe(data, c, core_edge));
      rsp_status[key] = status;
@@ -66,7 +66,7 @@
      rsp_since[key] = since;
      last_response_edge = core_edge;
      if (status[3]) begin
-@@ -2383,7 +2385,7 @@
+@@ -2471,7 +2473,7 @@
      expect_status(r, ST_ERR_DISABLED, "acquire while disabled");
      r = lock_request(OP_TRY, n, 20);
      send(0, r);
@@ -75,7 +75,7 @@
      r = make_request(OP_ACQUIRE, lock_address(cur_base, n) ^ 64'h10_0000, 20);
      send(0, r);
      expect_status(r, ST_ERR_REGION, "out of region while disabled");
-@@ -2438,7 +2440,7 @@
+@@ -2526,7 +2528,7 @@
      reg_check(REG_STATUS, 0, 0, "STATUS while the core waits for its owners");
      r = lock_request(OP_TRY, n2, 7);
      send(0, r);
@@ -84,7 +84,16 @@
      r = lock_request(OP_RELEASE, n, 5);
      send(0, r);
      expect_status(r, ST_RELEASED, "owner releases while not active");
-@@ -2893,6 +2895,501 @@
+@@ -2621,7 +2623,7 @@
+ 
+   // Channel 1 polls with the other opcode, so that both kinds meet the
+   // stopped core.
+-  localparam bit [3:0] POLL_OP = OP_ACQUIRE;
++  localparam bit [3:0] POLL_OP = OP_TRY;
+   localparam int POLL_ENDPOINT = 820;
+ 
+   // worst figures
+@@ -3478,6 +3480,501 @@
    endfunction
  
    // --------------------------------------------------------------------------
@@ -586,7 +595,7 @@
  
    initial begin : watchdog
      real limit_us;
-@@ -2936,6 +3433,8 @@
+@@ -3522,6 +4019,8 @@
        "reset_core": test_reset_core();
        "reset_apb": test_reset_apb();
        "reset_sweep": test_reset_sweep();

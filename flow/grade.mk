@@ -104,12 +104,10 @@ grade-endpoints: grade-top gds-top
 	done
 	@cat $(GRADE_ENDPOINTS)
 
-# The grade's bench in the simulator at 1.000 ns: every run on the RTL, and
-# reset_sweep seed 4 on the routed netlists. Sign-off's bench runs in a
-# simulator whose time conversion defeats the bench's guard against reset
-# edges on clock edges, so there that one run fails (signoff/pending). It
-# runs once more on an RTL copy whose egress valid has no reset, where it
-# must fail.
+# The grade's bench in the four-state simulator at 1.000 ns: every run on
+# the RTL, and reset_sweep seed 4 on the routed netlists, beside sign-off's
+# two-state runs. It runs once more on an RTL copy whose egress valid has no
+# reset, where it must fail.
 GRADE_BENCH_DIR := build/own/1ghz/bench
 GRADE_BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lqm_top_1ghz.json'))['files']))")
 GRADE_BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lqm_top_1ghz.json'))['bench']['files']))")

@@ -13,6 +13,19 @@ module lqm_tb;
   localparam real MIN_RESET_NS = 40.0;
   localparam int RESPONSE_LIMIT = 3000;
   localparam bit [63:0] DEFAULT_BASE = 64'h0000_3A5C_91E0_0000;
+  localparam int APB_PERIOD_PS = 10000;
+
+  // activation bounds
+  localparam int ACTIVE_APB_CYCLES = 20;
+  localparam int READY_LOW_CORE_CYCLES = 70;
+  localparam int READY_LOW_APB_CYCLES = 3;
+  localparam int DRAIN_CORE_CYCLES = 64;
+  // A release that hands a lock on gives two responses, which can hold a
+  // channel's next answer back at the ports and its ready low for a cycle or two.
+  localparam int HANDOFF_READY_LOW = 2;
+  localparam int HELD_OFF = 0;
+  localparam int HELD_WAITING = 1;
+  localparam int HELD_RELEASING = 2;
 
   // requests that one slice takes in while both response ready lines are low
   localparam int HELD_ONE_CHANNEL = 43;
@@ -24,6 +37,7 @@ module lqm_tb;
   localparam int GEN_SPREAD = 2;
   localparam int GEN_SINGLE = 3;
   localparam int GEN_DRAIN = 4;
+  localparam int GEN_POLL = 5;
 
   // ports
   logic core_clk = 1'b0;
@@ -189,6 +203,26 @@ module lqm_tb;
   bit [15:0] next_tag;
   bit poll_on;
 
+  // lock polls, per channel
+  int poll_lock [2];
+  int poll_endpoint [2];
+  bit [3:0] poll_op [2];
+  int poll_gap [2];
+  tb_req_t poll_sent [2][$];
+  // edge at which each response left
+  longint rsp_edge [bit [31:0]];
+  // spells of req ready low, per channel
+  bit ready_watch = 1'b0;
+  int ready_low_run [2];
+  longint ready_low_from [2];
+  longint spell_first [2][$];
+  longint spell_last [2][$];
+  int spell_longest;
+  // ready while a lock is held
+  int held_watch = HELD_OFF;
+  int held_low_edges;
+  int held_longest;
+
   always @(negedge req_ready[0]) ready_fall_time[0] = $realtime;
   always @(negedge req_ready[1]) ready_fall_time[1] = $realtime;
   always @(negedge rsp_valid[0]) valid_fall_time[0] = $realtime;
@@ -255,10 +289,14 @@ module lqm_tb;
 
   // A reset edge is placed at least 3 ps away from every clock edge, so that
   // the order of events in one time step never decides a check.
+  // The time goes through a realtime variable first, because some
+  // simulators take $realtime in whole ns when it stands in a product.
   function automatic bit near_edge();
+    realtime now;
     longint now_ps;
     longint offset;
-    now_ps = longint'($realtime * 1000.0);
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
     offset = (now_ps - longint'(CORE_PHASE_NS * 1000.0)) % longint'(core_period_ps);
     if (offset < 3 || offset > longint'(core_period_ps) - 3) begin
       return 1;
@@ -331,12 +369,52 @@ module lqm_tb;
         ready_rise_edge = core_edge;
       end
       last_ready = pre_req_ready;
+      watch_ready();
       for (int c = 0; c < 2; c++) begin
         if (cur_busy[c] && pre_req_valid[c] && pre_req_ready[c] && pre_core_rst_n) begin
           handle_accept(c);
         end
       end
     end
+  endfunction
+
+  // longest ready low in one drain and copy, in core cycles
+  function automatic int ready_low_limit();
+    return READY_LOW_CORE_CYCLES + (READY_LOW_APB_CYCLES * APB_PERIOD_PS) / core_period_ps;
+  endfunction
+
+  // ready spells
+  function automatic void watch_ready();
+    if (!ready_watch || !pre_core_rst_n) begin
+      return;
+    end
+    if (held_watch == HELD_WAITING && pre_req_ready != 2'b11) begin
+      held_low_edges++;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (pre_req_ready[c] === 1'b0) begin
+        if (ready_low_run[c] == 0) begin
+          ready_low_from[c] = core_edge;
+        end
+        ready_low_run[c]++;
+        if (held_watch != HELD_OFF && ready_low_run[c] > held_longest) begin
+          held_longest = ready_low_run[c];
+        end
+        if (ready_low_run[c] == ready_low_limit() + 1) begin
+          tb_error($sformatf("req%0d_ready low for more than %0d core cycles from edge %0d (bound %0d core and %0d APB cycles)",
+                             c, ready_low_limit(), ready_low_from[c], READY_LOW_CORE_CYCLES, READY_LOW_APB_CYCLES));
+        end
+      end else if (ready_low_run[c] != 0) begin
+        close_spell(c);
+      end
+    end
+  endfunction
+
+  function automatic void close_spell(int c);
+    spell_first[c].push_back(ready_low_from[c]);
+    spell_last[c].push_back(ready_low_from[c] + longint'(ready_low_run[c]) - 1);
+    spell_longest = (ready_low_run[c] > spell_longest) ? ready_low_run[c] : spell_longest;
+    ready_low_run[c] = 0;
   endfunction
 
   // Ready may depend only on the block's state, so new request values driven
@@ -443,6 +521,7 @@ module lqm_tb;
     if (status[3]) begin
       err_total++;
     end
+    rsp_edge[key] = core_edge;
     if (opcode == OP_ACQUIRE || opcode == OP_TRY) begin
       if (open_by_endpoint.exists({16'(n), endpoint}) && open_by_endpoint[{16'(n), endpoint}] > 0) begin
         open_by_endpoint[{16'(n), endpoint}]--;
@@ -529,6 +608,7 @@ module lqm_tb;
     t.rdata = pre_prdata;
     t.slverr = pre_pslverr;
     t.done = 1;
+    t.done_edge = apb_edge;
     if (t.count_window) begin
       t.count_high = err_total;
     end
@@ -988,6 +1068,7 @@ module lqm_tb;
       GEN_SPREAD: return spread_request(c, r);
       GEN_SINGLE: return single_request(r);
       GEN_DRAIN: return drain_request(c, r);
+      GEN_POLL: return poll_request(c, r);
       default: return 0;
     endcase
   endfunction
@@ -1101,6 +1182,13 @@ module lqm_tb;
       end
     end
     return 0;
+  endfunction
+
+  // next poll
+  function automatic bit poll_request(int c, output tb_req_t r);
+    r = lock_request(poll_op[c], poll_lock[c], poll_endpoint[c], poll_gap[c]);
+    poll_sent[c].push_back(r);
+    return 1;
   endfunction
 
   function automatic void clear_generator();
@@ -2529,6 +2617,503 @@ module lqm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // activation while acquires and try-acquires keep arriving
+
+  // Channel 1 polls with the other opcode, so that both kinds meet the
+  // stopped core.
+  localparam bit [3:0] POLL_OP = OP_ACQUIRE;
+  localparam int POLL_ENDPOINT = 820;
+
+  // worst figures
+  int worst_active_apb;
+  real worst_active_after_release;
+  int worst_ready_low;
+
+  // edge times in ps
+  function automatic longint core_edge_ps(longint n);
+    return longint'(CORE_PHASE_NS * 1000.0) + (n - 1) * longint'(core_period_ps);
+  endfunction
+
+  function automatic longint apb_edge_ps(longint k);
+    return longint'(APB_PHASE_NS * 1000.0) + (k - 1) * longint'(APB_PERIOD_PS);
+  endfunction
+
+  function automatic void start_watch();
+    for (int c = 0; c < 2; c++) begin
+      ready_low_run[c] = 0;
+      spell_first[c].delete();
+      spell_last[c].delete();
+    end
+    spell_longest = 0;
+    held_watch = HELD_OFF;
+    held_low_edges = 0;
+    held_longest = 0;
+    ready_watch = 1;
+  endfunction
+
+  function automatic void stop_watch();
+    for (int c = 0; c < 2; c++) begin
+      if (ready_low_run[c] != 0) begin
+        close_spell(c);
+      end
+    end
+    ready_watch = 0;
+    held_watch = HELD_OFF;
+    worst_ready_low = (spell_longest > worst_ready_low) ? spell_longest : worst_ready_low;
+  endfunction
+
+  function automatic apb_txn queue_status_read();
+    apb_txn t;
+    t = new;
+    t.addr = REG_STATUS;
+    apb_queue.push_back(t);
+    return t;
+  endfunction
+
+  // One read stays queued behind the one on the bus, so the reads complete
+  // at every second APB edge.
+  task automatic read_until_active(int most, string what, output longint first_done, output longint first_active);
+    apb_txn cur;
+    apb_txn next;
+    first_done = -1;
+    first_active = -1;
+    cur = queue_status_read();
+    next = queue_status_read();
+    for (int i = 0; i < most; i++) begin
+      while (!cur.done) begin
+        @(posedge apb_clk);
+      end
+      if (cur.slverr) begin
+        tb_error($sformatf("%s: STATUS read gave pslverr", what));
+      end
+      if (i == 0) begin
+        first_done = cur.done_edge;
+      end else if (cur.done_edge != first_done + 2 * i) begin
+        tb_error($sformatf("%s: bench: STATUS read %0d completed at APB edge %0d, not back to back from %0d", what, i,
+                           cur.done_edge, first_done));
+      end
+      if ((cur.rdata & STATUS_ACTIVE) != 0) begin
+        first_active = cur.done_edge;
+        break;
+      end
+      cur = next;
+      next = queue_status_read();
+    end
+    wait_apb_idle();
+  endtask
+
+  // The reads follow the write back to back, so one completes exactly 20
+  // APB cycles after it.
+  task automatic timed_enable(string what, output int cycles);
+    apb_txn w;
+    longint first_done;
+    longint first_active;
+    w = new;
+    w.write = 1;
+    w.addr = REG_CTRL;
+    w.wdata = 1;
+    apb_queue.push_back(w);
+    read_until_active(200, what, first_done, first_active);
+    if (w.slverr) begin
+      tb_error($sformatf("%s: CTRL write gave pslverr", what));
+    end
+    reg_enable = 1;
+    if (first_done != w.done_edge + 2) begin
+      tb_error($sformatf("%s: bench: the first STATUS read completed at APB edge %0d, the write at %0d", what,
+                         first_done, w.done_edge));
+    end
+    if (first_active < 0) begin
+      cycles = -1;
+      tb_error($sformatf("%s: STATUS.active still 0 %0d APB cycles after the edge that completed the enable write (bound %0d)",
+                         what, 400, ACTIVE_APB_CYCLES));
+      return;
+    end
+    cycles = int'(first_active - w.done_edge);
+    if (cycles > ACTIVE_APB_CYCLES) begin
+      tb_error($sformatf("%s: STATUS.active read 1 first %0d APB cycles after the edge that completed the enable write (bound %0d)",
+                         what, cycles, ACTIVE_APB_CYCLES));
+    end
+    worst_active_apb = (cycles > worst_active_apb) ? cycles : worst_active_apb;
+  endtask
+
+  // The reads are placed so that one completes at the last APB edge within
+  // the bound from a core edge.
+  task automatic timed_active_after(longint from_edge, string what, output real cycles);
+    longint from_ps;
+    longint deadline;
+    longint first_done;
+    longint first_active;
+    from_ps = core_edge_ps(from_edge);
+    deadline = (from_ps + longint'(ACTIVE_APB_CYCLES) * longint'(APB_PERIOD_PS) - apb_edge_ps(1)) / longint'(APB_PERIOD_PS) + 1;
+    wait_apb_idle();
+    @(posedge apb_clk);
+    if ((deadline - apb_edge) % 2 != 0) begin
+      @(posedge apb_clk);
+    end
+    read_until_active(200, what, first_done, first_active);
+    if (first_done > deadline || (deadline - first_done) % 2 != 0) begin
+      tb_error($sformatf("%s: bench: no STATUS read completed at APB edge %0d, the bound", what, deadline));
+    end
+    if (first_active < 0) begin
+      cycles = -1.0;
+      tb_error($sformatf("%s: STATUS.active still 0 %0d APB cycles after the edge at which the last release's response left (bound %0d)",
+                         what, 400, ACTIVE_APB_CYCLES));
+      return;
+    end
+    cycles = real'(apb_edge_ps(first_active) - from_ps) / real'(APB_PERIOD_PS);
+    if (first_active > deadline) begin
+      tb_error($sformatf("%s: STATUS.active read 1 first %0.1f APB cycles after the edge at which the last release's response left (bound %0d)",
+                         what, cycles, ACTIVE_APB_CYCLES));
+    end
+    worst_active_after_release = (cycles > worst_active_after_release) ? cycles : worst_active_after_release;
+  endtask
+
+  task automatic wait_accept(tb_req_t r, int most, string what);
+    bit [31:0] key;
+    longint from;
+    key = response_key(r.endpoint, r.tag);
+    from = core_edge;
+    while (!accept_edge.exists(key)) begin
+      @(posedge core_clk);
+      if (core_edge - from > longint'(most)) begin
+        tb_error($sformatf("%s: not accepted within %0d core cycles", what, most));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_core(string what);
+    reg_write(REG_CTRL, 0, 0, {what, ": disable"});
+    wait_status(STATUS_ACTIVE, 0, {what, ": disable"});
+    model.active_state = ACTIVE_NO;
+  endtask
+
+  // copies with no request arriving
+  task automatic load_copies(bit [8:0] seed, bit [63:0] base, string what);
+    int cycles;
+    if (reg_enable) begin
+      stop_core(what);
+    end
+    wait_status(STATUS_ACTIVE | STATUS_IDLE | STATUS_CORE_RESET, STATUS_IDLE, {what, ": idle before the copies"});
+    reg_write(REG_SEED, 32'(seed), 0, {what, ": SEED"});
+    reg_write(REG_BASE_LO, base[31:0], 0, {what, ": BASE_LO"});
+    reg_write(REG_BASE_HI, base[63:32], 0, {what, ": BASE_HI"});
+    timed_enable({what, ", no request"}, cycles);
+    if (cycles < 0) begin
+      wait_status(STATUS_ACTIVE, STATUS_ACTIVE, {what, ": enable"});
+    end
+    model.set_copies(seed, base);
+    model.active_state = ACTIVE_YES;
+    cur_seed = seed;
+    cur_base = {base[63:15], 15'd0};
+    if (cycles >= 0) begin
+      $display("%s: active %0d APB cycles after the enable write with no request", what, cycles);
+    end
+  endtask
+
+  // polls, a lock and endpoint per channel
+  function automatic void start_polls(bit [1:0] channels, int gap);
+    for (int c = 0; c < 2; c++) begin
+      poll_lock[c] = lock_at(2 + 4 * c, 400 + c, cur_seed);
+      poll_endpoint[c] = POLL_ENDPOINT + c;
+      poll_op[c] = (c == 0) ? POLL_OP : ((POLL_OP == OP_ACQUIRE) ? OP_TRY : OP_ACQUIRE);
+      poll_gap[c] = gap;
+      poll_sent[c].delete();
+      gen_channel[poll_lock[c]] = c;
+    end
+    gen_mode = GEN_POLL;
+    gen_enable = channels;
+  endfunction
+
+  // The answers switch once from stopped to served, across a spell of
+  // ready low in which the core took its copies.
+  function automatic void check_poll_answers(int c, string what, output int stopped_count, output int served_count);
+    bit [31:0] key;
+    bit [3:0] status;
+    bit stopped;
+    longint last_stopped;
+    longint first_served;
+    bit spell_between;
+    stopped_count = 0;
+    served_count = 0;
+    last_stopped = -1;
+    first_served = -1;
+    for (int i = 0; i < poll_sent[c].size(); i++) begin
+      key = response_key(poll_sent[c][i].endpoint, poll_sent[c][i].tag);
+      if (!rsp_status.exists(key) || !accept_edge.exists(key)) begin
+        tb_error($sformatf("%s: channel %0d poll %0d has no response", what, c, i));
+        continue;
+      end
+      status = rsp_status[key];
+      stopped = (status == ST_ERR_DISABLED || status == ST_FAILED);
+      if (!stopped && status != ST_GRANTED && status != ST_ERR_OWNER) begin
+        tb_error($sformatf("%s: channel %0d poll %0d got %s", what, c, i, status_name(status)));
+      end
+      if (stopped) begin
+        stopped_count++;
+        last_stopped = accept_edge[key];
+        if (first_served >= 0) begin
+          tb_error($sformatf("%s: channel %0d poll %0d accepted at edge %0d got %s after polls had been served", what,
+                             c, i, accept_edge[key], status_name(status)));
+        end
+      end else begin
+        served_count++;
+        if (first_served < 0) begin
+          first_served = accept_edge[key];
+        end
+      end
+    end
+    if (stopped_count == 0 || served_count == 0) begin
+      tb_error($sformatf("%s: channel %0d: %0d polls met the stopped core and %0d were served", what, c, stopped_count,
+                         served_count));
+      return;
+    end
+    spell_between = 0;
+    for (int k = 0; k < spell_first[c].size(); k++) begin
+      if (spell_first[c][k] > last_stopped && spell_last[c][k] < first_served) begin
+        spell_between = 1;
+      end
+    end
+    if (!spell_between) begin
+      tb_error($sformatf("%s: channel %0d: ready never low between the last poll met stopped (edge %0d) and the first served (edge %0d)",
+                         what, c, last_stopped, first_served));
+    end
+  endfunction
+
+  // after a miss, so that later answers are still checked
+  task automatic active_without_polls(bit [1:0] channels, string what);
+    gen_enable = 2'b00;
+    wait_status(STATUS_ACTIVE, STATUS_ACTIVE, {what, ": enable with the polls paused"});
+    gen_enable = channels;
+  endtask
+
+  // answers checked, poll locks released
+  task automatic finish_polls(string what);
+    int stopped_count;
+    int served_count;
+    gen_enable = 2'b00;
+    wait_sent();
+    wait_quiet();
+    stop_watch();
+    for (int c = 0; c < 2; c++) begin
+      if (poll_sent[c].size() != 0) begin
+        check_poll_answers(c, what, stopped_count, served_count);
+        $display("%s: channel %0d: %0d polls met the stopped core, %0d were served", what, c, stopped_count,
+                 served_count);
+      end
+    end
+    drain();
+    clear_generator();
+  endtask
+
+  function automatic void report_spells(string what);
+    $display("%s: longest spell of req ready low %0d core cycles (bound %0d), %0d spells", what, spell_longest,
+             ready_low_limit(), spell_first[0].size() + spell_first[1].size());
+  endfunction
+
+  // enable with no lock held
+  task automatic enable_with_polls(bit [1:0] channels, string what);
+    int cycles;
+    timed_enable(what, cycles);
+    if (cycles < 0) begin
+      active_without_polls(channels, what);
+      return;
+    end
+    $display("%s: active %0d APB cycles after the enable write (bound %0d)", what, cycles, ACTIVE_APB_CYCLES);
+  endtask
+
+  // Endpoint 5 holds the lock and 6 waits. The bound counts from the edge
+  // at which the response to 6's release leaves.
+  task automatic enable_with_lock_held(int n, tb_req_t waiter, bit [1:0] channels, string what);
+    tb_req_t r;
+    real cycles;
+    held_watch = HELD_WAITING;
+    reg_write(REG_CTRL, 1, 0, {what, ": enable with the lock held"});
+    wait_edges(300);
+    reg_check(REG_STATUS, 0, 0, {what, ": STATUS while the lock is held"});
+    held_watch = HELD_RELEASING;
+    if (held_low_edges != 0) begin
+      tb_error($sformatf("%s: req ready low at %0d edges while the core waited for the owner", what, held_low_edges));
+    end
+    for (int k = 0; k < 2; k++) begin
+      r = lock_request(OP_RELEASE, n, 5 + k);
+      send(1, r);
+      wait_accept(r, 8, $sformatf("%s: release by endpoint %0d", what, 5 + k));
+      expect_status(r, ST_RELEASED, $sformatf("%s: endpoint %0d releases while not active", what, 5 + k));
+      if (k == 0) begin
+        expect_status(waiter, ST_HANDOFF, {what, ": waiter granted while not active"});
+        wait_edges(20);
+      end
+    end
+    held_watch = HELD_OFF;
+    if (held_longest > HANDOFF_READY_LOW) begin
+      tb_error($sformatf("%s: req ready low for %0d core cycles while the lock was held (at most %0d for a hand-off)",
+                         what, held_longest, HANDOFF_READY_LOW));
+    end
+    timed_active_after(rsp_edge[response_key(r.endpoint, r.tag)], what, cycles);
+    if (cycles < 0.0) begin
+      active_without_polls(channels, what);
+      return;
+    end
+    $display("%s: active %0.1f APB cycles after the last release's response left (bound %0d)", what, cycles,
+             ACTIVE_APB_CYCLES);
+  endtask
+
+  // The slices are idle but the ports hold the responses, so each drain
+  // times out with ready high again.
+  task automatic enable_with_responses_held(string what);
+    tb_req_t r;
+    tb_req_t a;
+    int spells;
+    int longest;
+    set_rsp_ready(0);
+    r = lock_request(OP_RELEASE, lock_at(6, 420, cur_seed), 7);
+    a = lock_request(OP_ACQUIRE, lock_at(1, 421, cur_seed), 8);
+    send(0, r);
+    send(1, a);
+    wait_sent();
+    wait_edges(20);
+    start_watch();
+    reg_write(REG_CTRL, 1, 0, {what, ": enable with the responses held"});
+    wait_edges(400);
+    reg_check(REG_STATUS, 0, 0, {what, ": STATUS while the responses are held"});
+    spells = 0;
+    longest = 0;
+    for (int c = 0; c < 2; c++) begin
+      spells += spell_first[c].size();
+      longest = (ready_low_run[c] > longest) ? ready_low_run[c] : longest;
+      for (int k = 0; k < spell_first[c].size(); k++) begin
+        longest = (int'(spell_last[c][k] - spell_first[c][k]) + 1 > longest) ?
+                  int'(spell_last[c][k] - spell_first[c][k]) + 1 : longest;
+      end
+    end
+    $display("%s: %0d spells of req ready low ended while the responses were held, longest %0d core cycles", what,
+             spells, longest);
+    if (spells < 4) begin
+      tb_error($sformatf("%s: ready fell and rose again only %0d times on the two channels in 400 cycles with the responses held",
+                         what, spells));
+    end
+    if (longest > DRAIN_CORE_CYCLES) begin
+      tb_error($sformatf("%s: a drain kept req ready low %0d core cycles with the responses held (bound %0d)", what,
+                         longest, DRAIN_CORE_CYCLES));
+    end
+    set_rsp_ready(100);
+    expect_status(r, ST_ERR_NOT_HELD, {what, ": held release"});
+    expect_status(a, ST_ERR_DISABLED, {what, ": held poll"});
+    wait_status(STATUS_ACTIVE, STATUS_ACTIVE, {what, ": active once the responses have left"});
+    model.active_state = ACTIVE_YES;
+    stop_watch();
+  endtask
+
+  localparam int CASE_POLLS = 0;
+  localparam int CASE_HELD_LOCK = 1;
+  localparam int CASE_HELD_RESPONSES = 2;
+  localparam int ACTIVATION_CASES = 8;
+
+  // activation cases
+  function automatic void activation_plan(int k, output int kind, output bit [1:0] channels, output int gap,
+                                          output bit [8:0] seed, output bit [63:0] base, output string what);
+    kind = CASE_POLLS;
+    channels = 2'b01;
+    gap = 0;
+    seed = 9'h0B1 + 9'(k * 83);
+    base = (k % 2 == 0) ? DEFAULT_BASE : 64'h0000_7E21_4C58_0000;
+    case (k)
+      0: what = "steady polls on channel 0";
+      1: begin
+        channels = 2'b11;
+        what = "steady polls on both channels";
+      end
+      2: begin
+        gap = 6;
+        what = "a poll every 7 cycles";
+      end
+      3: begin
+        gap = 1;
+        what = "a poll every 2 cycles";
+      end
+      4: begin
+        gap = 2;
+        what = "a poll every 3 cycles";
+      end
+      5: begin
+        kind = CASE_HELD_LOCK;
+        what = "lock held with a waiter, polls on channel 0";
+      end
+      6: begin
+        kind = CASE_HELD_LOCK;
+        channels = 2'b11;
+        what = "lock held with a waiter, polls on both channels";
+      end
+      default: begin
+        kind = CASE_HELD_RESPONSES;
+        what = "responses held when enable rises";
+      end
+    endcase
+  endfunction
+
+  // Polls start 100 cycles before the enable write.
+  task automatic activation_case(int k);
+    int unsigned start_errors;
+    int kind;
+    bit [1:0] channels;
+    int gap;
+    bit [8:0] seed;
+    bit [63:0] base;
+    string what;
+    int n;
+    tb_req_t owner;
+    tb_req_t waiter;
+    activation_plan(k, kind, channels, gap, seed, base, what);
+    start_errors = tb_errors;
+    load_copies(seed, base, what);
+    if (kind == CASE_HELD_LOCK) begin
+      n = lock_at(5, 410, cur_seed);
+      gen_channel[n] = 1;
+      owner = lock_request(OP_ACQUIRE, n, 5);
+      send(1, owner);
+      expect_status(owner, ST_GRANTED, {what, ": owner"});
+      waiter = lock_request(OP_ACQUIRE, n, 6);
+      send(1, waiter);
+      expect_silence(waiter, 30, {what, ": waiter"});
+    end
+    stop_core(what);
+    if (kind == CASE_HELD_RESPONSES) begin
+      enable_with_responses_held(what);
+    end else begin
+      start_watch();
+      start_polls(channels, gap);
+      wait_edges(100);
+      model.active_state = ACTIVE_MAYBE;
+      if (kind == CASE_POLLS) begin
+        enable_with_polls(channels, what);
+      end else begin
+        enable_with_lock_held(n, waiter, channels, what);
+      end
+      model.active_state = ACTIVE_YES;
+      wait_edges(40);
+      finish_polls(what);
+    end
+    report_spells(what);
+    case_passed(what, start_errors);
+  endtask
+
+  task automatic test_activation();
+    init_dut(9'h0D6, DEFAULT_BASE);
+    clear_generator();
+    model.set_exact(0);
+    for (int k = 0; k < ACTIVATION_CASES; k++) begin
+      activation_case(k);
+    end
+    check_error_count("after the activation cases");
+    if (!model.all_free()) begin
+      tb_error("locks held at the end of the activation run");
+    end
+    $display("activation: worst %0d APB cycles from the enable write, %0.1f from the last release's response (bound %0d); longest req ready low %0d core cycles (bound %0d)",
+             worst_active_apb, worst_active_after_release, ACTIVE_APB_CYCLES, worst_ready_low, ready_low_limit());
+  endtask
+
+  // --------------------------------------------------------------------------
   // resets
 
   task automatic start_random_traffic(int locks, bit lazy);
@@ -2933,6 +3518,7 @@ module lqm_tb;
       "contend": test_contend();
       "busy": test_busy();
       "config": test_config();
+      "activation": test_activation();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();

@@ -155,6 +155,8 @@ package lqm_tb_pkg;
     bit done;
     bit aborted;
     int access_cycles;
+    // the APB edge that completed the transfer
+    longint done_edge;
     // error count seen at the ports while an ERR_COUNT read was open
     bit count_window;
     int unsigned count_low;
