@@ -137,8 +137,11 @@ timing of the routed hierarchy.
        which its own state is idle
      - config run: re-enable with a lock held, and after an APB reset alone;
        the slice's ``idle`` checked in every cycle on a slice copy driven at
-       its own ports (interface specification, section Slice ports)
-     - passed, the config run in the sign-off bench of both levels
+       its own ports (interface specification, section Slice ports);
+       activation run: re-enable under steady polls, with a lock held and
+       with the responses held back
+     - passed, the config and activation runs in the sign-off bench of
+       both levels
    * - C2
      - The third bypass rule held P3 for a cycle when a release read the record
        that the acquire ahead linked at the same edge, so a contended lock took
@@ -272,12 +275,14 @@ Spare cells and the metal-only fix
 ----------------------------------
 
 Release 1.2 adds spare cells at every level and makes one late change in
-metal only (plan, sections Spare cells and Metal-only fix). The spare plan
+metal only (plan, sections Spare cells and Revision lqm_top_fix). The spare plan
 and the method were reviewed once by a reviewer who had no part in them and
 got the requirements, the plan and the change's specification. Rows S1 to S5
 are the faults that the reviewer could show. Rows S6 and S7 are ones that
 we found while making the fix. The status is that of the clean rebuild of
-7738444, release 1.2.
+7738444, release 1.2. From release 1.4 the fix is laid out from its patched
+RTL with the ECO's script, so the rows on the metal-only method (S3 to S7)
+describe releases 1.2 and 1.3 only.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +451,7 @@ clean rebuild of e4e7e92.
      - moderate
      - 1.3 is a new base-layer release of every level and the fix is made
        again on its ECO revision, choosing its points by query on M1 to M3
-       (plan, section Metal-only fix)
+       (plan, section Revision lqm_top_fix)
      - ``make fix-top``, ``make equiv-fix``, ``make fix-report``; sign-off
        ``frozen`` and ``routing`` of ``lqm_top_fix``
      - passed
@@ -483,8 +488,8 @@ The plan of the 1 GHz grade (Itapua-LQM plan, section Speed grade at 1 GHz)
 was read by one reviewer who had no part in it, with the requirements and
 the plan, and who looked for faults that the faster clock brings at limits,
 resets and mode changes and against the budgets. No requirement was eased.
-The status is that of the grade's whole sign-off on the layouts of commit
-e72c056 (runs/speed-grade.rst).
+The status is that of the clean run of release 1.4, commit 21415ce
+(runs/clean-run-1.4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +526,7 @@ e72c056 (runs/speed-grade.rst).
        against the patched RTL
      - sign-off ``bench``, ``rtl`` and ``equiv`` of ``lqm_top_1ghz``;
        ``make grade-equiv``
-     - passed, but for the one run of G3
+     - passed
    * - G3
      - The bench clocks the core at 1.111 ns, so the workload's activity
        for power and IR comes out 10% low, and resets and crossings run
@@ -531,10 +536,9 @@ e72c056 (runs/speed-grade.rst).
        grade's power and IR take that run's activity
      - sign-off ``bench``, ``gatesim``, ``power`` and ``ir`` of both grade
        levels (workload 9,093 ns against 10,053 ns)
-     - power and IR passed; at 10:1 one run of ``reset_sweep`` puts a reset
-       on a core edge under sign-off's simulator, which evaluates the
-       bench's edge guard in whole ns (signoff/pending, ``tool:``); it
-       passes in ``make grade-bench``
+     - passed; the bench's edge guard now reads ``$realtime`` through a
+       ``realtime`` variable, since sign-off's simulator had read it in
+       whole ns and one ``reset_sweep`` run put a reset on a core edge
    * - G4
      - A rebuild writes new time stamps into the merged GDS, so the 900 MHz
        checksums would move on every run
@@ -543,5 +547,7 @@ e72c056 (runs/speed-grade.rst).
        1.3 release runs rebuilt every GDS byte for byte
      - sha256 of every 900 MHz level's DEF and GDS in the release record
        against 1.3
-     - not adopted; the four 900 MHz levels rebuilt with the grade's
-       flow changes match 1.3
+     - not adopted; the 900 MHz levels rebuilt with the grade's flow
+       changes matched 1.3. The activation change of 1.4 then gave every
+       top new layers, so only the slice can still match 1.3, and the 1.4
+       release record compares each level with the 1.4 clean run instead

@@ -24,17 +24,14 @@ the fix's answer in its RTL (section 1 GHz grade).
 Source of the figures
 ---------------------
 
-Every figure on this page comes from the clean rebuild of commit e4e7e92
+Every figure on this page comes from the clean rebuild of commit 21415ce
 (``make signoff`` on a fresh checkout, recorded in runs/ as the clean run of
-release 1.3), which built the slice, the three revisions of the top and
-their hand-off with ``make handoff``, ``make eco-report`` and ``make
-fix-report``. Release 1.3 places the top's shared logic in the elbow and
-stitches the slice's chain by clock branch, so its layouts, netlists and
-views differ from release 1.2's (commit 8f894df) throughout; the ports,
-budgets, resets and configuration are those of 1.2, and the pin map differs
-only in which layer some pins take. The release run of release 1.3 (commit
-b51c722) rebuilt the same layouts byte for byte from a fresh checkout, and
-runs/release.rst gives the checksums of every level's routed DEF and GDS.
+release 1.4), which built the slice, the three revisions of the top, the
+1 GHz grade and their hand-off with ``make handoff``, ``make eco-report``
+and ``make fix-report``. Release 1.4 changes the core control of the top
+(Itapua-LQM interface, section Configuration), so every top has new layouts,
+netlists and views, while the 900 MHz slice is release 1.3's byte for byte.
+The ports, budgets, resets and pin map are those of 1.3.
 
 Pins
 ----
@@ -109,35 +106,48 @@ needs no relation between the clocks.
 Clocks
 ------
 
-``core_clk`` reaches 21,027 flops, those of the slices included, and
+``core_clk`` reaches 21,030 flops, those of the slices included, and
 ``apb_clk`` 202. Latency is the middle of a flop's early and late arrival
 from the port, skew the spread of latency, and insertion the latest late
 arrival. The figures are from our flat timing through the hierarchy (``make
 flat-top``, ``make flat-eco`` and ``make flat-fix``, each writing
 ``reports/flat.rpt`` in its build folder). The limits are 595 ps of
-insertion and 100 ps of skew. The fix's figures are the ECO's.
+insertion and 100 ps of skew.
 
-======== ====== ================ ========= ========= ================ ========= =========
-Clock    Corner Base latency     Base skew Base ins. ECO latency      ECO skew  ECO ins.
-======== ====== ================ ========= ========= ================ ========= =========
-core_clk SS     435.8 to 484.7   48.9      518.9     438.0 to 484.7   46.7      518.9
-core_clk TT     330.9 to 373.4   42.5      399.2     332.8 to 373.4   40.6      399.2
-core_clk FF     273.0 to 312.5   39.6      333.6     274.7 to 312.5   37.8      333.6
-apb_clk  SS     216.8 to 225.8   9.0       240.7     216.8 to 225.8   9.0       240.7
-apb_clk  TT     171.0 to 181.9   10.9      193.7     171.0 to 181.9   10.9      193.7
-apb_clk  FF     146.4 to 158.4   11.9      168.5     146.4 to 158.4   11.9      168.5
-======== ====== ================ ========= ========= ================ ========= =========
+========= ======== ====== ================ ===== =========
+Revision  Clock    Corner Latency          Skew  Insertion
+========= ======== ====== ================ ===== =========
+Base      core_clk SS     432.6 to 484.7   52.1  518.7
+Base      core_clk TT     325.9 to 365.6   39.7  390.6
+Base      core_clk FF     265.5 to 302.0   36.5  322.1
+Base      apb_clk  SS     192.7 to 213.3   20.6  227.6
+Base      apb_clk  TT     154.1 to 173.0   18.9  184.3
+Base      apb_clk  FF     128.9 to 151.9   23.1  161.8
+ECO       core_clk SS     434.5 to 485.0   50.5  519.1
+ECO       core_clk TT     327.5 to 365.8   38.3  390.9
+ECO       core_clk FF     267.1 to 302.1   35.0  322.3
+ECO       apb_clk  SS     192.7 to 213.3   20.6  227.6
+ECO       apb_clk  TT     154.1 to 173.0   18.9  184.3
+ECO       apb_clk  FF     128.9 to 151.9   23.1  161.8
+Fix       core_clk SS     381.7 to 437.2   55.5  473.2
+Fix       core_clk TT     296.4 to 340.5   44.1  368.4
+Fix       core_clk FF     249.0 to 288.9   39.9  312.5
+Fix       apb_clk  SS     206.0 to 221.3   15.3  235.5
+Fix       apb_clk  TT     159.9 to 178.5   18.7  189.9
+Fix       apb_clk  FF     133.5 to 155.9   22.4  165.8
+========= ======== ====== ================ ===== =========
 
-All figures are in ps, from the clean run of release 1.3. The ECO changes
-no clock cell or clock wire; its ``core_clk`` figures differ from the
-base's through the changed neighbours of the clock nets in extraction. The
+All figures are in ps. The ECO changes no clock cell or clock wire; its
+``core_clk`` figures differ from the base's through the changed neighbours
+of the clock nets in extraction. The fix's tree is that of its own base,
+built from the patched RTL. The
 lock-up latches of the scan chains hang on their flops' leaf nets and are
 not counted as flops here. The base's tree keeps its cells out of 12 um
 strips along the notch's edges, where the ECO's pins and buffers go,
 balances each slice's clock pin against the slice's own insertion delay,
 and sizes each clock gate for the wire that it drives (Itapua-LQM plan,
 section Clock tree). Sign-off's clock check puts every port register
-within 15.2 ps (base) and 12.3 ps (ECO) of the mean clock arrival at SS,
+within 13.5 ps (base), 10.9 ps (ECO) and 13.6 ps (fix) of the mean clock arrival at SS,
 against 55.6 ps.
 
 Resets and configuration
@@ -270,39 +280,36 @@ extraction (``make grade-endpoints``), the worst paths use:
 ================================================= =========== ==========
 Path                                              Inside (ps) Slack (ps)
 ================================================= =========== ==========
-``req0_valid`` to channel 0's head clock gate     409         +113.2
-``req1_valid`` to channel 1's head valid register 341         +181.1
-channel 1's egress register to ``rsp1_data``      345         +177.1
-core reset synchronizer to ``rsp1_valid``         338         +184.3
+``req0_valid`` to channel 0's head clock gate     360         +161.5
+``req1_valid`` to channel 1's head clock gate     344         +177.8
+channel 1's egress register to ``rsp1_data``      363         +159.2
+core reset synchronizer to ``rsp1_valid``         363         +159.3
 ================================================= =========== ==========
 
 "Inside" is 522 ps less the slack, so a later ECO revision of the grade
-keeps these paths with at most 558 ps outside on the request inputs and
-622 ps on the response outputs, before its own changes. The 900 MHz ECO's
-555 ps would leave 412 ps inside, 3 ps more than the request valid path
+keeps these paths with at most 606 ps outside on the request inputs and
+604 ps on the response outputs, before its own changes. The 900 MHz ECO's
+555 ps would leave 412 ps inside, 52 ps more than the request valid path
 uses as routed.
 
 ========= ====== ============== ====== ==========
 Clock     Corner Latency        Skew   Insertion
 ========= ====== ============== ====== ==========
-core_clk  SS     405.5 to 477.5 72.0   511.9
-core_clk  TT     309.0 to 361.7 52.7   386.8
-core_clk  FF     255.5 to 301.2 45.7   321.1
-apb_clk   SS     214.0 to 233.9 19.9   248.7
-apb_clk   TT     170.0 to 187.8 17.9   199.8
-apb_clk   FF     145.8 to 163.9 18.1   174.2
+core_clk  SS     406.9 to 480.7 73.7   515.4
+core_clk  TT     306.7 to 362.9 56.2   387.8
+core_clk  FF     250.7 to 299.3 48.6   319.5
+apb_clk   SS     211.1 to 226.9 15.8   241.1
+apb_clk   TT     164.6 to 181.8 17.2   193.1
+apb_clk   FF     138.2 to 157.9 19.7   167.6
 ========= ====== ============== ====== ==========
 
-All in ps, by flat timing through the hierarchy (``make grade-flat``), on
-the layouts of commit e72c056; the limits are 595 ps of insertion and
-100 ps of skew, as for the base. Sign-off's clock check puts every port
-register within 33.0 ps of the mean arrival at SS, against 50 ps. The top's ungated
-registers hang on 67 leaves of our own (Itapua-LQM plan, section Speed
-grade at 1 GHz). Static IR drop is 2.000% at the top and 0.366% in a
-slice, on the grade's own workload run with each register file at
-2.78 mW. The grade's bench, gate-level, coverage and mutant checks are
-open in sign-off on one run that its simulator gets wrong
-(runs/speed-grade.rst), so the grade is not signed off.
+All in ps, by flat timing through the hierarchy (``make grade-flat``); the
+limits are 595 ps of insertion and 100 ps of skew, as for the base.
+Sign-off's clock check puts every port register within 12.6 ps of
+the mean arrival at SS, against 50 ps. The top's ungated registers hang on
+67 leaves of our own (Itapua-LQM plan, section Speed grade at 1 GHz).
+Static IR drop is 2.000% at the top and 0.366% in a slice, on the grade's own workload run with each
+register file at 2.78 mW.
 
 Views
 -----
@@ -379,22 +386,22 @@ moved clock buffer, once on a moved clock wire and once against a 2% share,
 and passes only if each of these fails. Cells both moved and resized count
 once.
 
-================================ ==============================
-ECO against the base             clean rebuild, 7738444
-================================ ==============================
-clock cells changed              0 of 782
-clock nets changed               0 of 784, pins and wires
-cells added                      109
-cells moved                      261
-cells resized                    128
-cells removed                    0
-cells changed in all             496 (3.1% of 16,070)
-limit, 4% of the top's own cells 642.8
-================================ ==============================
+================================ ================== ==================
+Changes                          ECO against        fix against its
+                                 the base           own base
+================================ ================== ==================
+clock cells changed              0 of 844           0 of 707
+clock nets changed, pins, wires  0 of 846           0 of 709
+cells added                      4                  10
+cells moved                      260                259
+cells resized                    38                 26
+cells removed                    0                  0
+cells changed in all             299 (1.85%)        295 (1.83%)
+limit, 4% of the top's own cells 645.8 of 16,146    645.7 of 16,143
+================================ ================== ==================
 
-``make fix-report`` runs the same report on the fix against the ECO
-revision with no share of cells allowed to change. It finds no clock cell,
-no clock net and no cell changed.
+``make fix-report`` runs the same report on the fix against its own base,
+the patched RTL laid out by the base's flow.
 
 Estimates and open items
 ------------------------
@@ -406,21 +413,14 @@ Estimates and open items
   2.5 mW.
 * Each level's parasitics come from the one extraction described under
   Views, at every corner.
-* The base's skew of 48.9 ps at SS is 26.1 ps inside the 75 ps that the
-  plan asks of it so that the ECO keeps 25 ps, and the ECO and the fix keep
-  53.3 ps of the 100 ps limit (Itapua-LQM plan, section Clock tree). The
-  trunk net that feeds slices 4 to 7 runs on M6 beside the notch's south
-  edge, partly where the ECO's ``rsp0`` buffers stand, so a later change
-  there couples onto it.
-* Hold at FF is met by thin margins at the request inputs (base +2.0 ps,
-  ECO and fix +2.1 ps at sign-off): the port delays count from the mean
-  clock arrival while the ingress registers sit under clock gates, and the
-  last hold stage pads each input only to 2 ps beyond the uncertainty.
-* Sign-off's DRC judges 461 of the top's 2,304 windows in a run; further
-  draws on the 1.3 layouts are in runs/drc-seeds.rst. How far the draws
-  overlap was not measured.
-* The fix trims two old copies of the core reset (``net21892`` and
-  ``net22243`` on the 1.3 layout) back from the bit 3 pins that they lost,
-  removing wire on M1 and M2 and vias V1 and V2 only; what is left of those
-  nets above stays, so that the masks from V3 up are the ECO revision's
-  (runs record of the fix, section Below M4).
+* The base's skew of 52.1 ps at SS is 22.9 ps inside the 75 ps that the
+  plan asks of it so that the ECO keeps 25 ps (Itapua-LQM plan, section
+  Clock tree). The ECO keeps 49.5 ps of the 100 ps limit and the fix
+  44.5 ps.
+* Hold at FF is met by thin margins at the request inputs (base +7.8 ps, ECO +8.2 ps, fix +4.0 ps at
+  sign-off): the port delays count from the mean clock arrival while the
+  ingress registers sit under clock gates, and the last hold stage pads
+  each input only to 2 ps beyond the uncertainty.
+* Sign-off's DRC judges 461 of the top's 2,304 windows in a run. The
+  further draws of earlier releases are in runs/drc-seeds.rst; none was
+  made on the 1.4 layouts.

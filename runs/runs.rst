@@ -87,6 +87,16 @@ release 1.3, PASS            b51c722 top fix   GDS            +44       0       
 1 GHz slice hold, slack FAIL 71a66bb slice1GHz GDS            +45       0       +5.8     0     --       cells 1,217
 1 GHz grade, sign-off OPEN   e72c056 slice1GHz GDS            +45       0       +7.9     0     0        cells 1,217
 1 GHz grade, sign-off OPEN   e72c056 top1GHz   GDS            +110      0       +4.4     0     0        cells 4,119
+activation, place FAIL       069c5b1 top       placement      --        --      --       --    --       legalization 28.6 um
+activation, fix script FAIL  e5856c3 top fix   GDS            --        --      --       --    --       bit 1 net on M4
+activation, fix slack FAIL   --      top fix   GDS            -4.9      -4.9    +4.0     --    --       cells 4,067
+ECO on OpenROAD's wires      64da445 top fix   GDS            +28       0       +4.0     --    --       295 changed
+release 1.4 record, PASS     21415ce slice     GDS            +51       0       +10.1    0     0        cells 1,190
+release 1.4 record, PASS     21415ce top       GDS            +97       0       +7.8     0     0        cells 4,091
+release 1.4 record, PASS     21415ce top ECO   GDS            +35       0       +8.2     --    0        cells 4,092
+release 1.4 record, PASS     21415ce top fix   GDS            +26       0       +4.0     --    0        cells 4,066
+release 1.4 record, PASS     21415ce slice1GHz GDS            +45       0       +7.9     0     0        cells 1,217
+release 1.4 record, PASS     21415ce top1GHz   GDS            +89       0       +2.7     0     0        cells 4,051
 ============================ ======= ========= ============== ========= ======= ======== ===== ======== ==================
 
 Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
@@ -99,4 +109,5 @@ Records: `first synthesis and QUEUE_DEPTH <first-synthesis.rst>`_,
 `spare cells and the metal-only fix <metal-fix.rst>`_, `clean run of release 1.2 <clean-run-1.2.rst>`_,
 `port skew of the ECO revision <port-skew.rst>`_,
 `margin recovery <margin-recovery.rst>`_, `clean run of release 1.3 <clean-run-1.3.rst>`_,
-`speed grade at 1 GHz <speed-grade.rst>`_.
+`speed grade at 1 GHz <speed-grade.rst>`_, `activation repair <activation.rst>`_,
+`clean run of release 1.4 <clean-run-1.4.rst>`_.

@@ -216,8 +216,18 @@ From the sign-off reports (``build/signoff/*_1ghz``)::
 (``record`` fails outside a ``--record`` run, as on every level before
 its figures are in runs/signoff.csv.)
 
-Not checked or open
--------------------
+Since this record
+-----------------
+
+The bench now passes ``$realtime`` through a ``realtime`` variable before
+scaling it (commit 21415ce), and ``reset_sweep`` seed 4 passes in both
+simulators, so the ``tool:`` rows above are gone from signoff/pending. The
+activation change of release 1.4 gave the grade top, like every top, a new
+layout; its figures are in the run record of the activation repair and in
+the clean run of release 1.4.
+
+Not checked or open at this record
+----------------------------------
 
 - Both grade levels are not signed off: sign-off's bench, gate-level,
   coverage and mutant checks fail on the one run above, a fault of its
