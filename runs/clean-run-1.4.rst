@@ -115,12 +115,17 @@ Run in the working build, whose layouts are this run's byte for byte:
 Not run or open
 ---------------
 
-- The run was stopped after the six sign-offs and its first later steps,
-  when the session closed, so the hand-off views of every revision and of
-  the grade, the two RTL proofs (``make formal``) and the grade's bench in
-  our simulator (``make grade-bench``) did not run on release 1.4 from a
-  clean checkout. The RTL that the proofs cover (the CDC's held count and
-  the response queue) did not change.
+- After the six sign-offs the run passed flat timing of the three
+  revisions, the three equivalence proofs (equivalent, 7 to 8 s each), the
+  ECO's and the fix's change reports (the verdicts above), the hand-off of
+  the base, the ECO and the fix, and our own checks of the base (scan shift
+  through all 10 chains, four-state reset on RTL and netlists, hierarchy,
+  SLVT, slice utilization 52.5%). It was cut during the ECO's own checks
+  when the session closed. The grade's hand-off views (``make
+  grade-handoff``), the two RTL proofs (``make formal``) and the grade's
+  bench in our simulator (``make grade-bench``) therefore did not run on
+  release 1.4 at all. The RTL that the proofs cover (the CDC's held count
+  and the response queue) did not change.
 - No release run of release 1.4 yet.
 - No DRC draw beyond sign-off's own 461 windows per top was made on the
   1.4 layouts.

@@ -65,10 +65,13 @@ fresh checkout of commit 21415ce, gave SIGNOFF PASS on all six levels,
 figures in runs/signoff.csv, in 21 min of layout and 2 h 44 min of
 sign-off. The grade is now signed off: the bench's guard against resets on
 clock edges reads `$realtime` through a `realtime` variable, which the
-sign-off bench's simulator had read in whole ns. The run's later steps were
-cut when the session closed; our own checks, flat timing, the equivalence
-proofs, the change reports and the cell figures ran in the working build on
-the same layouts, byte for byte
+sign-off bench's simulator had read in whole ns. After the sign-offs the
+run also passed flat timing, the three equivalence proofs, the ECO's and
+the fix's change reports, the hand-off of the three 900 MHz revisions and
+our own checks of the base, and was then cut when the session closed. The
+remaining own checks, the cell figures and the grade's flat timing,
+equivalence and own checks ran in the working build on the same layouts,
+byte for byte
 ([runs/clean-run-1.4.rst](runs/clean-run-1.4.rst)). Its release run is
 still to come.
 
@@ -144,11 +147,11 @@ Against release 1.3 (its clean run of e4e7e92):
 ## Open items
 
 - Release 1.4 has no release run yet, so release 1.3 stays the current
-  release. The clean run of 21415ce was stopped after its six
-  sign-offs, so the hand-off views (`make handoff`, `make grade-handoff`),
-  the RTL proofs (`make formal`), the grade's bench in our simulator (`make
-  grade-bench`) were not run on release 1.4 from a
-  clean checkout; the RTL that the proofs cover did not change.
+  release. The clean run of 21415ce was cut during its own checks,
+  so the grade's hand-off views (`make grade-handoff`), the RTL proofs
+  (`make formal`) and the grade's bench in our simulator (`make
+  grade-bench`) were not run on release 1.4 at all; the RTL that the
+  proofs cover did not change.
 - On the 1.3 base the clock trunk that feeds slices 4 to 7 ran on M6
   2.7 um from the notch's south edge, where the ECO puts the `rsp0`
   buffers (design review, P2). The 1.4 layouts were not examined for it;
