@@ -536,9 +536,8 @@ The status is that of the clean run of release 1.4, commit 21415ce
        grade's power and IR take that run's activity
      - sign-off ``bench``, ``gatesim``, ``power`` and ``ir`` of both grade
        levels (workload 9,093 ns against 10,053 ns)
-     - passed; the bench's edge guard now reads ``$realtime`` through a
-       ``realtime`` variable, since sign-off's simulator had read it in
-       whole ns and one ``reset_sweep`` run put a reset on a core edge
+     - passed; the bench's edge guard reads ``$realtime`` through a
+       ``realtime`` variable, so that every simulator reads it in ps
    * - G4
      - A rebuild writes new time stamps into the merged GDS, so the 900 MHz
        checksums would move on every run

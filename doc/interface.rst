@@ -288,8 +288,10 @@ only when it is idle.
   after the APB edge that completes the write of 1 to ``CTRL.enable``,
   whatever acquires and try-acquires arrive. If locks are held, the same
   bound counts from the edge at which the response to the last release
-  leaves. Releases do reach the slices, so a release in every cycle keeps a
-  slice busy and delays activation until it stops.
+  leaves. Releases do reach the slices, so releases that arrive four or
+  fewer ``core_clk`` cycles apart, on either channel, delay activation until
+  they stop; the same bound then counts from the edge at which the response
+  to the last release leaves.
 * Ready is low for at most 70 ``core_clk`` cycles and three ``apb_clk``
   cycles in each drain and copy handshake.
 * When the core sees ``enable`` low it stops being active and keeps its copies.

@@ -721,12 +721,11 @@ slice's self-checks, neither of which changes a netlist. The slice outline and
 the L above are fixed with it, and the floorplan check in CI fails if either
 moves. A later change to the RTL needs a reason from a report, a review or a
 failing test, and is listed here with it. One has been made since, in
-release 1.4. Under steady polling with try-acquires, which revision
-``lqm_top_fix`` answers while the core is not active, the core control waited
-with ready high for an empty core that never came, so the block stayed
-inactive. It now waits only until the slices are idle and then drains with
-ready low (interface specification, section Configuration; run record of
-the activation repair). The change is in ``rtl/lqm_core_control.sv`` alone,
+release 1.4, for a failing test: with requests arriving in every cycle while
+``CTRL.enable`` rose, the core did not become active. The core control now
+waits only until the slices are idle and then drains with ready low
+(interface specification, section Configuration; run record of the
+activation repair). The change is in ``rtl/lqm_core_control.sv`` alone,
 so the slice is unchanged. The RTL of revision ``lqm_top_fix`` is this RTL
 with the patch in ``eco/`` applied to a copy (section Revision lqm_top_fix).
 

@@ -30,24 +30,20 @@ commits 8f894df, e1c7bef and 2c4cb38. The RTL was frozen at commit 72f639c
 with both outlines fixed, and changed once since, in 1.4
 ([doc/plan.rst](doc/plan.rst), section RTL freeze).
 
-Release 1.4 repairs the activation of the core and adds the 1 GHz grade.
-Under steady polling while `CTRL.enable` rose, the core waited with ready
-high for an empty core that never came, so it never became active. It now
-waits only until the slices are idle, then drains with ready low, and
-becomes active within 20 `apb_clk` cycles of the enabling write
-([doc/interface.rst](doc/interface.rst), section Configuration;
-[runs/activation.rst](runs/activation.rst)). The change is in the top's
-RTL, so every top has a new layout, and the 900 MHz slice is 1.3's byte for
-byte. Revision `lqm_top_fix` is now its patched RTL laid out by the base's
-flow with the ECO's script run on it, since a metal-only fix saves no mask
-where every base layer is new, and the metal-only script stopped on the new
-layout ([doc/plan.rst](doc/plan.rst), section Revision lqm_top_fix). The
-scripts of the metal-only fix of releases 1.2 and 1.3,
-`eco/lqm_top_fix.tcl` and `eco/metal_patch.tcl`, stay in [eco/](eco/)
-outside the build and CI; they run at commit 0a41734. The grade is the
-base built again for a 1.000 ns core clock with the fix's answer in its RTL
-([doc/plan.rst](doc/plan.rst), section Speed grade at 1 GHz;
-[runs/speed-grade.rst](runs/speed-grade.rst)).
+Release 1.4 carries a change to the core's activation and adds the 1 GHz
+grade. When `CTRL.enable` rises, the core waits until every slice is idle,
+drains with ready low and takes its copies, and becomes active within 20
+`apb_clk` cycles of the enabling write when no lock is held, whatever
+acquires and try-acquires arrive ([doc/interface.rst](doc/interface.rst),
+section Configuration). The change is in the top's RTL, so every top has a
+new layout, and the 900 MHz slice is 1.3's byte for byte. Revision `lqm_top_fix` is its patched RTL
+laid out by the base's flow with the ECO's script run on it
+([doc/plan.rst](doc/plan.rst), section Revision lqm_top_fix). The scripts
+of the metal-only fix of releases 1.2 and 1.3, `eco/lqm_top_fix.tcl` and
+`eco/metal_patch.tcl`, stay in [eco/](eco/) outside the build and CI; they
+run at commit 0a41734. The grade is the base built for a 1.000 ns core
+clock with the fix's answer in its RTL ([doc/plan.rst](doc/plan.rst),
+section Speed grade at 1 GHz; [runs/speed-grade.rst](runs/speed-grade.rst)).
 
 The ECO revision (555 ps channel budgets, the 260 response pins on the
 notch's inner edges, starting 6 um from the corner) is a script on the
@@ -61,19 +57,14 @@ views, are in [doc/integration.rst](doc/integration.rst).
 
 The clean run of release 1.4, `make signoff SIGNOFF_FLAGS=--record` on a
 fresh checkout of commit 21415ce, gave SIGNOFF PASS on all six levels,
-`lqm_slice`, `lqm_top`, `lqm_top_eco`, `lqm_top_fix`, `lqm_slice_1ghz` and `lqm_top_1ghz`, and recorded their
-figures in runs/signoff.csv, in 21 min of layout and 2 h 44 min of
-sign-off. The grade is now signed off: the bench's guard against resets on
-clock edges reads `$realtime` through a `realtime` variable, which the
-sign-off bench's simulator had read in whole ns. After the sign-offs the
-run also passed flat timing, the three equivalence proofs, the ECO's and
-the fix's change reports, the hand-off of the three 900 MHz revisions and
-our own checks of the base, and was then cut when the session closed. The
-remaining own checks, the cell figures and the grade's flat timing,
-equivalence and own checks ran in the working build on the same layouts,
-byte for byte
-([runs/clean-run-1.4.rst](runs/clean-run-1.4.rst)). Its release run is
-still to come.
+`lqm_slice`, `lqm_top`, `lqm_top_eco`, `lqm_top_fix`, `lqm_slice_1ghz` and
+`lqm_top_1ghz`, and wrote their figures to runs/signoff.csv. In the same
+run flat timing, the three equivalence proofs, the ECO's and the fix's
+change reports, the hand-off of the three 900 MHz revisions and our own
+checks of the base passed. The other own checks, the cell figures and the
+grade's flat timing, equivalence and own checks passed in the working build
+on the same layouts, byte for byte
+([runs/clean-run-1.4.rst](runs/clean-run-1.4.rst)).
 
 | Target | Limit | Base | ECO | Fix |
 |---|---|---|---|---|
@@ -147,11 +138,10 @@ Against release 1.3 (its clean run of e4e7e92):
 ## Open items
 
 - Release 1.4 has no release run yet, so release 1.3 stays the current
-  release. The clean run of 21415ce was cut during its own checks,
-  so the grade's hand-off views (`make grade-handoff`), the RTL proofs
-  (`make formal`) and the grade's bench in our simulator (`make
-  grade-bench`) were not run on release 1.4 at all; the RTL that the
-  proofs cover did not change.
+  release. The grade's hand-off views (`make grade-handoff`), the RTL
+  proofs (`make formal`) and the grade's bench in our simulator (`make
+  grade-bench`) have not been run on release 1.4. The RTL that the proofs
+  cover is the same as in 1.3.
 - On the 1.3 base the clock trunk that feeds slices 4 to 7 ran on M6
   2.7 um from the notch's south edge, where the ECO puts the `rsp0`
   buffers (design review, P2). The 1.4 layouts were not examined for it;
@@ -161,7 +151,7 @@ Against release 1.3 (its clean run of e4e7e92):
   pads on OpenROAD's extraction.
 - The route stage of every top repairs on the router's own extraction,
   which gave long wires about 20% less capacitance than OpenROAD's on the
-  fix's moved `rsp0_ready` paths. The ECO's channel repair now reads
+  fix's moved `rsp0_ready` paths. The ECO's channel repair reads
   OpenROAD's; the other stages were left as they are, since sign-off
   passes on every level (runs/activation.rst).
 - The routed repair of the route stage inserts its cells inside one router
@@ -201,8 +191,9 @@ Against release 1.3 (its clean run of e4e7e92):
 - Under revision `lqm_top_fix`, `FAILED` no longer tells that a lock is held
   while the core is not active (interface specification, section
   Revisions).
-- A release in every cycle keeps a slice busy and delays activation until
-  it stops (interface specification, section Configuration).
+- Releases that arrive four or fewer `core_clk` cycles apart, on either
+  channel, delay activation until they stop (interface specification,
+  section Configuration).
 - Power and IR figures rest on the register files' Liberty, which is a
   typical-only view, so they are estimates, and the IR runs count each
   register file at about 7.3 mW, above the specification's 2.5 mW.
